@@ -21,13 +21,14 @@ module ot_order_notice #(
   logic [17:0]        chosen_line;
   logic [3:0]         load;
   logic [3:0]         accepted;
+  logic [3:0]         accepted_reg;
   logic [ENTRIES-1:0] in_flight;
 
-  // A bank's channel takes a new notice only once the last one is gone,
-  // so the entry in flight never shows up as a candidate again.
+  // A bank's channel takes a new notice only once the last one is gone.
+  // The entry in flight stays masked until its acceptance has reached it.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      candidate[e] = notice_pending[e] & ~ntc_valid[entry_bank[2*e +: 2]];
+      candidate[e] = notice_pending[e] & ~in_flight[e] & ~ntc_valid[entry_bank[2*e +: 2]];
     end
   end
 
@@ -75,11 +76,21 @@ module ot_order_notice #(
     end
   end
 
-  // Accepted notice back to its entry. A bank has at most one entry in
-  // flight, so the flag and the bank name it.
+  // Accepted notice back to its entry, one cycle late. ntc_ready arrives
+  // late from the bank, and the entries are too many to reach in the same
+  // cycle. A bank has at most one entry in flight, so the flag and the
+  // bank name it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepted_reg <= '0;
+    end else begin
+      accepted_reg <= accepted;
+    end
+  end
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      notice_accept[e] = in_flight[e] & accepted[entry_bank[2*e +: 2]];
+      notice_accept[e] = in_flight[e] & accepted_reg[entry_bank[2*e +: 2]];
     end
   end
 
