@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# check_floorplan.py    Floorplan targets of a placed level
+# check_floorplan.py    Floorplan and cell targets of a placed level
 # ---------------------------------------------------------------------------
 import argparse
 import os
@@ -17,6 +17,7 @@ except ImportError:
 # ---------------------------------------------------------------------------
 
 UTILIZATION_TOLERANCE_PCT = 2.0
+SLVT_MAX_PCT              = 28.0
 CHANNEL_MAX_UM            = 12.0
 KEEPOUT_UM                = 30.0
 KEEPOUT_LAYERS            = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
@@ -167,6 +168,28 @@ def check_utilization(block, target, dbu, report):
         report.fail("utilization", text)
     else:
         report.passed("utilization", text)
+
+
+def check_threshold(block, report):
+    cells = 0
+    slvt = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        name = master.getName()
+        if master.isBlock() or master.isFiller() or re.match(r"(TAPCELL|FILLER|DECAP)", name):
+            continue
+        cells += 1
+        if name.endswith("_SL"):
+            slvt += 1
+    if not cells:
+        report.fail("slvt", "no standard cells")
+        return
+    percent = 100.0 * slvt / cells
+    text = f"{slvt} of {cells} cells SLVT ({percent:.1f}%, at most {SLVT_MAX_PCT:.0f})"
+    if percent > SLVT_MAX_PCT:
+        report.fail("slvt", text)
+    else:
+        report.passed("slvt", text)
 
 
 def check_outline(block, path, dbu, report):
@@ -330,7 +353,7 @@ def check_keepout(block, dbu, report):
         if wire is None or net.getSigType() in ("POWER", "GROUND"):
             continue
         for shape in wire_boxes(wire):
-            name = shape.getTechLayer().getName() if shape.getTechLayer() else None
+            name = shape.layer
             if name in KEEPOUT_LAYERS and overlaps(box_um(shape, dbu), keepout):
                 report.fail("keepout", f"signal net {net.getName()} is routed on {name} over the keep-out")
                 break
@@ -351,15 +374,35 @@ def check_keepout(block, dbu, report):
         report.passed("keepout", "clear of cells, blocked on M1 to M7, beside u_order")
 
 
+class WireBox:
+    def __init__(self, layer, shape):
+        self.layer = layer
+        self.box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+
+    def xMin(self):
+        return self.box[0]
+
+    def yMin(self):
+        return self.box[1]
+
+    def xMax(self):
+        return self.box[2]
+
+    def yMax(self):
+        return self.box[3]
+
+
 def wire_boxes(wire):
     shapes = []
-    decoder = odb.dbWireShapeItr()
-    decoder.begin(wire)
-    shape = odb.dbShape()
-    while decoder.next(shape):
-        if not shape.isVia():
-            shapes.append(shape)
-        shape = odb.dbShape()
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            if item.shape.isVia() or item.layer is None:
+                continue
+            shapes.append(WireBox(item.layer.getName(), item.shape))
     return shapes
 
 
@@ -381,7 +424,7 @@ def check_layers(block, limits, limit, report):
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
         for shape in wire_boxes(net.getWire()):
-            layer = shape.getTechLayer().getName()
+            layer = shape.layer
             if (layer_level(layer) or 0) > top:
                 report.fail("layers", f"net {net.getName()} is routed on {layer}, above {limit}")
                 break
@@ -442,6 +485,7 @@ def main():
     if level == "ot_bank":
         check_sram_orientation(block, dbu, report)
     check_layers(block, limits, targets["max_layer"], report)
+    check_threshold(block, report)
 
     print(f"{level}: {report.failures} failures")
     return 1 if report.failures else 0

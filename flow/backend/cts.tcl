@@ -33,6 +33,19 @@ foreach inst [$block getInsts] {
     $term disconnect
 }
 
+# A partition's clock pin is hung on the tree by its own insertion delay
+# once the tree is built (below). Left on the net, the tree builder balanced
+# the top's registers against the partitions with 144 delay buffers and
+# 1.2 ns of latency.
+set partition_clocks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] in $sram_masters} continue
+    set term [$inst findITerm clk]
+    lappend partition_clocks $inst [$term getNet]
+    $term disconnect
+}
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
@@ -120,6 +133,19 @@ free_scan_enable
 
 set_placement_padding -global -left 0 -right 0
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Partition clocks
+# ---------------------------------------------------------------------------
+
+# Each partition's registers should see the clock at the mean arrival of the
+# top's own registers, with the partition's insertion delay taken as the
+# middle of min and max clock tree path in its slow view
+if {[llength $partition_clocks]} {
+    source $::env(FLOW_DIR)/backend/partition_clock.tcl
+    balance_partition_clocks $partition_clocks
+}
+
 report_stage cts_tree
 
 # ---------------------------------------------------------------------------

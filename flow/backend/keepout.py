@@ -34,16 +34,21 @@ for keepout in keepouts:
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(net.getWire())
-        shape = odb.dbShape()
-        while shapes.next(shape):
-            layer = shape.getTechLayer()
-            if layer is None or layer.getRoutingLevel() == 0 or layer.getRoutingLevel() > TOP_LEVEL:
-                continue
-            if overlaps((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), keepout):
-                intrusions.append(f"net {net.getName()} on {layer.getName()}")
-                break
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        item = odb.dbWirePathShape()
+        found = False
+        while not found and paths.getNextPath(path):
+            while paths.getNextShape(item):
+                shape = item.shape
+                layer = shape.getTechLayer()
+                if layer is None or layer.getRoutingLevel() == 0 or layer.getRoutingLevel() > TOP_LEVEL:
+                    continue
+                if overlaps((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), keepout):
+                    intrusions.append(f"net {net.getName()} on {layer.getName()}")
+                    found = True
+                    break
 
 for intrusion in intrusions[:20]:
     print(f"keepout: {intrusion}")

@@ -1,0 +1,183 @@
+# ---------------------------------------------------------------------------
+# partition_clock.tcl    Partition clock pins hung on the built tree
+# ---------------------------------------------------------------------------
+
+# Middle of the min and max clock tree path of a partition's slow view, in ps
+proc partition_insertion {master} {
+    foreach folder $::partition_views {
+        set path $folder/${master}_slow.lib
+        if {![file exists $path]} continue
+        set text [read [set file [open $path]]]
+        close $file
+        set values {}
+        foreach kind {min_clock_tree_path max_clock_tree_path} {
+            set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \x7b\s*values\("([0-9.]+)"\)}]
+            if {![regexp $pattern $text -> value]} {
+                utl::error FLW 30 "no $kind in $path"
+            }
+            lappend values $value
+        }
+        return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+    }
+    utl::error FLW 31 "no slow view of $master in $::partition_views"
+}
+
+# Rising clock arrival at an instance pin at the slow corner, in ps
+proc slow_arrival {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 32 "no pin $name" }
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk slow]} { utl::error FLW 33 "no clk arrival at $name" }
+    return [expr {[dict get $times clk slow] * 1e12}]
+}
+
+proc update_arrivals {} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+
+proc place_buffer {master name x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# Puts a buffer between load pins and the net that they share
+proc insert_before {terms master name x y} {
+    set net [[lindex $terms 0] getNet]
+    set buffer [place_buffer $master $name $x $y]
+    set output [new_net $name]
+    foreach term $terms {
+        $term disconnect
+        $term connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    return $buffer
+}
+
+# Each partition's registers should see the clock at the mean arrival of the
+# top's own registers. Every partition is fed from the end of the clock trunk,
+# where the top's tree branches, by repeaters every 80 um and a buffer beside
+# its pin. Fed from the port instead, the partitions shared no clock path with
+# the top's registers and the top's latency rose to 628 ps. Where
+# the latest partition would still be late, delay buffers go in at the root
+# of the top's tree, and delay buffers ahead of each pin buffer then take up
+# the rest.
+proc balance_partition_clocks {partition_clocks} {
+    set db       [ord::get_db]
+    set block    [ord::get_db_block]
+    set drive    [$db findMaster BUFx12f_ASAP7_75t_R]
+    set repeater [$db findMaster BUFx12f_ASAP7_75t_R]
+    set delay    [$db findMaster BUFx2_ASAP7_75t_R]
+    set gap      [ord::microns_to_dbu 1.0]
+    set span     [ord::microns_to_dbu 80.0]
+
+    # The trunk from the port to the first branch of the top's tree is shared
+    set trunk [[$block findBTerm clk] getNet]
+    while 1 {
+        set tree_roots {}
+        foreach term [$trunk getITerms] {
+            if {![$term isOutputSignal]} { lappend tree_roots $term }
+        }
+        if {![llength $tree_roots]} { utl::error FLW 34 "clock trunk [$trunk getName] has no load" }
+        set inst [[lindex $tree_roots 0] getInst]
+        if {[llength $tree_roots] > 1 || ![string match BUF* [[$inst getMaster] getName]] \
+                || [string match clkbuf_* [$inst getName]]} break
+        set trunk [[$inst findITerm Y] getNet]
+    }
+    lassign [[lindex $tree_roots 0] getAvgXY] found trunk_x trunk_y
+
+    # Pin buffers, and repeaters from the end of the trunk
+    set partitions {}
+    foreach {inst old_net} $partition_clocks {
+        set name [$inst getName]
+        set pin  [$inst findITerm clk]
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set box [$inst getBBox]
+        set x $pin_x
+        set y $pin_y
+        if {$pin_y <= [$box yMin] + $gap} {
+            set y [expr {[$box yMin] - $gap - [$drive getHeight]}]
+        } elseif {$pin_y >= [$box yMax] - $gap} {
+            set y [expr {[$box yMax] + $gap}]
+        } elseif {$pin_x <= [$box xMin] + $gap} {
+            set x [expr {[$box xMin] - $gap - [$drive getWidth]}]
+        } else {
+            set x [expr {[$box xMax] + $gap}]
+        }
+        set feed [place_buffer $drive ${name}_clock_drive $x $y]
+        set net  [new_net ${name}_clock]
+        [$feed findITerm Y] connect $net
+        $pin connect $net
+
+        set steps [expr {int((abs($trunk_x - $x) + abs($trunk_y - $y)) / $span)}]
+        set source $trunk
+        for {set step 1} {$step <= $steps} {incr step} {
+            set fraction [expr {double($step) / ($steps + 1)}]
+            set repeat [place_buffer $repeater ${name}_clock_repeat_$step \
+                [expr {$trunk_x + $fraction * ($x - $trunk_x)}] [expr {$trunk_y + $fraction * ($y - $trunk_y)}]]
+            [$repeat findITerm A] connect $source
+            set source [new_net ${name}_clock_repeat_$step]
+            [$repeat findITerm Y] connect $source
+        }
+        [$feed findITerm A] connect $source
+        lappend partitions [list $inst $feed [partition_insertion [[$inst getMaster] getName]] $steps]
+    }
+
+    # Delay at the root of the top's tree while the latest partition is late
+    set root_delays 0
+    while 1 {
+        update_arrivals
+        set target [mean_clock_arrival clk slow]
+        set latest 0
+        foreach partition $partitions {
+            lassign $partition inst feed insertion
+            set latest [expr {max($latest, [slow_arrival [$inst getName]/clk] + $insertion)}]
+        }
+        if {$latest - $target <= 8.0 || $root_delays >= 40} break
+        incr root_delays
+        set buffer [insert_before $tree_roots $delay clock_root_delay_$root_delays $trunk_x $trunk_y]
+        set tree_roots [list [$buffer findITerm A]]
+    }
+
+    # Delay ahead of each pin buffer while a whole buffer still fits
+    set report [open $::reports/partition_clocks.rpt w]
+    puts $report [format "%-8s %9s %9s %9s %9s %7s %6s" partition insertion pin_ps regs_ps error \
+        repeats delays]
+    foreach partition $partitions {
+        lassign $partition inst feed insertion steps
+        set name [$inst getName]
+        lassign [$feed getLocation] x y
+        set arrival [slow_arrival $name/clk]
+        set delays 0
+        set step_delay 15.0
+        while {$target - $insertion - $arrival > $step_delay / 2 && $delays < 24} {
+            incr delays
+            insert_before [list [$feed findITerm A]] $delay ${name}_clock_delay_$delays $x $y
+            update_arrivals
+            set before $arrival
+            set arrival [slow_arrival $name/clk]
+            set step_delay [expr {max(5.0, $arrival - $before)}]
+        }
+        puts $report [format "%-8s %9.1f %9.1f %9.1f %9.1f %7d %6d" $name $insertion $arrival \
+            [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $target}] $steps $delays]
+    }
+    update_arrivals
+    puts $report [format "top registers: mean %.1f ps at the slow corner, %d delay buffers at the root" \
+        [mean_clock_arrival clk slow] $root_delays]
+    close $report
+    puts [exec cat $::reports/partition_clocks.rpt]
+
+    # The estimate is made again once the supplies are joined, or the
+    # repair that follows stops with EST-0104
+    global_connect
+    estimate_parasitics -placement
+}
