@@ -32,6 +32,9 @@ BACKEND_SDC_ot_bank  := constraints/common.sdc constraints/ot_bank_func.sdc cons
 BACKEND_SDC_ot_order := constraints/common.sdc constraints/ot_order_func.sdc constraints/ot_order_ports.sdc
 BACKEND_SDC_ot_top   := constraints/ot_top_func.sdc
 
+# The top hangs the partitions' clock pins on its tree
+CTS_TCL_ot_top := $(BACKEND_DIR)/partition_clock.tcl
+
 PARTITION_VIEWS_ot_top := $(BUILD_DIR)/ot_bank/views $(BUILD_DIR)/ot_order/views
 PARTITION_READY_ot_top := $(BUILD_DIR)/ot_bank/views/final $(BUILD_DIR)/ot_order/views/final
 PARTITION_GDS_ot_top   := $(BUILD_DIR)/ot_bank/final.gds $(BUILD_DIR)/ot_order/final.gds
@@ -62,7 +65,7 @@ $(BUILD_DIR)/%/stamps/scan: $(BUILD_DIR)/%/placed.odb FORCE
 	@$(STAMP) $@ $< $(BACKEND_DIR)/scan.py chains="$(SCAN_CHAINS_$*)" async="$(ASYNC_PORTS_$*)"
 
 $(BUILD_DIR)/%/stamps/cts: $(BUILD_DIR)/%/scan.odb $$(PARTITION_READY_$$*) FORCE
-	@$(STAMP) $@ $< $(BACKEND_DIR)/cts.tcl $(BACKEND_TCL) \
+	@$(STAMP) $@ $< $(BACKEND_DIR)/cts.tcl $(BACKEND_TCL) $(CTS_TCL_$*) \
 	    hold=$(BACKEND_HOLD_MARGIN) setup=$(BACKEND_SETUP_MARGIN)
 
 $(BUILD_DIR)/%/stamps/grt: $(BUILD_DIR)/%/cts.odb FORCE
