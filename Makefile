@@ -25,10 +25,10 @@ ci: lock-check rtl-check model-test xcheck place-check early-check
 lock-check:
 	$(SIGNOFF) lock
 
-# Testbench, design and mutants at every level
+# Testbench, design, coverage and mutants at every level
 rtl-check:
 	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,mutants \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,coverage,mutants \
 	      --out build/signoff/ci_$$level || exit 1; \
 	done
 
@@ -68,10 +68,79 @@ trace:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-signoff:
-	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) || exit 1; \
-	done
+# Every level is built to GDS and views first. The command and the project's
+# own checks then all run, and the target fails if any of them failed.
+signoff: $(addprefix gds-,$(LEVELS)) $(addprefix final-views-,$(LEVELS)) \
+         $(addprefix scan-shift-,$(LEVELS))
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Own checks on the final layouts
+# ---------------------------------------------------------------------------
+
+.PHONY: own-checks layout-check flat-timing
+
+own-checks: layout-check flat-timing
+
+# Utilization, pin sides, orientations, channels, keep-out, routing layers
+# and SLVT share, on each level's final database
+layout-check:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  openroad -threads 1 -no_splash -exit -python scripts/check_floorplan.py \
+	      --level $$level $(BUILD_DIR)/$$level/final.odb || status=1; \
+	done; \
+	exit $$status
+
+# Flat timing of all levels' final netlists and parasitics, in each mode at
+# each corner, one sta session each
+FLAT_DIR   := $(BUILD_DIR)/flat_timing
+FLAT_RUNS  := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+FLAT_INPUT := $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.v $(BUILD_DIR)/$(level)/final.spef) \
+              constraints/ot_top_func.sdc constraints/ot_top_shift.sdc scripts/flat_timing.tcl
+
+flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix .pass,$(FLAT_RUNS)))
+
+$(FLAT_DIR)/%.pass: $(FLAT_INPUT)
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $@
+	@BUILD=$(BUILD_DIR) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	    OUT=$(FLAT_DIR) sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    > $(FLAT_DIR)/$*.log 2>&1; \
+	tail -n 3 $(FLAT_DIR)/$*.log; \
+	tail -n 1 $(FLAT_DIR)/$*.log | grep -q ' PASS$$' && touch $@
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of every level
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+SDC_ot_bank  := constraints/common.sdc constraints/ot_bank_func.sdc constraints/ot_bank_shift.sdc \
+                constraints/ot_bank_ports.sdc
+SDC_ot_order := constraints/common.sdc constraints/ot_order_func.sdc constraints/ot_order_shift.sdc \
+                constraints/ot_order_ports.sdc
+SDC_ot_top   := constraints/ot_top_func.sdc constraints/ot_top_shift.sdc
+
+.PHONY: $(addprefix views-final-,$(LEVELS))
+
+views: $(addprefix views-final-,$(LEVELS))
+
+$(addprefix views-final-,$(LEVELS)): views-final-%: $(BUILD_DIR)/%/final.gds $(BUILD_DIR)/%/views/final
+	rm -rf $(HANDOFF_DIR)/$*
+	mkdir -p $(HANDOFF_DIR)/$*
+	cp $(BUILD_DIR)/$*/final.gds $(HANDOFF_DIR)/$*/$*.gds
+	cp $(BUILD_DIR)/$*/views/$*.lef $(HANDOFF_DIR)/$*/
+	cp $(BUILD_DIR)/$*/views/$*_slow.lib $(BUILD_DIR)/$*/views/$*_typical.lib \
+	   $(BUILD_DIR)/$*/views/$*_fast.lib $(HANDOFF_DIR)/$*/
+	cp $(BUILD_DIR)/$*/final.v $(HANDOFF_DIR)/$*/$*.v
+	cp $(BUILD_DIR)/$*/final.spef $(HANDOFF_DIR)/$*/$*.spef
+	cp $(SDC_$*) $(HANDOFF_DIR)/$*/
 
 clean:
 	rm -rf build/*

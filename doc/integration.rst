@@ -117,9 +117,12 @@ Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 5 fF loa
 6. Physical Views
 =================
 
-Each level is delivered as GDS, LEF, Liberty (slow and fast corners, each written in a session of
-its own), gate-level netlist, SPEF and SDC for each mode. The top's signal pins are on the edges
-given in the port document. Supplies enter on M9 at bump points 50 um apart. The 30 x 30 um
+Each level is delivered as GDS, LEF, Liberty (slow, typical and fast corners, each written in a
+session of its own), gate-level netlist, SPEF and SDC for each mode (``make views`` collects them
+under ``build/handoff``). The SDC files take their port budgets from the mean clock arrival at the
+registers with ``at_mean_arrival``, which ``/opt/signoff/sdc.tcl`` defines, so that file must be
+readable wherever they are read. The top's signal pins are on the edges given in the port
+document. Supplies enter on M9 at bump points 50 um apart. The 30 x 30 um
 thermal-sensor keep-out beside ``ot_order`` holds no cells and no signal routing on M1 to M7, and
 only the M8 and M9 straps pass over it.
 

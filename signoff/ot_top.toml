@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # ot_top.toml    Sign-off configuration of the top level
 # ---------------------------------------------------------------------------
-include = "signoff/ot_top.limits.toml"
+include = ["signoff/ot_top.limits.toml", "flow/top/power_sources.toml"]
 design  = "designs/ot_top.json"
 
 [files]
