@@ -53,7 +53,7 @@ The ports of ``ot_top`` are listed below. Widths are in bits.
    * - ``clk``
      - in
      - 1
-     - north
+     - south
      - Core clock, 800 MHz
    * - ``rst_n``
      - in

@@ -325,6 +325,24 @@ register, and the ``clk`` half of the crossing through two ``clk`` flops, 5 ``cl
 margin of one ``pclk`` cycle, the specification sets 4 ``pclk`` cycles (40 ns) and 16 ``clk``
 cycles for both.
 
+7.3 Clock Trees
+---------------
+
+Each partition builds its own tree from its ``clk`` pin, with every flop, clock gate and SRAM on
+one register tree. The SRAM clock pins are taken off the net while the tree is built and then
+driven by a buffer beside each pin, fed from the tree net whose leaf lies nearest, so that the
+SRAMs are clocked with the registers rather than ahead of them. A partition's insertion delay is
+written into its timing views as the minimum and maximum clock tree path.
+
+The top builds its tree for its own flops and clock gates with the partition clock pins taken off
+the net. Each partition pin is then fed from the end of the clock trunk, where the top's tree
+branches, through repeaters every 80 um and a buffer beside the pin. The target is that each
+partition's registers are clocked at the mean arrival of the top's registers, with the partition's
+insertion delay taken as the middle of its minimum and maximum clock tree path in the slow view.
+Delay buffers are added at the root of the top's tree while the latest partition is still late,
+and ahead of each pin buffer while a whole buffer still fits. The remaining error is written to
+the clock tree stage's report for each partition.
+
 8. Scan and Clock Gating
 ========================
 
@@ -394,7 +412,9 @@ port and the event transport to ``ot_order``. ``ot_order`` is in the east column
 south strip and the host ports, and close to square so that the issue-select loop's wires stay
 short. The 30 x 30 um thermal-sensor keep-out lies beside ``ot_order``, off the die centre, with a
 placement blockage and signal routing blockages on M1 to M7. Only the M8 and M9 straps pass over
-it. The APB registers and release distribution lie along the north edge.
+it. The APB registers and release distribution lie along the north edge. The core clock enters
+in the middle of the south edge, next to most of the top's registers and every partition clock
+pin, because the top has no horizontal routing layer over the banks.
 
 In each bank the two mask SRAMs are flush with the north corners, the west one in MY and the east
 one in R0, so that their pins face the datapath between them. The state SRAM is below the west mask

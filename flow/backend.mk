@@ -32,8 +32,12 @@ BACKEND_SDC_ot_bank  := constraints/common.sdc constraints/ot_bank_func.sdc cons
 BACKEND_SDC_ot_order := constraints/common.sdc constraints/ot_order_func.sdc constraints/ot_order_ports.sdc
 BACKEND_SDC_ot_top   := constraints/ot_top_func.sdc
 
-# The top hangs the partitions' clock pins on its tree
+# The top hangs the partitions' clock pins on its tree, and has a global
+# route stage of its own
 CTS_TCL_ot_top := $(BACKEND_DIR)/partition_clock.tcl
+GRT_TCL_ot_bank  := $(BACKEND_DIR)/grt.tcl
+GRT_TCL_ot_order := $(BACKEND_DIR)/grt.tcl
+GRT_TCL_ot_top   := $(FLOW_DIR)/top/grt.tcl
 
 PARTITION_VIEWS_ot_top := $(BUILD_DIR)/ot_bank/views $(BUILD_DIR)/ot_order/views
 PARTITION_READY_ot_top := $(BUILD_DIR)/ot_bank/views/final $(BUILD_DIR)/ot_order/views/final
@@ -69,7 +73,7 @@ $(BUILD_DIR)/%/stamps/cts: $(BUILD_DIR)/%/scan.odb $$(PARTITION_READY_$$*) FORCE
 	    hold=$(BACKEND_HOLD_MARGIN) setup=$(BACKEND_SETUP_MARGIN)
 
 $(BUILD_DIR)/%/stamps/grt: $(BUILD_DIR)/%/cts.odb FORCE
-	@$(STAMP) $@ $< $(BACKEND_DIR)/grt.tcl $(BACKEND_TCL) layer=$(MAX_LAYER_$*) \
+	@$(STAMP) $@ $< $(GRT_TCL_$*) $(BACKEND_TCL) layer=$(MAX_LAYER_$*) \
 	    hold=$(BACKEND_HOLD_MARGIN) setup=$(BACKEND_SETUP_MARGIN)
 
 $(BUILD_DIR)/%/stamps/route: $(BUILD_DIR)/%/grt.odb FORCE
@@ -110,7 +114,7 @@ $(BUILD_DIR)/%/cts.odb: $(BUILD_DIR)/%/stamps/cts
 
 $(BUILD_DIR)/%/grt.odb: $(BUILD_DIR)/%/stamps/grt
 	@echo "global route $*"
-	@$(call run,grt,$(backend_env) $(BACKEND_OPENROAD) $(BACKEND_DIR)/grt.tcl)
+	@$(call run,grt,$(backend_env) $(BACKEND_OPENROAD) $(GRT_TCL_$*))
 	@cat $(BUILD_DIR)/$*/reports/grt_timing.rpt
 
 $(BUILD_DIR)/%/route.odb: $(BUILD_DIR)/%/stamps/route

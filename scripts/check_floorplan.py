@@ -24,7 +24,7 @@ KEEPOUT_LAYERS            = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 
 TOP_PIN_SIDES = (
     ("upd_", "west"), ("wb_", "south"), ("cpl_", "south"), ("snp_", "east"), ("rsp_", "east"),
-    ("apb_", "north"), ("rel_", "north"), ("clk", "north"), ("rst_n", "north"),
+    ("apb_", "north"), ("rel_", "north"), ("clk", "south"), ("rst_n", "north"),
     ("pclk", "north"), ("presetn", "north"), ("scan_", "north"),
 )
 

@@ -118,10 +118,13 @@ proc balance_partition_clocks {partition_clocks} {
         [$feed findITerm Y] connect $net
         $pin connect $net
 
-        set steps [expr {int((abs($trunk_x - $x) + abs($trunk_y - $y)) / $span)}]
+        # The first repeater stands at the end of the trunk, so that the
+        # trunk carries only short stubs. With the first one 80 um out, its
+        # slew reached 174 ps at global route.
+        set steps [expr {int((abs($trunk_x - $x) + abs($trunk_y - $y)) / $span) + 1}]
         set source $trunk
         for {set step 1} {$step <= $steps} {incr step} {
-            set fraction [expr {double($step) / ($steps + 1)}]
+            set fraction [expr {double($step - 1) / $steps}]
             set repeat [place_buffer $repeater ${name}_clock_repeat_$step \
                 [expr {$trunk_x + $fraction * ($x - $trunk_x)}] [expr {$trunk_y + $fraction * ($y - $trunk_y)}]]
             [$repeat findITerm A] connect $source
@@ -158,7 +161,7 @@ proc balance_partition_clocks {partition_clocks} {
         lassign [$feed getLocation] x y
         set arrival [slow_arrival $name/clk]
         set delays 0
-        set step_delay 15.0
+        set step_delay 30.0
         while {$target - $insertion - $arrival > $step_delay / 2 && $delays < 24} {
             incr delays
             insert_before [list [$feed findITerm A]] $delay ${name}_clock_delay_$delays $x $y

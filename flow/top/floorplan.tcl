@@ -170,7 +170,13 @@ set_io_pin_constraint -pin_names $ports(east) -region right:$core_margin-$strip_
 set_io_pin_constraint -pin_names [ports_matching {wb_*}]  -region bottom:$south_xl-$south_xh
 set_io_pin_constraint -pin_names [ports_matching {cpl_*}] -region bottom:$order_xl-$order_xh
 set_io_pin_constraint -pin_names [ports_matching {rel_* apb_*}] -region top:$north_xl-$north_xh
-set_io_pin_constraint -pin_names [ports_matching {clk rst_n pclk presetn scan_*}] -region top:*
+set_io_pin_constraint -pin_names [ports_matching {rst_n pclk presetn scan_*}] -region top:*
+
+# The clock enters at the middle of the south strip, which holds most of the
+# top's registers and every partition clock pin. Entering from the north
+# edge, its trunk had to cross the banks, where the top has no horizontal
+# routing layer, and took 240 um detours at global route.
+set_io_pin_constraint -pin_names clk -region bottom:[expr {$banks_mid - 2}]-[expr {$banks_mid + 2}]
 
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -min_distance 2 -min_distance_in_tracks
 
@@ -288,6 +294,49 @@ foreach {label side cells pins} $port_registers {
         $label [llength $names] $area [ord::dbu_to_microns [expr {$x2 - $x1}]] \
         [ord::dbu_to_microns [expr {$y2 - $y1}]] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
 }
+
+# ---------------------------------------------------------------------------
+# Configuration registers
+# ---------------------------------------------------------------------------
+
+# The clk half of the APB registers holds the window base, which the update
+# decode at the west end of the south strip and the snoop decode at its east
+# end compare every cycle. Left to the placer, it followed the APB crossing
+# to the north edge, a bank's height and up to 250 um across from both, and
+# missed setup by 415 ps at global route. It is set out in a box in the south
+# strip east of the writeback port box, and only the crossing's paths, which
+# are bounded to a whole cycle, run north.
+set members {}
+foreach inst [$block getInsts] {
+    if {[string match u_apb_regs.* [$inst getName]]} { lappend members $inst }
+}
+if {![llength $members]} { utl::error FLW 6 "no configuration registers" }
+set area 0.0
+foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+set config_height [ord::microns_to_dbu $config_box_height_um]
+set config_width [ord::microns_to_dbu [expr {max($port_box_min_um, $area / $port_box_density / $config_box_height_um)}]]
+set x1 [ord::microns_to_dbu [expr {$south_xh + $config_box_gap_um}]]
+set y1 [expr {[$core_box yMin] + ([ord::microns_to_dbu $south_strip_um] - $config_height) / 2}]
+set names   [lsort -dictionary [lmap inst $members { $inst getName }]]
+set columns [expr {int(ceil(sqrt([llength $names] * double($config_width) / $config_height)))}]
+set rows    [expr {int(ceil([llength $names] / double($columns)))}]
+set index 0
+foreach name $names {
+    set inst [$block findInst $name]
+    set x [expr {$x1 + ($index % $columns) * ($config_width / $columns)}]
+    set y [expr {$y1 + ($index / $columns) * ($config_height / $rows)}]
+    set x [expr {[$core_box xMin] + (($x - [$core_box xMin]) / $site_w) * $site_w}]
+    set y [expr {[$core_box yMin] + (($y - [$core_box yMin]) / $site_h) * $site_h}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr index
+}
+utl::info FLW 7 [format "configuration registers %d cells, %.1f um2 in %.1f x %.1f um at (%.1f, %.1f)" \
+    [llength $names] $area [ord::dbu_to_microns $config_width] $config_box_height_um \
+    [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
 
 # ---------------------------------------------------------------------------
 # Taps

@@ -40,7 +40,7 @@ set pin_sides {
     rsp_     east
     apb_     north
     rel_     north
-    clk      north
+    clk      south
     rst_n    north
     pclk     north
     presetn  north
@@ -63,6 +63,8 @@ set port_registers {
 }
 set port_box_density    0.25
 set port_box_min_um     8.64
+set config_box_height_um 12.96
+set config_box_gap_um   4.32
 set register_masters    {^(DFF|SDF|ICG|DHL|DLL)}
 
 # ---------------------------------------------------------------------------

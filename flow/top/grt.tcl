@@ -1,0 +1,80 @@
+# ---------------------------------------------------------------------------
+# grt.tcl    Top global route, repair and a second route
+# ---------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/backend/setup.tcl
+read_stage cts
+
+set max_layer    $::env(MAX_LAYER)
+set hold_margin  $::env(HOLD_MARGIN)
+set setup_margin $::env(SETUP_MARGIN)
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2-$max_layer 0.25
+
+# Overflow is allowed here so that the run ends with its congestion report
+# and its count. The stage then fails on any overflow.
+proc route_overflow {log} {
+    set text [utl::redirectStringEnd]
+    puts $text
+    set file [open $log w]
+    puts $file $text
+    close $file
+    if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $text -> total]} {
+        utl::error FLW 30 "no overflow total in $log"
+    }
+    return $total
+}
+
+utl::redirectStringBegin
+global_route -congestion_report_file $reports/grt_congestion.rpt \
+    -congestion_iterations 50 -allow_congestion -verbose
+set overflow [route_overflow $reports/grt_route.log]
+
+# ---------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_stage grt_before_repair
+
+# Repair runs on the first route's parasitics, and the design is then routed
+# again in full. In incremental mode, repair_timing stopped twice on the top
+# with an edge usage of 65535 (GRT-0228, GRT-0229).
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+utl::redirectStringBegin
+global_route -congestion_report_file $reports/grt_incremental_congestion.rpt \
+    -congestion_iterations 50 -allow_congestion -verbose
+set overflow [route_overflow $reports/grt_incremental.log]
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+
+# The kit has no antenna rules and no diode, so any finding stops the run
+set antennas [check_antennas -report_file $reports/grt_antennas.rpt]
+if {$antennas} { utl::error FLW 31 "$antennas antenna violations after global route" }
+
+# ---------------------------------------------------------------------------
+# Result
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_stage grt
+set summary [open $reports/grt_timing.rpt a]
+puts $summary [format "%-8s %d" overflow $overflow]
+close $summary
+
+if {$overflow} {
+    write_db $build/grt_overflow.odb
+    utl::error FLW 32 "global route overflow $overflow: see $reports/grt_congestion.rpt"
+}
+write_db $build/grt.odb
