@@ -32,12 +32,15 @@ BACKEND_SDC_ot_bank  := constraints/common.sdc constraints/ot_bank_func.sdc cons
 BACKEND_SDC_ot_order := constraints/common.sdc constraints/ot_order_func.sdc constraints/ot_order_ports.sdc
 BACKEND_SDC_ot_top   := constraints/ot_top_func.sdc
 
-# The top hangs the partitions' clock pins on its tree, and has a global
-# route stage of its own
-CTS_TCL_ot_top := $(BACKEND_DIR)/partition_clock.tcl
+# The top hangs the partitions' clock pins on its tree, and has global
+# route and post-route repair stages of its own
+CTS_TCL_ot_top   := $(BACKEND_DIR)/partition_clock.tcl
 GRT_TCL_ot_bank  := $(BACKEND_DIR)/grt.tcl
 GRT_TCL_ot_order := $(BACKEND_DIR)/grt.tcl
 GRT_TCL_ot_top   := $(FLOW_DIR)/top/grt.tcl
+ECO_TCL_ot_bank  := $(BACKEND_DIR)/eco.tcl
+ECO_TCL_ot_order := $(BACKEND_DIR)/eco.tcl
+ECO_TCL_ot_top   := $(FLOW_DIR)/top/eco.tcl
 
 PARTITION_VIEWS_ot_top := $(BUILD_DIR)/ot_bank/views $(BUILD_DIR)/ot_order/views
 PARTITION_READY_ot_top := $(BUILD_DIR)/ot_bank/views/final $(BUILD_DIR)/ot_order/views/final
@@ -80,7 +83,7 @@ $(BUILD_DIR)/%/stamps/route: $(BUILD_DIR)/%/grt.odb FORCE
 	@$(STAMP) $@ $< $(BACKEND_DIR)/route.tcl $(BACKEND_TCL) layer=$(MAX_LAYER_$*)
 
 $(BUILD_DIR)/%/stamps/eco: $(BUILD_DIR)/%/route.odb FORCE
-	@$(STAMP) $@ $< $(BACKEND_DIR)/eco.tcl $(BACKEND_TCL) layer=$(MAX_LAYER_$*) \
+	@$(STAMP) $@ $< $(ECO_TCL_$*) $(BACKEND_TCL) layer=$(MAX_LAYER_$*) \
 	    hold=$(ECO_HOLD_MARGIN) setup=$(ECO_SETUP_MARGIN)
 
 $(BUILD_DIR)/%/stamps/final: $(BUILD_DIR)/%/eco.odb FORCE
@@ -124,7 +127,7 @@ $(BUILD_DIR)/%/route.odb: $(BUILD_DIR)/%/stamps/route
 
 $(BUILD_DIR)/%/eco.odb: $(BUILD_DIR)/%/stamps/eco
 	@echo "repair on extracted parasitics $*"
-	@$(call run,eco,$(backend_env) $(BACKEND_OPENROAD) $(BACKEND_DIR)/eco.tcl)
+	@$(call run,eco,$(backend_env) $(BACKEND_OPENROAD) $(ECO_TCL_$*))
 	@cat $(BUILD_DIR)/$*/reports/eco_before_timing.rpt $(BUILD_DIR)/$*/reports/eco_checks.rpt
 
 $(BUILD_DIR)/%/final.odb: $(BUILD_DIR)/%/stamps/final

@@ -56,7 +56,10 @@ with pytest, KLayout's Python module (`$PYTHON_EXE`), and the ASAP7 platform und
 | `make trace` | Checks the workload's port trace against the Python reference model |
 | `make model` | Runs the Murphi protocol models |
 | `make place-ot_bank place-ot_order top-place` | The flow through detailed placement |
-| `make signoff` | Sign-off at every level |
+| `make gds-ot_bank gds-ot_order gds-ot_top` | The flow to GDS (scan, clock tree, routing, repair, fill) |
+| `make signoff` | Builds every level to GDS, views and scan shift, runs the sign-off command at every level, then `make own-checks` |
+| `make own-checks` | The project's own checks on the final layouts: `layout-check` (utilization, pin sides, orientations, channels, keep-out, routing layers, SLVT share) and `flat-timing` (both modes at the slow, typical and fast corners, in `sta`) |
+| `make views` | Collects the hand-off views of every level in `build/handoff` |
 
 ## Layout
 
