@@ -92,7 +92,8 @@
       "+test=early +seed=7",
       "+test=notices +seed=8",
       "+test=protocol +seed=9",
-      "+test=corners +seed=10"
+      "+test=corners +seed=10",
+      "+test=reuse +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

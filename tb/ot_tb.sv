@@ -166,6 +166,7 @@ module ot_tb;
   localparam int BLOCKED_LIMIT     = 7;
   localparam int TABLE_ENTRIES     = 48;
   localparam int FIRST_BOGUS_ID    = TABLE_ENTRIES;
+  localparam int DRAIN_SLACK       = 16;
 
   // ==========================================================================
   // Failure reporting
@@ -2498,6 +2499,70 @@ module ot_tb;
     wait_quiet();
   endtask
 
+  // Release writebacks held back until the walk has ended, then completed
+  // one a cycle. A bank takes a waiting notice in its next slot pair, ahead
+  // of all other work, so the notices of a single bank must drain at one
+  // per two cycles. With several banks only the released lines are checked.
+  task automatic notice_drain(logic [13:0] base, int bank_mask, int count);
+    logic [8:0] tag;
+    int banks;
+    int prior;
+    int first_cpl;
+    int length;
+    int limit;
+    int id;
+    tag   = 9'h1E0 + 9'(bank_mask);
+    banks = 0;
+    for (int b = 0; b < 4; b++) begin
+      if (bank_mask[b]) begin
+        banks++;
+        for (int i = 0; i < count; i++) make_dirty(make_addr(base, tag, 256 + i, b));
+      end
+    end
+    wait_quiet();
+
+    cpl_min      = 1;
+    cpl_max      = 1;
+    cpl_park_new = 1'b1;
+    prior        = acc_wb;
+    start_release(make_addr(base, tag, 256, 0), 6'd8);
+    wait_wb_stopped();
+    cpl_park_new = 1'b0;
+    if (acc_wb - prior != banks * count) begin
+      fail($sformatf("release of %0d dirty lines issued %0d writebacks", banks * count, acc_wb - prior));
+    end
+
+    prior = last_cpl_cycle;
+    unpark_all();
+    while (last_cpl_cycle == prior) @(posedge clk);
+    first_cpl = last_cpl_cycle;
+    wait_release();
+    length = rel_last_end - first_cpl;
+    limit  = 2 * count + DRAIN_SLACK;
+    $display("notices of %0d release writebacks in banks %b drained in %0d cycles", banks * count,
+             4'(bank_mask), length);
+    if (banks == 1 && length > limit) begin
+      fail($sformatf("notices of %0d release writebacks in banks %b took %0d cycles, limit %0d",
+                     banks * count, 4'(bank_mask), length, limit));
+    end
+
+    // Every released line is clean-owned
+    cpl_min = 20;
+    cpl_max = 40;
+    for (int b = 0; b < 4; b++) begin
+      if (bank_mask[b]) begin
+        for (int i = 0; i < count; i++) id = send_snoop(make_addr(base, tag, 256 + i, b), 2'd0);
+      end
+    end
+    wait_quiet();
+    for (int b = 0; b < 4; b++) begin
+      if (bank_mask[b]) begin
+        for (int i = 0; i < count; i++) send_update(make_addr(base, tag, 256 + i, b), OP_EVICT);
+      end
+    end
+    wait_quiet();
+  endtask
+
   task automatic test_notices();
     logic [13:0] base;
     base = 14'h26B;
@@ -2509,6 +2574,10 @@ module ot_tb;
       notice_backlog(base, bank, 1'b0);
     end
     check_registers("after notice backlogs");
+    for (int bank = 0; bank < 4; bank++) notice_drain(base, 1 << bank, 40);
+    notice_drain(base, 4'hF, 10);
+    notice_drain(base, 4'hC, 16);
+    check_registers("after notice drains");
     cpl_min = 20;
     cpl_max = 40;
     small_releases(base);
@@ -2825,6 +2894,93 @@ module ot_tb;
   endtask
 
   // ==========================================================================
+  // Identifier reuse
+  // ==========================================================================
+  // One bank evicts line by line. Each identifier that it used is completed
+  // at once, and the next bank then issues a recall, so that its new
+  // reservation is normally that identifier. A stray completion for it while
+  // it is only reserved must be counted. The next bank then spends it on an
+  // eviction that is held back, so the first bank's identifiers climb
+  // through the table.
+  task automatic handover_ladder(logic [13:0] base, int bank, int steps);
+    logic [8:0] tag;
+    int other;
+    int prior;
+    int used;
+    int reused;
+    int id;
+    other  = (bank + 1) % 4;
+    tag    = 9'h0C0 + 9'(bank);
+    reused = 0;
+    for (int i = 0; i < steps; i++) begin
+      send_update(make_addr(base, tag, i, bank), OP_FILL_OWNED);
+      send_update(make_addr(base, tag, 64 + i, other), OP_FILL_OWNED);
+      send_update(make_addr(base, tag, 128 + i, other), OP_FILL_OWNED);
+    end
+    wait_quiet();
+    cpl_min = 4;
+    cpl_max = 12;
+
+    for (int i = 0; i < steps; i++) begin
+      // Eviction held back, then completed
+      cpl_park_new = 1'b1;
+      prior        = acc_wb;
+      send_update(make_addr(base, tag, i, bank), OP_EVICT);
+      wait_wb(prior);
+      cpl_park_new = 1'b0;
+      used         = last_wb_id;
+      wait_settled();
+      cpl_parked[used] = 1'b0;
+      wait_settled();
+
+      // The next bank recalls a line and is granted a new identifier
+      id = send_snoop(make_addr(base, tag, 64 + i, other), 2'd1);
+      wait_settled();
+      stray_sweep($sformatf("after identifier %0d left bank %0d", used, bank));
+
+      cpl_park_new = 1'b1;
+      prior        = acc_wb;
+      send_update(make_addr(base, tag, 128 + i, other), OP_EVICT);
+      wait_wb(prior);
+      cpl_park_new = 1'b0;
+      if (last_wb_id == used) reused++;
+      wait_settled();
+    end
+    $display("reuse: %0d of %0d evictions in bank %0d took the identifier last used by bank %0d",
+             reused, steps, other, bank);
+    unpark_all();
+    wait_quiet();
+  endtask
+
+  // A stray completion offered from the start of a core reset is taken in
+  // the first cycle that cpl_ready is high again, and counted once.
+  task automatic completion_across_reset(bit apb_too, int id);
+    fork
+      core_reset(apb_too);
+      begin
+        wait_cycles(2);
+        cpl_cur.due    = cycle;
+        cpl_cur.id     = 6'(id);
+        cpl_cur.serial = -1;
+        cpl_cur_valid  = 1'b1;
+      end
+    join
+    while (cpl_cur_valid) @(posedge clk);
+    wait_quiet();
+    check_registers("after a completion across a reset");
+  endtask
+
+  task automatic test_reuse();
+    logic [13:0] base;
+    base = 14'h17D;
+    configure(base);
+    for (int bank = 0; bank < 4; bank++) handover_ladder(base, bank, 40);
+    check_registers("after identifier reuse");
+    completion_across_reset(1'b0, 18);
+    completion_across_reset(1'b1, 47);
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
   initial begin : run
@@ -2842,6 +2998,7 @@ module ot_tb;
       "notices":  test_notices();
       "corners":  test_corners();
       "protocol": test_protocol();
+      "reuse":    test_reuse();
       default:    fail({"unknown test ", test_name});
     endcase
     wait_cycles(10);
