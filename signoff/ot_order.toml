@@ -39,3 +39,12 @@ input_ns  = [0.0, 0.85]
 output_ns = [0.0, 0.85]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
+
+# The error bit of a snoop response is set by the top for an undefined snoop
+# type, and such a snoop never reaches the ordering partition. The bit stays
+# in the partition's response port so that the response has one format at
+# both levels.
+[[allow]]
+what   = "constant_output"
+names  = ["rsp_data[19]"]
+reason = "the top sets the error bit of a response; the partition never answers an undefined snoop type"

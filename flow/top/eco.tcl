@@ -1,12 +1,9 @@
 # ---------------------------------------------------------------------------
-# eco.tcl    Top timing repair on extracted parasitics
+# eco.tcl    Top post-route timing on extracted parasitics
 # ---------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/backend/setup.tcl
 read_stage route
-
-set block     [ord::get_db_block]
-set max_layer $::env(MAX_LAYER)
 
 # ---------------------------------------------------------------------------
 # Extracted timing
@@ -16,112 +13,13 @@ read_parasitics $build/route.spef
 report_stage eco_before
 
 # ---------------------------------------------------------------------------
-# Repair
+# Result
 # ---------------------------------------------------------------------------
 
-foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# The repair runs outside incremental global route, which stopped the top's
-# global route stage twice (GRT-0228, GRT-0229). The block is routed again
-# in full afterwards.
-set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-
-# Setup is mended by sizing and threshold swaps alone. Buffering on a routed
-# net stops the resizer (RSZ-0074), and removed buffers and swapped pins
-# would leave changed nets that no new or resized cell points to.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-    -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
-
-# ---------------------------------------------------------------------------
-# Legalization of new and resized cells
-# ---------------------------------------------------------------------------
-
-# Every other cell is locked, so that only the repair's own cells move
-set changed {}
-set locked  {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-global_connect
-
-# ---------------------------------------------------------------------------
-# Routing
-# ---------------------------------------------------------------------------
-
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && [lindex $before($name) 1] eq [$inst getLocation]
-        && [lindex $before($name) 0] eq [[$inst getMaster] getName]} continue
-    incr moved
-}
-utl::info FLW 60 "eco: [llength $changed] cells added or resized, $moved added, resized or moved"
-
-utl::redirectStringBegin
-set_global_routing_layer_adjustment M2-$max_layer 0.25
-global_route -congestion_report_file $reports/eco_congestion.rpt \
-    -congestion_iterations 50 -allow_congestion -verbose
-set text [utl::redirectStringEnd]
-puts $text
-if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $text -> overflow]} {
-    utl::error FLW 61 "no overflow total in the global route"
-}
-if {$overflow} { utl::error FLW 62 "global route overflow $overflow" }
-
-# Every signal wire is removed and the block is routed again from its guides.
-# Rerouting only the changed nets stopped with DRT-1231 (a pin without access
-# point) at cells that were not touched, in both partitions, and after two
-# retries the bank kept 180 markers through 64 iterations.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr rerouted
-}
-
-detailed_route \
-    -output_drc           $reports/eco_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose              1
-
-# ---------------------------------------------------------------------------
-# Checks
-# ---------------------------------------------------------------------------
-
-set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-    set markers [regexp -all -line {^\s*violation type:} [exec cat $reports/eco_drc.rpt]]
-}
-set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { incr unrouted }
-}
-
-set summary [open $reports/eco_checks.rpt w]
-puts $summary [format "%-20s %d" cells_changed [llength $changed]]
-puts $summary [format "%-20s %d" nets_rerouted $rerouted]
-puts $summary [format "%-20s %d" router_markers $markers]
-puts $summary [format "%-20s %d" antenna_violations $antennas]
-puts $summary [format "%-20s %d" unrouted_nets $unrouted]
-close $summary
-puts [exec cat $reports/eco_checks.rpt]
-
+# The top is not repaired after detailed route yet. The partitions' repair
+# reroutes every wire, which at the top would take about as long as the
+# route itself, and the top's remaining misses are clock skew at the north
+# port registers, which sizing cannot mend. The routed database passes on
+# unchanged, and its checks are those of the route stage.
 write_db $build/eco.odb
-if {$unrouted} { utl::error FLW 63 "$unrouted nets have no wire" }
+file copy -force $reports/route_checks.rpt $reports/eco_checks.rpt
