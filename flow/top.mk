@@ -26,7 +26,7 @@ TOP_COMMON = $(TOP_SCRIPTS)/setup.tcl $(TOP_SCRIPTS)/settings.tcl \
              flow/common/setup.tcl flow/common/kit.tcl flow/common/timing.tcl $(TOP_SDC) \
              $(wildcard $(addsuffix /*.lef,$(TOP_VIEWS)) $(addsuffix /*.lib,$(TOP_VIEWS)))
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-timing top-sources top-image top-check
+.PHONY: top-synth top-floorplan top-pdn top-place top-timing top-sources top-image top-final-image top-check
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -80,6 +80,13 @@ top-image: $(TOP_BUILD)/placed.odb
 	FLOW_DIR=flow BUILD=$(TOP_BUILD) openroad -threads 1 -no_init -no_splash -exit $(TOP_SCRIPTS)/picture.tcl \
 	    > $(TOP_BUILD)/logs/picture.log 2>&1 || (tail -n 30 $(TOP_BUILD)/logs/picture.log; exit 1)
 	BUILD=$(TOP_BUILD) DESIGN=ot_top $(PYTHON_EXE) $(TOP_SCRIPTS)/picture.py
+
+# The same picture of the final database
+top-final-image: $(TOP_BUILD)/final.odb
+	FLOW_DIR=flow BUILD=$(TOP_BUILD) STAGE=final openroad -threads 1 -no_init -no_splash -exit \
+	    $(TOP_SCRIPTS)/picture.tcl > $(TOP_BUILD)/logs/picture_final.log 2>&1 || \
+	    (tail -n 30 $(TOP_BUILD)/logs/picture_final.log; exit 1)
+	BUILD=$(TOP_BUILD) DESIGN=ot_top STAGE=final $(PYTHON_EXE) $(TOP_SCRIPTS)/picture.py
 
 top-check: $(TOP_BUILD)/placed.odb
 	openroad -threads 1 -no_splash -exit -python scripts/check_floorplan.py \

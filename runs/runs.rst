@@ -204,3 +204,23 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 0
      - not read
      - bank_route
+   * - S1
+     - ot_bank
+     - sign-off, SIGNOFF PASS
+     - +6.0
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 1,532.9
+     - first_full_pass
+   * - S2
+     - ot_order
+     - final, GDS
+     - -2.0
+     - -2.0
+     - +5.4
+     - 0
+     - 0
+     - not read
+     - first_full_pass

@@ -1,9 +1,11 @@
 # ---------------------------------------------------------------------------
-# picture.tcl    Instance boxes of a placed database for its picture
+# picture.tcl    Instance boxes of a database for its picture
 # ---------------------------------------------------------------------------
 
 set build $::env(BUILD)
-read_db $build/placed.odb
+set stage placed
+if {[info exists ::env(STAGE)]} { set stage $::env(STAGE) }
+read_db $build/$stage.odb
 set block [ord::get_db_block]
 set scale [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -27,6 +29,8 @@ foreach inst [$block getInsts] {
         set kind macro
     } elseif {[string match TAPCELL* $master]} {
         set kind tap
+    } elseif {[[$inst getMaster] isFiller] || [string match DECAP* $master]} {
+        continue
     } else {
         set kind cell
     }

@@ -107,7 +107,7 @@ view.max_hier()
 view.zoom_fit()
 die = next(box for kind, _, box in rows if kind == "die")
 scale = SIZE_PX / max(die[2] - die[0], die[3] - die[1])
-out = os.path.join(build, "reports", "placed.png")
+out = os.path.join(build, "reports", os.environ.get("STAGE", "placed") + ".png")
 view.save_image(out, int(scale * (die[2] - die[0])), int(scale * (die[3] - die[1])))
 for position, name in enumerate(groups):
     print(f"picture: {name:<24} {counts[name]:>6} cells  #{PALETTE[position % len(PALETTE)]:06x}")

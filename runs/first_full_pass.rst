@@ -1,0 +1,141 @@
+=====================================
+Run Record: First Full Pass S1 to S3
+=====================================
+
+1. Setting
+==========
+
+Every level was taken from its RTL through placement, scan stitching, clock-tree synthesis, global
+route, detailed route, post-route repair on extracted parasitics, fill, final database, GDS, views
+and scan shift (``make gds-LEVEL final-views-LEVEL scan-shift-LEVEL``, 4 threads a stage), and the
+sign-off command was then run in full on each level (``signoff run signoff/LEVEL.toml -j 4``).
+The RTL is that of commit d5cef7a. Figures after detailed route use the parasitics that the flow
+extracted and read back, and the SRAM figures rest on their typical-only models, so they are
+estimates.
+
+2. ot_bank (S1)
+===============
+
+The bank's RTL has not changed since its first routed run (runs/bank_route.rst). Its clock-tree
+stage was run again after the top's changes to ``flow/backend/cts.tcl``, gave the same database,
+and the later stages were kept. The sign-off run (``build/signoff/ot_bank``) ended::
+
+    PASS  slack        36 of 36 items passed, 84 s
+    PASS  clocks       10 of 10 items passed, 336 s
+    PASS  ir           2 of 2 items passed, 656 s
+    PASS  drc          3 of 3 items passed, 816 s
+    PASS  mutants      2 of 2 items passed, 855 s
+    SIGNOFF PASS ot_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures were recorded in runs/signoff.csv with ``--record``. The main ones are below.
+
+.. list-table:: ot_bank sign-off figures
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Setup slack, slow, func
+     - +6.0 ps
+   * - Hold slack, fast, func
+     - +2.4 ps
+   * - Clock latency (slow) and skew
+     - 270.5 ps, 40.5 ps
+   * - Placed cells, cell area
+     - 11,134, 1,532.9 um2
+   * - Utilization (cells, taps and macros over core)
+     - 56.8%
+   * - Wire length, router markers
+     - 77,415 um, 0
+   * - Power on the workload, static IR drop
+     - 16.35 mW (14.38 mW in the SRAMs), 0.31%
+   * - Line and branch coverage, mutants
+     - 100%, 100%, 96.7% (control 95%)
+
+The project's layout check (``scripts/check_floorplan.py``) on the final database failed on
+utilization: 56.8% against the specification's 54% (within 2 points). The core was sized for 53.4%
+at placement; the clock tree added 2,036 hold buffers and global route 213 more. Every other target
+of that script passed, SLVT at 0.8% of cells.
+
+3. ot_order (S2)
+================
+
+3.1 Notice Acceptance
+---------------------
+
+With 48 table entries, the first detailed route of ``ot_order`` missed setup by 53.8 ps (TNS
+-1,943 ps) on every path from ``ntc_ready`` to an entry's ``notice_pending`` flop::
+
+    Startpoint: ntc_ready[3] (input port clocked by clk)
+    Endpoint: u_pwt/g_entry[5].u_entry/notice_pending$_SDFFE_PP0P_
+                                 -53.8   slack (VIOLATED)
+
+The input arrives 850 ps into the cycle, and the acceptance fanned out through the bank select of
+all 48 entries. The capture flops also sat 57 ps ahead of the mean register arrival, on the
+ungated part of the tree. The acceptance is now registered in ``u_notice`` and reaches its entry
+one cycle later, and the entry in flight stays masked from the next pick until then (commit
+d5cef7a). This is not a restructuring of the issue-select loop, and it is not cycle-exact by
+design: a release writeback's entry is freed one cycle later. All bench runs pass, with the
+throughput at 112% (111% before) and both latencies unchanged.
+
+.. list-table:: ot_order after detailed route, slow corner
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - RTL
+     - Setup WNS / TNS (ps)
+     - Hold WNS, fast (ps)
+   * - Acceptance in the same cycle (previous session)
+     - -53.8 / -1,943.3
+     - +3.8
+   * - Registered acceptance
+     - -8.6 / -15.9
+     - +4.6
+
+3.2 Mutants
+-----------
+
+On this RTL the sign-off mutant run (``build/signoff/ord_rtl``) met both bars, so the pending row
+for the ordering partition's mutants was removed. Six mutants survived it. Two are now caught by
+new bench cases, each confirmed on a copy of the RTL with that fault planted: a bank's held
+writeback identifier matched for another bank's entry (``test=reuse``) and an inverted notice
+acceptance for bank 2 (drain-rate check in ``test=notices``). The other four could not be caught
+from the ports and registers, and are listed here as a known weakness of the bench:
+
+.. list-table:: Surviving ordering-partition mutants
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Reason it is not seen
+   * - ``cpl_ready`` held at 1 in reset (``ot_order_pwt.sv``)
+     - The top's completion port register stays in reset until the bank clear walk ends, about
+       256 cycles after the partition, so nothing can reach the partition while it differs.
+   * - Entry 39's ``is_free`` stuck at 0 in the ``early`` clear
+     - ``early`` is only set while the entry is reserved, and a reserved entry leaves that state
+       only by allocation, which clears ``early`` as well.
+   * - Bank 0's notice line register reloaded every cycle
+     - Takes effect only while a bank-0 notice waits for ``ntc_ready``. The top's two-entry
+       buffer on that path always empties in the cycle after it fills, so no bench run and no
+       cycle model of the path (20,000 random arrival patterns) showed a wait.
+   * - Entry 16 reading bank 2 or 3's notice register instead of its own
+     - Can only lose a notice while a bank 0 or 1 notice waits, which never happens for the
+       same reason. The rest is a shift of about one cycle in when entry 16's notice leaves.
+
+3.3 Route and Sign-off
+----------------------
+
+The registered acceptance was routed to GDS (``build/ot_order``, 138 minutes on 4 threads, of which
+the detailed route and the full reroute of the post-route repair took about 80). Global route had
+no overflow, and the router left no markers, antenna faults or unrouted nets. The post-route repair
+added or resized 7 cells and left one path 2.0 ps short, from a bank input register to the response
+valid flop. The final report::
+
+    corner    setup_wns  setup_tns   hold_wns   hold_tns
+    slow           -2.0       -2.0       29.7        0.0
+    fast          166.9        0.0        5.4        0.0
+    cells    23827, SLVT 0.4 %, LVT 38.0 %
+    clk      slow  registers 4249 latency min 258.4 mean 278.2 max 299.7
+
+The four scan chains (4,249 flops, 1,062 or 1,063 each) shift clean. The layout check failed on
+utilization, 57.7% against the specification's 52%, and passed every other target.
