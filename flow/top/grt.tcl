@@ -6,7 +6,6 @@ source $::env(FLOW_DIR)/backend/setup.tcl
 read_stage cts
 
 set max_layer    $::env(MAX_LAYER)
-set hold_margin  $::env(HOLD_MARGIN)
 set setup_margin $::env(SETUP_MARGIN)
 
 # ---------------------------------------------------------------------------
@@ -44,10 +43,11 @@ report_stage grt_before_repair
 
 # Repair runs on the first route's parasitics, and the design is then routed
 # again in full. In incremental mode, repair_timing stopped twice on the top
-# with an edge usage of 65535 (GRT-0228, GRT-0229).
+# with an edge usage of 65535 (GRT-0228, GRT-0229). Hold is left as the clock
+# tree stage repaired it: here its repair of 1,144 endpoints (129 ps at the
+# north port registers) had not ended after 50 minutes.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 utl::redirectStringBegin
