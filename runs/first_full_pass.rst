@@ -139,3 +139,70 @@ valid flop. The final report::
 
 The four scan chains (4,249 flops, 1,062 or 1,063 each) shift clean. The layout check failed on
 utilization, 57.7% against the specification's 52%, and passed every other target.
+
+4. ot_top (S3)
+==============
+
+4.1 Clock Tree
+--------------
+
+The first clock-tree trial on the placed top left the partition clock pins on the clock net. The
+tree builder put them and the 30 clock gates on a macro tree and balanced the register tree
+against it with 144 delay buffers, for a mean register latency of 1,202 ps at the slow corner and
+-95 ps of hold. The partition pins now leave the net before the tree is built, and
+``flow/backend/partition_clock.tcl`` feeds each of them from the end of the clock trunk, with
+delay buffers at the tree root and ahead of each pin buffer until the partition's registers (pin
+arrival plus the middle of its view's clock tree paths) sit at the mean of the top's own.
+
+Two more trials showed what the top's routing allows. The partitions block M1 to M6, and M7 is
+vertical, so the top has no horizontal layer over the banks. With the clock pin on the north
+edge, beside the ordering partition, the trunk crossed bank 3 and took about 240 um of detour at
+global route, and the latency rose from 446 ps to 787 ps mean (1,381 ps max) between the tree
+stage and global route. The clock pin now enters in the middle of the south edge, where most
+registers and every partition clock pin lie. In the same trials the window base register, in
+the clk half of the APB registers, followed the APB crossing to the north edge and missed setup
+into both port decodes by 415 ps. Those registers are now held in a box in the south strip.
+Repair under incremental global route stopped twice with an edge usage of 65535 (GRT-0228,
+GRT-0229), so the top's global route stage repairs on the first route's parasitics and then
+routes again in full.
+
+The clock-tree stage of the final run balanced the partitions as below (slow corner, before the
+timing repair of that stage).
+
+.. list-table:: Partition clock balance, ot_top clock-tree stage
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Partition
+     - Insertion (ps)
+     - Pin arrival (ps)
+     - Registers (ps)
+     - Error (ps)
+   * - u_bank0
+     - 252.0
+     - 217.0
+     - 469.1
+     - -9.3
+   * - u_bank1
+     - 252.0
+     - 229.5
+     - 481.5
+     - +3.2
+   * - u_bank2
+     - 252.0
+     - 236.4
+     - 488.4
+     - +10.1
+   * - u_bank3
+     - 252.0
+     - 235.1
+     - 487.1
+     - +8.8
+   * - u_order
+     - 246.7
+     - 224.8
+     - 471.5
+     - -6.8
+
+The top's own registers had a mean of 478.3 ps, with two delay buffers at the tree root. After
+the stage's repair the top met setup within 3.0 ps and hold with 4.7 ps at the fast corner.

@@ -1,0 +1,101 @@
+# ---------------------------------------------------------------------------
+# flat_timing.tcl    Flat timing of the routed hierarchy in sta
+# ---------------------------------------------------------------------------
+
+# Run as: sta -no_init -no_splash -exit scripts/flat_timing.tcl, with
+# FLOW_HOME, BUILD (the build folder), MODE (func or shift), CORNER (slow,
+# typical or fast) and OUT (report folder) in the environment. The last line
+# is "flat timing MODE CORNER PASS" or "... FAIL". Any error before it ends
+# the run without that line, which the caller counts as a failure.
+
+set build  $::env(BUILD)
+set mode   $::env(MODE)
+set corner $::env(CORNER)
+set out    $::env(OUT)
+file mkdir $out
+
+set ::env(FLOW_DIR) flow
+source flow/common/kit.tcl
+
+# ---------------------------------------------------------------------------
+# Libraries and netlists
+# ---------------------------------------------------------------------------
+
+foreach lib [concat [kit_cell_libs $corner] [kit_sram_libs]] {
+    read_liberty $lib
+}
+
+set partitions {
+    u_bank0 ot_bank
+    u_bank1 ot_bank
+    u_bank2 ot_bank
+    u_bank3 ot_bank
+    u_order ot_order
+}
+
+foreach level {ot_bank ot_order ot_top} {
+    foreach suffix {v spef} {
+        if {![file exists $build/$level/final.$suffix]} {
+            error "missing $build/$level/final.$suffix"
+        }
+    }
+}
+read_verilog $build/ot_bank/final.v
+read_verilog $build/ot_order/final.v
+read_verilog $build/ot_top/final.v
+link_design ot_top
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+read_spef $build/ot_top/final.spef
+foreach {instance level} $partitions {
+    read_spef -path $instance $build/$level/final.spef
+}
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc constraints/ot_top_$mode.sdc
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+set prefix $out/${mode}_$corner
+report_parasitic_annotation > $prefix.annotation.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $prefix.setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $prefix.hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $prefix.electrical.rpt
+
+# Every loaded net must carry parasitics
+set annotation [read [set file [open $prefix.annotation.rpt]]]
+close $file
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "unreadable parasitic annotation report $prefix.annotation.rpt"
+}
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_tns  [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+set setup_ends [sta::endpoint_violation_count max]
+set hold_ends  [sta::endpoint_violation_count min]
+
+set summary [open $prefix.summary.rpt w]
+puts $summary [format "%-6s %-8s %10s %10s %8s %10s %10s %8s %12s" mode corner \
+    setup_wns setup_tns failing hold_wns hold_tns failing unannotated]
+puts $summary [format "%-6s %-8s %10.1f %10.1f %8d %10.1f %10.1f %8d %12d" $mode $corner \
+    $setup $setup_tns $setup_ends $hold $hold_tns $hold_ends $unannotated]
+close $summary
+puts [exec cat $prefix.summary.rpt]
+
+if {$setup < 0 || $hold < 0 || $unannotated > 0} {
+    puts "flat timing $mode $corner FAIL"
+} else {
+    puts "flat timing $mode $corner PASS"
+}
