@@ -43,8 +43,11 @@ proc place_buffer {master name x y} {
     return $inst
 }
 
+# A net never takes the name of the buffer that drives it, because Verilog
+# keeps instances and nets in one name space: the final netlist of the first
+# full pass failed to compile for the scan shift simulation.
 proc new_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $net setSigType CLOCK
     return $net
 }
