@@ -206,3 +206,114 @@ timing repair of that stage).
 
 The top's own registers had a mean of 478.3 ps, with two delay buffers at the tree root. After
 the stage's repair the top met setup within 3.0 ps and hold with 4.7 ps at the fast corner.
+
+5. Own Checks
+=============
+
+``make layout-check`` runs ``scripts/check_floorplan.py`` on each level's final database. It now
+also holds every level to the specification's SLVT share (at most 28% of cells), and it reads
+routed wires along their paths: the keep-out and routing-layer checks had used a wire iterator
+that the OpenDB Python module does not have, so they could not have passed on any routed
+database. The SLVT check was seen to fail on a copy of the placed bank with every logic cell
+swapped to SLVT::
+
+    FAIL ot_bank slvt: 6482 of 8444 cells SLVT (76.8%, at most 28)
+
+The clock slew named in the specification's scan and clock-tree rules is not checked by a script
+of the project's own. The top's SDC limits every net to 150 ps with ``set_max_transition`` on the
+design, and the sign-off command's electrical check holds every pin to it at each corner and
+mode, clock pins included.
+
+4.2 Route, GDS and Sign-off
+---------------------------
+
+The top was routed to M7 with no global-route overflow, and the router left no markers, antenna
+faults or unrouted nets. Its post-route stage only times the extracted database, and its global
+route stage left hold as the clock-tree stage repaired it (the repair of 1,144 hold endpoints on
+the global-route parasitics had not ended after 50 minutes). The final report::
+
+    corner    setup_wns  setup_tns   hold_wns   hold_tns
+    slow          -74.8      -99.7      -16.8      -52.4
+    fast          277.0        0.0      -54.7    -9887.2
+    cells    16904, SLVT 1.8 %, LVT 39.9 %
+    clk      slow  registers 2665 latency min 476.1 mean 544.8 max 622.4
+
+The hold misses are at the north port registers (release and APB inputs), whose clock arrives up
+to 80 ps after the mean at global route, now that the clock enters on the south edge. The scan
+shift simulation of the top could not be built: the partition clock script had named each net
+after the buffer that drives it, which Verilator rejects. The script is fixed, and the top must
+be rebuilt from its clock-tree stage to take the fix.
+
+The sign-off run (``build/signoff/ot_top``) ended::
+
+    SIGNOFF FAIL ot_top (not signed off): 15 passed; failed: gatesim, equiv, rtl, structure,
+    crossings, routing, power, ir, drc, parasitics, slack, clocks, electrical, record; open: levels
+
+The failures were not read in detail in this session and are the next work. Several of the
+netlist checks likely share the naming fault above.
+
+6. Flat Timing
+==============
+
+``make flat-timing`` timed all levels' final netlists and SPEF together in sta. Every run failed,
+and 1,025 drivers carried no parasitics in each, which was not diagnosed in this session.
+
+.. list-table:: Flat timing
+   :header-rows: 1
+   :widths: 12 14 18 18 18 20
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold failing
+     - Unannotated drivers
+   * - func
+     - slow
+     - -74.8
+     - -17.6
+     - 38
+     - 1,025
+   * - func
+     - typical
+     - +183.4
+     - -39.7
+     - 273
+     - 1,025
+   * - func
+     - fast
+     - +286.3
+     - -64.3
+     - 542
+     - 1,025
+   * - shift
+     - slow
+     - +14,711.4
+     - +5.9
+     - 0
+     - 1,025
+   * - shift
+     - typical
+     - +14,792.1
+     - -32.2
+     - 9
+     - 1,025
+   * - shift
+     - fast
+     - +14,839.7
+     - -50.7
+     - 32
+     - 1,025
+
+7. RTL Freeze
+=============
+
+The RTL is frozen at commit d5cef7a. Later RTL changes need a reason from a report, a review or a
+failing test, and coverage runs in CI from this commit on.
+
+8. Not Checked
+==============
+
+The top's scan chains were not shifted, its sign-off failures and the unannotated drivers of flat
+timing were not diagnosed, and the top has no post-route repair. The own layout check was not run
+on the top's final database.

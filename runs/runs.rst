@@ -224,3 +224,13 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 0
      - not read
      - first_full_pass
+   * - S3
+     - ot_top
+     - final, GDS, sign-off FAIL
+     - -74.8
+     - -99.7
+     - -54.7
+     - 0
+     - 0
+     - 2,537.2
+     - first_full_pass

@@ -8,36 +8,45 @@ snoop arrived. It is built in ASAP7 for 800 MHz at the slow corner, as four trac
 
 ![Placed top level](runs/images/ot_top_placed.png)
 
-The design is **not signed off**. It is placed at full size at every level, with placed timing
-met at the slow corner, and the bank has been routed to GDS. The sign-off command has not
-yet been run in full at any level. The RTL is not frozen.
+The design is **not signed off**. Every level is routed to GDS at full size. `ot_bank` passes the
+sign-off command in full (SIGNOFF PASS). `ot_order` misses setup on one path by 1.95 ps, and the
+top misses setup and hold at its north port registers, whose clock arrives well after the mean
+(runs/first_full_pass.rst). The open items stand in `tb/pending`.
+
+The RTL is frozen at commit d5cef7a. Later RTL changes need a reason from a report, a review or a
+failing test, and coverage runs in CI.
 
 ## Targets and results
 
-The targets of the specification are listed against the measured results below. Placement
-figures use ideal clocks and placement parasitics, so they are estimates of the routed result.
+The targets of the specification are listed against the measured results below. The SRAMs have a
+typical view only, so every routed figure that includes them is an estimate.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, slow corner, placed | 800 MHz | ot_bank worst slack +22.9 ps, ot_order +10.0 ps, ot_top +212.6 ps | runs/bank_queue_gates.rst, runs/partition_placement.rst, runs/top_placement.rst |
-| Core clock, routed, extracted | 800 MHz | ot_bank +5.1 ps setup, +2.3 ps hold (fast), GDS; ot_order -53.8 ps after detailed route (input path from ntc_ready), repair under way | runs/bank_route.rst, runs/backend_first.rst |
+| Core clock, slow corner, sign-off | 800 MHz | ot_bank +6.0 ps setup, +2.4 ps hold (fast); ot_order -1.95 ps setup (one endpoint), +5.4 ps hold; ot_top -74.8 ps setup, -54.7 ps hold (fast), not repaired after route | sign-off runs S1, S2, S3 |
+| Flat timing across the hierarchy | met in both modes | missed in every mode and corner (func slow -74.8 ps setup, func fast -64.3 ps hold) | `make flat-timing`, runs/first_full_pass.rst |
 | Issue-select loop slack, placed | positive | +277.0 ps (clear), +393.0 ps (pick) | ot_order placement, PWT_ENTRIES 48 |
-| Throughput, updates plus snoops | at least 100% of one a cycle | 111% | bench run `test=workload,seed=1` |
+| Throughput, updates plus snoops | at least 100% of one a cycle | 112% | bench run `test=workload,seed=1` |
 | Unblocked snoop latency | 10 cycles | 9 | bench run `test=latency,seed=2` |
 | Blocked snoop latency after completion | 7 cycles | 5 | bench run `test=latency,seed=2` |
-| Mutants caught, all modules | 26 of 30 | ot_bank 29, ot_top 26, ot_order 25 (open) | sign-off mutant runs, tb/pending |
-| Line and branch coverage | 90% | passes at every level | sign-off coverage runs |
-| SLVT share | at most 28% of cells | ot_bank 5.7%, ot_order 0.5% | placement |
-| Utilization | bank 54%, ordering 52% | 53.4%, 52.2% | placement |
-| Channels between partitions | at most 12 um | 11.07 um | top placement, scripts/check_floorplan.py |
-| Cells, placed | about 119,000 | about 65,500 (4 x 8,444 + 20,600 + 11,317) | placement; see below |
-| Routing layers | partitions M6, top M7 | M6 on the routed ot_order; top not routed | runs/backend_first.rst |
-| Static IR drop | 2.5% (0.5% per partition, 2.0% top) | not run | |
-| Scan shift, 50 MHz | all chains | ot_bank's four chains shift clean; ot_order's did on its 40-entry netlist; top not yet | runs/bank_route.rst |
+| Mutants caught, all modules | 26 of 30 | ot_bank 29, ot_order 26, ot_top 26 | sign-off runs |
+| Line and branch coverage | 90% | ot_bank 100%, 100%; passes at every level | sign-off runs |
+| SLVT share | at most 28% of cells | ot_bank 0.8%, ot_order 0.4%, ot_top 1.8% (flow report) | `make layout-check` on the final databases |
+| Utilization | bank 54%, ordering 52% | 56.8%, 57.7% (missed, hold buffers) | `make layout-check` on the final databases |
+| Channels between partitions | at most 12 um | 11.07 um | `make layout-check` |
+| Cells, placed | about 119,000 | about 102,200 (4 x 11,134 + 23,827 + 16,904) | sign-off runs; see below |
+| Routing layers | partitions M6, top M7 | met at every level | `make layout-check` |
+| Static IR drop | 2.5% (0.5% per partition, 2.0% top) | ot_bank 0.31%, ot_order 0.20%, ot_top failed, not read | sign-off runs |
+| Scan shift, 50 MHz | all chains | ot_bank and ot_order shift clean; the top's netlist did not compile (net and buffer names clash, fixed in the flow, not rebuilt) | `make scan-shift-LEVEL` |
 
-The cell count falls well short of the planned 119,000. The banks map to about 8,400 placed cells
+The cell count falls well short of the planned 119,000. The banks map to about 11,100 placed cells
 against an estimate of 22,000, and PWT_ENTRIES, already at its maximum of 48, cannot close the
 gap. The planned size should be corrected to the measured one, and nothing was added to reach it.
+
+The top's SDC limits the slew of every net, clock nets included, to 150 ps with
+`set_max_transition` on the design (not `-clock_path`). The sign-off command's electrical check
+holds every pin to it at each corner and mode, and its clocks check holds clock pins to 60 ps at
+the typical corner, so the project has no script of its own for clock slew.
 
 ## Tools
 
