@@ -342,19 +342,27 @@ utl::info FLW 7 [format "configuration registers %d cells, %.1f um2 in %.1f x %.
 # Taps
 # ---------------------------------------------------------------------------
 
-# The tap inserter cuts rows only at macros. Rows through the keep-out are
-# split first, with the macro halo around it, so that no tap or endcap lands
-# inside it and no rail is left on its edge without a strap.
+# Rows are split around the keep-out and every partition, each grown by the
+# macro halo, before taps go in. The tap inserter left the row under each
+# partition's south edge whole, and its M2 rail then ran through all five
+# partitions' obstructions (ten shorts at the first sign-off).
 set halo [ord::microns_to_dbu $macro_halo_um]
-lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
-set keepout_x1 [expr {$keepout_x1 - $halo}]
-set keepout_y1 [expr {$keepout_y1 - $halo}]
-set keepout_x2 [expr {$keepout_x2 + $halo}]
-set keepout_y2 [expr {$keepout_y2 + $halo}]
+set blocked [list $keepout]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $keepout_y1 || [$box yMin] >= $keepout_y2} continue
-    if {[$box xMax] <= $keepout_x1 || [$box xMin] >= $keepout_x2} continue
+    set cuts {}
+    foreach area $blocked {
+        lassign $area x1 y1 x2 y2
+        if {[$box yMax] <= $y1 - $halo || [$box yMin] >= $y2 + $halo} continue
+        if {[$box xMax] <= $x1 - $halo || [$box xMin] >= $x2 + $halo} continue
+        lappend cuts [list [expr {$x1 - $halo}] [expr {$x2 + $halo}]]
+    }
+    if {![llength $cuts]} continue
     set row_site [$row getSite]
     set step     [$row_site getWidth]
     set name     [$row getName]
@@ -364,14 +372,20 @@ foreach row [$block getRows] {
     set row_y    [$box yMin]
     odb::dbRow_destroy $row
 
-    set west_sites [expr {($keepout_x1 - $row_x1) / $step}]
-    if {$west_sites > 0} {
-        odb::dbRow_create $block ${name}_west $row_site $row_x1 $row_y $orient HORIZONTAL $west_sites $step
+    set x     $row_x1
+    set piece 0
+    foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut cut_x1 cut_x2
+        set sites [expr {($cut_x1 - $x) / $step}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_$piece $row_site $x $row_y $orient HORIZONTAL $sites $step
+            incr piece
+        }
+        set x [expr {max($x, $row_x1 + (($cut_x2 - $row_x1 + $step - 1) / $step) * $step)}]
     }
-    set east_x     [expr {$row_x1 + (($keepout_x2 - $row_x1 + $step - 1) / $step) * $step}]
-    set east_sites [expr {($row_x2 - $east_x) / $step}]
-    if {$east_sites > 0} {
-        odb::dbRow_create $block ${name}_east $row_site $east_x $row_y $orient HORIZONTAL $east_sites $step
+    set sites [expr {($row_x2 - $x) / $step}]
+    if {$sites > 0} {
+        odb::dbRow_create $block ${name}_$piece $row_site $x $row_y $orient HORIZONTAL $sites $step
     }
 }
 

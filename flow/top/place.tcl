@@ -33,8 +33,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Repair
 # ---------------------------------------------------------------------------
 
+# Every port gets its own buffer, as in the partitions. At the first
+# sign-off 38 inputs met logic directly, and one tie cell drove eight
+# apb_prdata outputs at a slew of 0.70 ns. Case analysis on scan_en is
+# lifted so that its port is buffered too.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 estimate_parasitics -placement
 repair_design
+repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
+set_case_analysis 0 [get_ports scan_en]
+
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps
 write_db $build/repair.odb
 
