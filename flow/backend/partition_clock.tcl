@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# partition_clock.tcl    Partition clock pins hung on the built tree
+# partition_clock.tcl    Top register tree trim and partition clock pins
 # ---------------------------------------------------------------------------
 
 # Middle of the min and max clock tree path of a partition's slow view, in ps
@@ -66,6 +66,159 @@ proc insert_before {terms master name x y} {
     return $buffer
 }
 
+# Registers and clock-gate pins below a clock net
+proc clock_sinks_below {net} {
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst   [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set output [[$inst findITerm GCLK] getNet]
+        } elseif {[string match BUF* $master]} {
+            set output [[$inst findITerm Y] getNet]
+        } else {
+            if {[$term getMTerm] ne "NULL" && [[$term getMTerm] getName] eq "CLK"} {
+                lappend sinks [$inst getName]/CLK
+            }
+            continue
+        }
+        if {$output ne "NULL"} { lappend sinks {*}[clock_sinks_below $output] }
+    }
+    return $sinks
+}
+
+# The tree builder's delay buffers on the path from the root to a pin,
+# nearest the pin first
+proc delay_buffers_above {pin_name} {
+    set buffers {}
+    set term [[ord::get_db_block] findITerm $pin_name]
+    while {$term ne "NULL"} {
+        set net [$term getNet]
+        if {$net eq "NULL"} break
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[string match delaybuf_* [$inst getName]]} { lappend buffers $inst }
+        set term [$inst findITerm A]
+        if {$term eq "NULL"} { set term [$inst findITerm CLK] }
+    }
+    return $buffers
+}
+
+proc remove_clock_buffer {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach term [$output getITerms] {
+        if {[$term getInst] ne $inst} { lappend loads $term }
+    }
+    foreach term $loads {
+        $term disconnect
+        $term connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Slow arrival of every register clock pin, with the mean
+proc register_arrivals {} {
+    update_arrivals
+    set rows {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        if {![dict exists $corners slow]} continue
+        set term [sta::sta_to_db_pin $pin]
+        if {$term eq "NULL" || $term eq ""} continue
+        lappend rows [list [sta::time_sta_ui [dict get $corners slow]] \
+            [[$term getInst] getName]/[[$term getMTerm] getName]]
+    }
+    return [list [mean_clock_arrival clk slow] [lsort -real -index 0 $rows]]
+}
+
+# The tree builder gives the ungated registers a tree of their own behind
+# five delay buffers, matched to the gated branches, and then buffers its
+# long wires. The ungated registers, few and spread over the die, came out
+# from 17 ps before to 78 ps after the mean at the slow corner, over the
+# port skew limit. Delay buffers come off the latest register's path while
+# it is late, and leaves whose registers are all early then get delay
+# buffers ahead of their driver.
+proc trim_register_tree {limit floor} {
+    set block [ord::get_db_block]
+    set delay [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set report {}
+
+    set removed 0
+    while {$removed < 8} {
+        lassign [register_arrivals] mean rows
+        if {$removed == 0} {
+            lappend report [format "registers before trim: %.1f to %.1f ps, mean %.1f ps" \
+                [lindex $rows 0 0] [lindex $rows end 0] $mean]
+        }
+        set table [dict create]
+        foreach row $rows { dict set table [lindex $row 1] [lindex $row 0] }
+
+        # The latest register with a delay buffer that can go
+        set chosen ""
+        foreach row [lreverse $rows] {
+            lassign $row ps pin
+            if {$ps - $mean <= $limit} break
+            foreach buffer [delay_buffers_above $pin] {
+                set name [$buffer getName]
+                set step [expr {[slow_arrival $name/Y] - [slow_arrival $name/A]}]
+                set earliest 1e9
+                foreach sink [clock_sinks_below [[$buffer findITerm Y] getNet]] {
+                    if {[dict exists $table $sink]} { set earliest [expr {min($earliest, [dict get $table $sink])}] }
+                }
+                if {$earliest - $step >= $mean - $floor} {
+                    set chosen $buffer
+                    break
+                }
+            }
+            if {$chosen ne ""} break
+        }
+        if {$chosen eq ""} break
+        remove_clock_buffer $chosen
+        incr removed
+    }
+
+    # Leaf drivers and the latest arrival among their registers
+    set added 0
+    for {set round 0} {$round < 6} {incr round} {
+        lassign [register_arrivals] mean rows
+        set latest [dict create]
+        foreach row $rows {
+            lassign $row ps pin
+            set net [[$block findITerm $pin] getNet]
+            foreach term [$net getITerms] {
+                if {![$term isOutputSignal]} continue
+                set driver [$term getInst]
+                set key [$driver getName]
+                if {![dict exists $latest $key] || [dict get $latest $key] < $ps} { dict set latest $key $ps }
+            }
+        }
+        set early 0
+        dict for {key ps} $latest {
+            if {$ps >= $mean - $limit} continue
+            set driver [$block findInst $key]
+            set input [$driver findITerm A]
+            if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+            if {$input eq "NULL"} continue
+            lassign [$driver getLocation] x y
+            insert_before [list $input] $delay ${key}_skew_delay_$round $x $y
+            incr early
+            incr added
+        }
+        if {!$early} break
+    }
+    lassign [register_arrivals] mean rows
+    lappend report [format "registers after trim: %.1f to %.1f ps, mean %.1f ps, %d delay buffers removed, %d added at leaves" \
+        [lindex $rows 0 0] [lindex $rows end 0] $mean $removed $added]
+    return $report
+}
+
 # Each partition's registers should see the clock at the mean arrival of the
 # top's own registers. Every partition is fed from the end of the clock trunk,
 # where the top's tree branches, by repeaters every 80 um and a buffer beside
@@ -75,6 +228,7 @@ proc insert_before {terms master name x y} {
 # of the top's tree, and delay buffers ahead of each pin buffer then take up
 # the rest.
 proc balance_partition_clocks {partition_clocks} {
+    set trim [trim_register_tree 20.0 100.0]
     set db       [ord::get_db]
     set block    [ord::get_db_block]
     set drive    [$db findMaster BUFx12f_ASAP7_75t_R]
@@ -156,6 +310,7 @@ proc balance_partition_clocks {partition_clocks} {
 
     # Delay ahead of each pin buffer while a whole buffer still fits
     set report [open $::reports/partition_clocks.rpt w]
+    foreach line $trim { puts $report $line }
     puts $report [format "%-8s %9s %9s %9s %9s %7s %6s" partition insertion pin_ps regs_ps error \
         repeats delays]
     foreach partition $partitions {
