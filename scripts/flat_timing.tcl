@@ -66,7 +66,7 @@ read_sdc constraints/ot_top_$mode.sdc
 # ---------------------------------------------------------------------------
 
 set prefix $out/${mode}_$corner
-report_parasitic_annotation > $prefix.annotation.rpt
+report_parasitic_annotation -report_unannotated > $prefix.annotation.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
     > $prefix.setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $prefix.hold.rpt
@@ -75,9 +75,45 @@ report_check_types -max_slew -max_capacitance -violators > $prefix.electrical.rp
 # Every loaded net must carry parasitics
 set annotation [read [set file [open $prefix.annotation.rpt]]]
 close $file
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "unreadable parasitic annotation report $prefix.annotation.rpt"
 }
+incr listed $partial
+
+# A driver with no load has no wire to extract: the tree builder's dummy
+# loads (clkload*) and unread input ports. Only loaded ones count, wholly
+# or partly unannotated.
+set unannotated 0
+set unloaded 0
+set section ""
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} continue
+    # Drivers stand one space in; the loads below a partial one, two
+    if {$section eq "" || ![regexp {^ (\S.*)$} $line -> name]} continue
+    set name [string trim $name]
+    set pins [get_pins -quiet $name]
+    if {[llength $pins]} {
+        set net [get_nets -quiet -of_objects $pins]
+    } else {
+        set ports [get_ports -quiet $name]
+        if {![llength $ports]} { error "unannotated driver $name is neither a pin nor a port" }
+        # A port's net takes the port's name; an unread input has none
+        set net [get_nets -quiet $name]
+    }
+    set loads 0
+    if {[llength $net]} {
+        set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+            + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+    }
+    if {$loads} { incr unannotated } else { incr unloaded }
+}
+if {$unannotated + $unloaded != $listed} {
+    error "$listed unannotated drivers listed, $unannotated + $unloaded read"
+}
+set file [open $prefix.annotation.rpt a]
+puts $file "$unannotated unannotated drivers have loads, $unloaded have none"
+close $file
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
