@@ -1,9 +1,12 @@
 # ---------------------------------------------------------------------------
-# eco.tcl    Top post-route timing on extracted parasitics
+# eco.tcl    Top repair on extracted parasitics after detailed route
 # ---------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/backend/setup.tcl
 read_stage route
+
+set block     [ord::get_db_block]
+set max_layer $::env(MAX_LAYER)
 
 # ---------------------------------------------------------------------------
 # Extracted timing
@@ -13,13 +16,132 @@ read_parasitics $build/route.spef
 report_stage eco_before
 
 # ---------------------------------------------------------------------------
-# Result
+# Repair
 # ---------------------------------------------------------------------------
 
-# The top is not repaired after detailed route yet. The partitions' repair
-# reroutes every wire, which at the top would take about as long as the
-# route itself, and the top's remaining misses are clock skew at the north
-# port registers, which sizing cannot mend. The routed database passes on
-# unchanged, and its checks are those of the route stage.
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2-$max_layer 0.25
+global_route -start_incremental
+
+# Sizing and threshold swaps only for setup, as in the partitions
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+
+# ---------------------------------------------------------------------------
+# Legalization of new and resized cells
+# ---------------------------------------------------------------------------
+
+set changed {}
+set locked  {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+
+# Nets on every added, resized or moved cell lose their wires
+set touched [dict create]
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 1] eq [$inst getLocation]
+        && [lindex $before($name) 0] eq [[$inst getMaster] getName]} continue
+    incr moved
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+utl::info FLW 60 "eco: [llength $changed] cells added or resized, $moved added, resized or moved, [dict size $touched] nets to reroute"
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+proc overflow_of {text} {
+    if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $text -> overflow]} {
+        utl::error FLW 61 "no overflow total in the global route"
+    }
+    return $overflow
+}
+
+# The top's incremental route stopped on GRT-0228 and GRT-0229 at the global
+# route stage, so a failure here falls back to a full global route
+utl::redirectStringBegin
+set failed [catch {global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt \
+    -allow_congestion -verbose} message]
+set text [utl::redirectStringEnd]
+puts $text
+if {$failed} {
+    utl::warn FLW 64 "incremental global route failed ($message), routing globally in full"
+    utl::redirectStringBegin
+    global_route -congestion_report_file $reports/eco_congestion.rpt -allow_congestion -verbose
+    set text [utl::redirectStringEnd]
+    puts $text
+}
+set overflow [overflow_of $text]
+if {$overflow} { utl::error FLW 62 "global route overflow $overflow after the repair" }
+
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set rerouted [dict size $touched]
+
+# A partial reroute can stop on DRT-1231 (a pin without access point) at
+# cells that were not touched; every wire is then routed again
+if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+    utl::warn FLW 65 "partial detailed route failed ($message), routing every net again"
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+    detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+}
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+set markers 0
+if {[file exists $reports/eco_drc.rpt]} {
+    set markers [regexp -all -line {^\s*violation type:} [exec cat $reports/eco_drc.rpt]]
+}
+set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+
+set summary [open $reports/eco_checks.rpt w]
+puts $summary [format "%-20s %d" cells_changed [llength $changed]]
+puts $summary [format "%-20s %d" nets_rerouted $rerouted]
+puts $summary [format "%-20s %d" router_markers $markers]
+puts $summary [format "%-20s %d" antenna_violations $antennas]
+puts $summary [format "%-20s %d" unrouted_nets $unrouted]
+close $summary
+puts [exec cat $reports/eco_checks.rpt]
+
 write_db $build/eco.odb
-file copy -force $reports/route_checks.rpt $reports/eco_checks.rpt
+if {$unrouted} { utl::error FLW 63 "$unrouted nets have no wire" }
+if {$markers} { utl::error FLW 66 "$markers router markers after the repair" }
