@@ -234,3 +234,13 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 0
      - 2,537.2
      - first_full_pass
+   * - S4
+     - ot_top
+     - global route (rebuilt from floorplan)
+     - -45.4
+     - -233.8
+     - -78.4
+     - 0
+     - not run
+     - not read
+     - top_rebuild

@@ -1,0 +1,230 @@
+==========================================
+Run Record: Top Sign-off Misses, Rebuild S4
+==========================================
+
+1. Setting
+==========
+
+The first full sign-off of ``ot_top`` (run S3, ``build/signoff/ot_top``) failed 14 checks. This
+record reads each failure from its report, names the cause, and gives the change made for it. The
+top was then rebuilt from its floorplan with those changes (run S4). The rebuild reached global
+route in the time available; its detailed route, post-route repair, GDS and sign-off have not run.
+The partitions were not rebuilt, and their databases and views are those of runs S1 and S2.
+
+2. First Top Sign-off, Read
+===========================
+
+.. list-table:: ot_top sign-off S3, failed checks
+   :header-rows: 1
+   :widths: 14 38 48
+
+   * - Check
+     - Finding
+     - Cause and change
+   * - gatesim, equiv, rtl, structure, crossings, power, ir
+     - Errored, not judged. Yosys stopped on the final netlist: the cell ``clock_root_delay_1``
+       bore the name of a net.
+     - The partition clock nets took the names of their buffers. Nets are now named
+       ``NAME_net`` (``flow/backend/partition_clock.tcl``).
+   * - parasitics
+     - 22 of 18,087 loaded nets with no or partial parasitics, all partition clock nets.
+     - Same name clash: the SPEF could not tell the net from the cell.
+   * - routing
+     - 10 shorts of VDD to the M2 obstruction of each partition.
+     - The tap inserter left the row under each partition's south edge whole (``ROW_140``, 1.08
+       to 374.76 um at y 38.88 um), so the top's M1 and M2 rails ran through all five
+       partitions. Rows are now split around each partition and the keep-out, grown by the
+       macro halo, before taps go in (``flow/top/floorplan.tcl``). In the rebuilt grid database
+       no row and no VDD rail lies over a partition.
+   * - drc
+     - 2,199 markers of V1.S.1, all at y 178.2 to 179.3 um over the banks.
+     - The same whole rows near the banks' north edges: the top's rail vias sat beside the
+       banks' own at a spacing below 27 nm. Same change.
+   * - electrical
+     - 213 pins over the 150 ps slew limit at SS, the worst eight ``apb_prdata`` outputs at
+       0.70 ns; 38 ports met logic with no buffer.
+     - One tie cell drove eight constant read-data outputs, and the top did not buffer its
+       ports. Every top port now gets a buffer (332 inputs, 246 outputs), and ties are split
+       (12 more), as in the partitions (``flow/top/place.tcl``). The remaining internal slews
+       (up to 0.23 ns on partition inputs) had no post-route repair; not yet addressed.
+   * - clocks
+     - Port skew 77.6 ps at SS against 62.5 (8 of 650 port registers, the release port
+       registers at 622.4 ps against a mean of 544.8 ps). Clock slew 87.4 ps at TT against 60 at
+       9 registers of ``g_stage[3]`` on one leaf buffer.
+     - See section 3. The slew on that leaf is not yet addressed.
+   * - slack
+     - Setup -74.8 ps (SS, 6 endpoints, into a clock-gate enable of ``g_stage[0]``); hold
+       -34.9 ps at FF (167 endpoints, shift paths into ``g_stage[3]``).
+     - The top had no post-route repair. ``flow/top/eco.tcl`` now repairs on the extracted
+       parasitics as the partitions do and reroutes only the changed nets, falling back to a
+       full route where an incremental one stops. Not yet run.
+   * - levels
+     - ``ot_order`` reads SIGNOFF OPEN.
+     - Its one setup endpoint, 1.95 ps short, is still open.
+   * - record
+     - No row for ``ot_top`` in runs/signoff.csv.
+     - Recorded once the top's other checks pass.
+
+3. Top Clock Tree
+=================
+
+The stock tree builder gives the ungated registers (valid and ready bits, reset synchronizers,
+release control; 208 of 2,665) a tree of their own behind five delay buffers, matched against the
+gated branches, and then buffers their long wires. These registers are few and spread over the
+die, so on the first pass's clock-tree database they came out from 462.7 to 558.5 ps at the slow
+corner against a mean of 480.4 ps.
+
+Four tree-builder settings were tried on the first pass's scan database, tree alone, no partition
+pins and no repair (``clock_tree_synthesis`` with and without ``-balance_levels``, with
+``-distance_between_buffers 60``, and with ``-sink_clustering_max_diameter 40
+-sink_clustering_size 20``). None moved the ungated registers: the latest stood 70.4, 70.4, 74.1
+and 85.2 ps after the mean.
+
+The top's clock step now trims that tree before the partition pins are hung
+(``trim_register_tree`` in ``flow/backend/partition_clock.tcl``). Delay buffers come off the
+latest register's path while it is more than 20 ps after the mean, and leaves whose registers are
+all more than 20 ps early then get delay buffers ahead of their driver.
+
+.. list-table:: Register clock arrivals, slow corner
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Database
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Max - mean
+   * - S3 clock-tree stage, as built
+     - 449.0
+     - 480.4
+     - 558.5
+     - +78.1
+   * - S3 clock-tree stage, trimmed (trial, 4 removed, 107 added)
+     - 456.3
+     - 481.4
+     - 498.4
+     - +17.0
+   * - S4 clock-tree stage, before trim
+     - 393.1
+     - 410.5
+     - 485.7
+     - +75.2
+   * - S4 clock-tree stage, trimmed (8 removed, 150 added)
+     - 368.2
+     - 388.2
+     - 424.0
+     - +35.8
+   * - S4 clock-tree stage, after partition pins and repair
+     - 439.6
+     - 463.4
+     - 500.7
+     - +37.3
+
+The S4 figures come from ``build/ot_top/reports/partition_clocks.rpt`` and ``cts_timing.rpt``.
+After repair the clock-tree stage read setup +6.3 ps (slow) and hold +3.1 ps (fast), with 2,513
+hold buffers. The port skew is judged by sign-off on the routed database, which S4 has not
+reached.
+
+.. list-table:: Partition clock balance, S4 clock-tree stage (slow corner)
+   :header-rows: 1
+   :widths: 16 16 16 16 16 10 10
+
+   * - Partition
+     - Insertion (ps)
+     - Pin (ps)
+     - Registers (ps)
+     - Error (ps)
+     - Repeaters
+     - Delays
+   * - u_bank0
+     - 252.0
+     - 216.3
+     - 468.3
+     - +5.7
+     - 3
+     - 0
+   * - u_bank1
+     - 252.0
+     - 206.0
+     - 458.0
+     - -4.7
+     - 2
+     - 1
+   * - u_bank2
+     - 252.0
+     - 213.0
+     - 465.0
+     - +2.4
+     - 1
+     - 3
+   * - u_bank3
+     - 252.0
+     - 211.7
+     - 463.7
+     - +1.1
+     - 1
+     - 3
+   * - u_order
+     - 246.7
+     - 224.1
+     - 470.8
+     - +8.2
+     - 2
+     - 2
+
+The placed top is pictured in ``runs/images/ot_top_placed_s4.png``: the rows now stop a halo
+short of every partition.
+
+4. Global Route
+===============
+
+The global route stage (``build/ot_top/logs/grt.log``) routed with no overflow after its repair
+and second route, on 437,678 um of wire. Its figures, from the stage's reports:
+
+.. list-table:: ot_top S4 global route
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Point
+     - Setup, slow (ps)
+     - Hold, slow (ps)
+     - Hold, fast (ps)
+   * - First route, before repair
+     - -478.8 (TNS -20,658.7)
+     - -76.0
+     - -95.6
+   * - After repair and second route
+     - -45.4 (TNS -233.8)
+     - -22.6
+     - -78.4
+   * - S3, same point, for comparison
+     - -12.6
+     - -27.8
+     - -89.4
+
+The worst setup paths run from ``u_bank0`` to ``u_order``, across the die. The worst hold paths
+lie inside ``u_release`` at the north edge, from its ungated control registers to its gated
+sample registers (-78.4 ps at the fast corner); global-route parasitics put the register clock at
+488.4 to 659.6 ps (mean 552.2 ps) at the slow corner, against 439.6 to 500.7 ps at the clock-tree
+stage. The north gated branch runs late on the routed estimate, and the trim moved the ungated
+registers beside it earlier, so hold between them is worse there. The global route stage repairs
+no hold; the post-route stage is meant to.
+
+5. Flat Timing
+==============
+
+``scripts/flat_timing.tcl`` counted 1,025 unannotated drivers on the first pass. Listed, 1,004
+were the tree builder's dummy clock loads (``clkload*``) and 18 unread ``apb_pwdata`` inputs, none
+with a load, and a further 22 drivers were partly unannotated: the partition clock nets named like
+their buffers. The script now lists the drivers, counts only those with loads, wholly or partly
+unannotated, and fails on any. Run on the first pass's databases (func, slow) it reads 22 and
+fails, as it should; the timing figures are unchanged (setup -74.8 ps, hold -17.6 ps). Flat
+timing has not run on the S4 top, which has no final database.
+
+6. Not Run
+==========
+
+- S4 detailed route, post-route repair (``flow/top/eco.tcl`` has not run once), fill, GDS,
+  views, scan shift and sign-off of the top; flat timing on S4.
+- The clock slew at the ``g_stage[3]`` leaf and the internal signal slews over 150 ps.
+- The ``ot_order`` setup endpoint 1.95 ps short.

@@ -11,7 +11,10 @@ snoop arrived. It is built in ASAP7 for 800 MHz at the slow corner, as four trac
 The design is **not signed off**. Every level is routed to GDS at full size. `ot_bank` passes the
 sign-off command in full (SIGNOFF PASS). `ot_order` misses setup on one path by 1.95 ps, and the
 top misses setup and hold at its north port registers, whose clock arrives well after the mean
-(runs/first_full_pass.rst). The open items stand in `tb/pending`.
+(runs/first_full_pass.rst). The top's sign-off failures have been read and their causes changed
+in the flow (rows over the partitions, unbuffered ports, clock nets named like their buffers, an
+unbalanced register tree, no post-route repair); the top rebuilt with those changes has reached
+global route only (runs/top_rebuild.rst). The open items stand in `tb/pending`.
 
 The RTL is frozen at commit d5cef7a. Later RTL changes need a reason from a report, a review or a
 failing test, and coverage runs in CI.
