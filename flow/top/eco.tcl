@@ -27,6 +27,13 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer 0.25
 global_route -start_incremental
 
+# Slews over the limit on extracted wires: the first top sign-off found 213
+# pins over 150 ps at SS, partition inputs among them. A failed repair is
+# reported and the stage goes on, since its edits are rerouted below.
+if {[catch {repair_design} message]} {
+    utl::warn FLW 67 "repair_design stopped: $message"
+}
+
 # Sizing and threshold swaps only for setup, as in the partitions
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
