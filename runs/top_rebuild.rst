@@ -46,7 +46,8 @@ The partitions were not rebuilt, and their databases and views are those of runs
      - One tie cell drove eight constant read-data outputs, and the top did not buffer its
        ports. Every top port now gets a buffer (332 inputs, 246 outputs), and ties are split
        (12 more), as in the partitions (``flow/top/place.tcl``). The remaining internal slews
-       (up to 0.23 ns on partition inputs) had no post-route repair; not yet addressed.
+       (up to 0.23 ns on partition inputs) had no post-route repair; the post-route stage now
+       runs ``repair_design`` first. Not yet run.
    * - clocks
      - Port skew 77.6 ps at SS against 62.5 (8 of 650 port registers, the release port
        registers at 622.4 ps against a mean of 544.8 ps). Clock slew 87.4 ps at TT against 60 at
@@ -226,5 +227,5 @@ timing has not run on the S4 top, which has no final database.
 
 - S4 detailed route, post-route repair (``flow/top/eco.tcl`` has not run once), fill, GDS,
   views, scan shift and sign-off of the top; flat timing on S4.
-- The clock slew at the ``g_stage[3]`` leaf and the internal signal slews over 150 ps.
+- The clock slew at the ``g_stage[3]`` leaf, not yet addressed.
 - The ``ot_order`` setup endpoint 1.95 ps short.
