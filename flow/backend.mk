@@ -18,6 +18,11 @@ BACKEND_SETUP_MARGIN := 0
 ECO_HOLD_MARGIN      := 5
 ECO_SETUP_MARGIN     := 0
 
+# The ordering partition's reroute after repair took about 10 ps from the
+# repaired paths: with no margin one endpoint ended 1.95 ps short at sign-off
+ECO_SETUP_MARGIN_ot_order := 10
+eco_setup_margin = $(or $(ECO_SETUP_MARGIN_$*),$(ECO_SETUP_MARGIN))
+
 MAX_LAYER_ot_bank    := M6
 MAX_LAYER_ot_order   := M6
 MAX_LAYER_ot_top     := M7
@@ -56,7 +61,7 @@ BACKEND_TCL = $(BACKEND_DIR)/setup.tcl $(FLOW_DIR)/common/kit.tcl $(FLOW_DIR)/co
 backend_env = FLOW_DIR=$(FLOW_DIR) DESIGN=$* BUILD=$(BUILD_DIR)/$* SDC=constraints/$*_func.sdc \
               MAX_LAYER=$(MAX_LAYER_$*) HOLD_MARGIN=$(BACKEND_HOLD_MARGIN) \
               SETUP_MARGIN=$(BACKEND_SETUP_MARGIN) PARTITION_VIEWS="$(PARTITION_VIEWS_$*)" \
-              ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+              ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(eco_setup_margin)
 
 BACKEND_OPENROAD    := openroad -threads 4 -no_init -no_splash -exit
 BACKEND_OPENROAD_PY := openroad -threads 4 -no_init -no_splash -exit -python
@@ -84,7 +89,7 @@ $(BUILD_DIR)/%/stamps/route: $(BUILD_DIR)/%/grt.odb FORCE
 
 $(BUILD_DIR)/%/stamps/eco: $(BUILD_DIR)/%/route.odb FORCE
 	@$(STAMP) $@ $< $(ECO_TCL_$*) $(BACKEND_TCL) layer=$(MAX_LAYER_$*) \
-	    hold=$(ECO_HOLD_MARGIN) setup=$(ECO_SETUP_MARGIN)
+	    hold=$(ECO_HOLD_MARGIN) setup=$(eco_setup_margin)
 
 $(BUILD_DIR)/%/stamps/final: $(BUILD_DIR)/%/eco.odb FORCE
 	@$(STAMP) $@ $< $(BACKEND_DIR)/final.tcl $(BACKEND_DIR)/keepout.py $(BACKEND_TCL)

@@ -222,10 +222,21 @@ unannotated, and fails on any. Run on the first pass's databases (func, slow) it
 fails, as it should; the timing figures are unchanged (setup -74.8 ps, hold -17.6 ps). Flat
 timing has not run on the S4 top, which has no final database.
 
-6. Not Run
+6. ot_order Post-route Margin
+=============================
+
+The ordering partition's post-route repair was run again on its S2 routed database with a 10 ps
+setup margin, outside the build tree. It resized 46 cells (42 threshold swaps, 4 upsized) and
+added one hold buffer, reaching +10.6 ps on the route's extracted parasitics; after its full
+reroute (0 markers, 0 unrouted nets) the flow's final stage read setup +9.8 ps (slow) and hold
++5.5 ps (fast). The S2 repair with no margin had read -2.0 ps there, against -1.95 ps at
+sign-off. The margin is now set for ``ot_order`` in ``flow/backend.mk``; the partition has not
+been rebuilt with it in the build tree, nor signed off.
+
+7. Not Run
 ==========
 
 - S4 detailed route, post-route repair (``flow/top/eco.tcl`` has not run once), fill, GDS,
   views, scan shift and sign-off of the top; flat timing on S4.
 - The clock slew at the ``g_stage[3]`` leaf, not yet addressed.
-- The ``ot_order`` setup endpoint 1.95 ps short.
+- The ``ot_order`` rebuild and sign-off with the 10 ps post-route margin.
