@@ -27,6 +27,98 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer 0.25
 global_route -start_incremental
 
+# Clock leaves that reach registers far from their driver get a buffer at
+# each far group's centre. At the rebuilt top's global route, leaves of the
+# g_stage[3] clocks reached registers 60 to 80 um from their buffer and the
+# register clock pins saw up to 197 ps of slew at TT, against sign-off's
+# 60 ps for this kit; with a BUFx6f at each group of registers more than
+# 25 um away, no register clock pin was over 45 ps on placement estimates.
+proc repair_clock_leaves {limit_um group_um master_name} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set limit [expr {$limit_um * $dbu}]
+    set reach [expr {$group_um * $dbu}]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { utl::error FLW 70 "no master $master_name" }
+    set nets [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        dict set nets [$net getName] $net
+    }
+    set added 0
+    set moved_sinks 0
+    dict for {name net} $nets {
+        set driver NULL
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            lappend sinks $iterm
+        }
+        if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
+        lassign [$driver getAvgXY] ok dx dy
+        if {!$ok} continue
+        set far {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] ok x y
+            if {!$ok} continue
+            if {abs($x - $dx) + abs($y - $dy) > $limit} { lappend far [list $iterm $x $y] }
+        }
+        # Greedy groups: the farthest sink left and every far sink near it
+        while {[llength $far]} {
+            set far [lsort -integer -decreasing -command [list apply {{dx dy a b} {
+                set da [expr {abs([lindex $a 1]-$dx)+abs([lindex $a 2]-$dy)}]
+                set db [expr {abs([lindex $b 1]-$dx)+abs([lindex $b 2]-$dy)}]
+                expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}
+            }} $dx $dy] $far]
+            set seed [lindex $far end]
+            set group {}
+            set rest {}
+            foreach item $far {
+                if {abs([lindex $item 1]-[lindex $seed 1]) + abs([lindex $item 2]-[lindex $seed 2]) <= $reach} {
+                    lappend group $item
+                } else {
+                    lappend rest $item
+                }
+            }
+            set far $rest
+            set sx 0; set sy 0
+            foreach item $group { set sx [expr {$sx + [lindex $item 1]}]; set sy [expr {$sy + [lindex $item 2]}] }
+            set cx [expr {int($sx / [llength $group])}]
+            set cy [expr {int($sy / [llength $group])}]
+            set index 0
+            while {[$block findInst clock_leaf_repeater_$index] ne "NULL"} { incr index }
+            set inst [odb::dbInst_create $block $master clock_leaf_repeater_$index]
+            set leaf [odb::dbNet_create $block clock_leaf_repeater_${index}_out]
+            $leaf setSigType CLOCK
+            set rule [$net getNonDefaultRule]
+            if {$rule ne "NULL"} { $leaf setNonDefaultRule $rule }
+            $inst setLocation $cx $cy
+            $inst setPlacementStatus PLACED
+            foreach term [$inst getITerms] {
+                set mterm [$term getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                if {[$mterm getIoType] eq "INPUT"} { $term connect $net } else { $term connect $leaf }
+            }
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $leaf
+                incr moved_sinks
+            }
+            incr added
+            utl::info FLW 71 "clock leaf [$net getName]: [llength $group] sinks moved to clock_leaf_repeater_$index at [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] um"
+        }
+    }
+    utl::info FLW 72 "clock leaves: $added repeaters, $moved_sinks sinks moved, [dict size $nets] leaf nets read"
+    return $added
+}
+
+set clock_repeaters [repair_clock_leaves 25 20 BUFx6f_ASAP7_75t_R]
+
 # Slews over the limit on extracted wires: the first top sign-off found 213
 # pins over 150 ps at SS, partition inputs among them. A failed repair is
 # reported and the stage goes on, since its edits are rerouted below.
@@ -141,6 +233,7 @@ foreach net [$block getNets] {
 }
 
 set summary [open $reports/eco_checks.rpt w]
+puts $summary [format "%-20s %d" clock_repeaters $clock_repeaters]
 puts $summary [format "%-20s %d" cells_changed [llength $changed]]
 puts $summary [format "%-20s %d" nets_rerouted $rerouted]
 puts $summary [format "%-20s %d" router_markers $markers]
