@@ -244,3 +244,13 @@ Area is the standard-cell area without taps and macros. The record column names 
      - not run
      - not read
      - top_rebuild
+   * - S5
+     - ot_order
+     - sign-off, SIGNOFF PASS (post-route repair with a 10 ps setup margin)
+     - +17.3
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 3,415.7
+     - top_rebuild

@@ -230,8 +230,22 @@ setup margin, outside the build tree. It resized 46 cells (42 threshold swaps, 4
 added one hold buffer, reaching +10.6 ps on the route's extracted parasitics; after its full
 reroute (0 markers, 0 unrouted nets) the flow's final stage read setup +9.8 ps (slow) and hold
 +5.5 ps (fast). The S2 repair with no margin had read -2.0 ps there, against -1.95 ps at
-sign-off. The margin is now set for ``ot_order`` in ``flow/backend.mk``; the partition has not
-been rebuilt with it in the build tree, nor signed off.
+sign-off. The margin is now set for ``ot_order`` in ``flow/backend.mk``.
+
+Run S5 rebuilt the partition with it in the build tree (``make gds-ot_order
+final-views-ot_order scan-shift-ot_order``; only the post-route stage and those after it ran
+again, from the S2 routed database). The repair and its full reroute gave the same figures as the
+trial: 46 cells changed, 23,604 nets rerouted, 0 markers, 0 antenna faults, 0 unrouted nets
+(``build/ot_order/reports/eco_checks.rpt``), and the final stage read setup +9.8 ps (slow), hold
++5.5 ps (fast). Scan shift passed on the 4 chains (4,249 flops). The sign-off command, run in full
+on S5 (``build/signoff/ot_order``, 14 minutes at ``-j 6``), first failed only because the
+``ot_order:slack`` pending row no longer had anything under it; with the row removed it read::
+
+    SIGNOFF PASS ot_order: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+with setup slack +17.3 ps and hold slack +5.5 ps on extracted parasitics, 135,060 um of wire and
+3.75 mW, written to ``runs/signoff.csv`` with ``--record``. ``make layout-check`` still fails its
+utilization on the partition: 57.7% of the core against 52% (+-2).
 
 7. Not Run
 ==========
