@@ -31,6 +31,19 @@ proc slow_arrival {name} {
     return [expr {[dict get $times clk slow] * 1e12}]
 }
 
+# The top's clock wires are timed with more resistance than the shared
+# estimate in setup.tcl, which was fitted to the ordering partition's short
+# tree. On the top's S4 clock tree, register arrivals on that estimate came
+# out 88.7 ps (rms) from those on its global route (mean 466.0 against
+# 552.2 ps, max 502.7 against 659.6 ps), and the trim below balanced the
+# wrong figures. With 2.5 and 3 times the resistance the error was 17.5
+# and 19.0 ps. This holds for the rest of the clock-tree stage, its repair
+# included, and the global route stage times on its own routes.
+proc clock_wire_estimate {} {
+    set_wire_rc -clock -resistance 0.0531 -capacitance 0.12
+}
+clock_wire_estimate
+
 proc update_arrivals {} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -145,7 +158,16 @@ proc register_arrivals {} {
 # port skew limit. Delay buffers come off the latest register's path while
 # it is late, and leaves whose registers are all early then get delay
 # buffers ahead of their driver.
-proc trim_register_tree {limit floor} {
+#
+# Early is judged against the arrival that a given share of the registers
+# reach (quantile), not against the mean. On S4's global route the gated
+# update-port registers at the west edge, about 500 cells with no delay
+# buffer above them, came 100 ps after the mean (fast corner); the hold
+# repair then put five buffers on each of their inputs, and the detailed
+# route did not converge in that corner (382 markers after 16 iterations).
+# Raising the other leaves to them instead brings the port registers
+# together.
+proc trim_register_tree {limit floor quantile} {
     set block [ord::get_db_block]
     set delay [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
     set report {}
@@ -157,6 +179,7 @@ proc trim_register_tree {limit floor} {
             lappend report [format "registers before trim: %.1f to %.1f ps, mean %.1f ps" \
                 [lindex $rows 0 0] [lindex $rows end 0] $mean]
         }
+        set target [lindex $rows [expr {int($quantile * ([llength $rows] - 1))}] 0]
         set table [dict create]
         foreach row $rows { dict set table [lindex $row 1] [lindex $row 0] }
 
@@ -164,7 +187,7 @@ proc trim_register_tree {limit floor} {
         set chosen ""
         foreach row [lreverse $rows] {
             lassign $row ps pin
-            if {$ps - $mean <= $limit} break
+            if {$ps - $target <= $limit} break
             foreach buffer [delay_buffers_above $pin] {
                 set name [$buffer getName]
                 set step [expr {[slow_arrival $name/Y] - [slow_arrival $name/A]}]
@@ -172,7 +195,7 @@ proc trim_register_tree {limit floor} {
                 foreach sink [clock_sinks_below [[$buffer findITerm Y] getNet]] {
                     if {[dict exists $table $sink]} { set earliest [expr {min($earliest, [dict get $table $sink])}] }
                 }
-                if {$earliest - $step >= $mean - $floor} {
+                if {$earliest - $step >= $target - $floor} {
                     set chosen $buffer
                     break
                 }
@@ -186,8 +209,13 @@ proc trim_register_tree {limit floor} {
 
     # Leaf drivers and the latest arrival among their registers
     set added 0
-    for {set round 0} {$round < 6} {incr round} {
+    for {set round 0} {$round < 8} {incr round} {
         lassign [register_arrivals] mean rows
+        set target [lindex $rows [expr {int($quantile * ([llength $rows] - 1))}] 0]
+        if {$round == 0} {
+            lappend report [format "leaves raised toward %.1f ps (quantile %.2f), mean %.1f ps" \
+                $target $quantile $mean]
+        }
         set latest [dict create]
         foreach row $rows {
             lassign $row ps pin
@@ -201,7 +229,7 @@ proc trim_register_tree {limit floor} {
         }
         set early 0
         dict for {key ps} $latest {
-            if {$ps >= $mean - $limit} continue
+            if {$ps >= $target - $limit} continue
             set driver [$block findInst $key]
             set input [$driver findITerm A]
             if {$input eq "NULL"} { set input [$driver findITerm CLK] }
@@ -228,7 +256,7 @@ proc trim_register_tree {limit floor} {
 # of the top's tree, and delay buffers ahead of each pin buffer then take up
 # the rest.
 proc balance_partition_clocks {partition_clocks} {
-    set trim [trim_register_tree 20.0 100.0]
+    set trim [trim_register_tree 20.0 100.0 0.9]
     set db       [ord::get_db]
     set block    [ord::get_db_block]
     set drive    [$db findMaster BUFx12f_ASAP7_75t_R]
