@@ -254,3 +254,13 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 0
      - 3,415.7
      - top_rebuild
+   * - S6
+     - ot_top
+     - global route (rebuilt from floorplan, clock tree on a fitted estimate)
+     - -75.1
+     - -129.5
+     - -43.6
+     - 0
+     - not run
+     - not read
+     - top_rebuild

@@ -1,15 +1,17 @@
-==========================================
-Run Record: Top Sign-off Misses, Rebuild S4
-==========================================
+===================================================
+Run Record: Top Sign-off Misses, Rebuilds S4 and S6
+===================================================
 
 1. Setting
 ==========
 
 The first full sign-off of ``ot_top`` (run S3, ``build/signoff/ot_top``) failed 14 checks. This
 record reads each failure from its report, names the cause, and gives the change made for it. The
-top was then rebuilt from its floorplan with those changes (run S4). The rebuild reached global
-route in the time available; its detailed route, post-route repair, GDS and sign-off have not run.
-The partitions were not rebuilt, and their databases and views are those of runs S1 and S2.
+top was then rebuilt from its floorplan with those changes (run S4). S4's detailed route did not
+converge and was stopped (section 7). The ordering partition was rebuilt with a post-route setup
+margin and signed off (run S5, section 6), and the top was built again from its floorplan with a
+clock tree timed on a fitted wire estimate (run S6, section 8), as far as global route at the time
+of this record. The banks were not rebuilt; their databases and views are those of run S1.
 
 2. First Top Sign-off, Read
 ===========================
@@ -247,10 +249,149 @@ with setup slack +17.3 ps and hold slack +5.5 ps on extracted parasitics, 135,06
 3.75 mW, written to ``runs/signoff.csv`` with ``--record``. ``make layout-check`` still fails its
 utilization on the partition: 57.7% of the core against 52% (+-2).
 
-7. Not Run
+7. S4 Detailed Route, Stopped
+=============================
+
+The S4 top was detailed-routed from its global route database (``flow/backend/route.tcl``, 4
+threads). The router's markers fell from 9,885 after the first pass to 382 after the 13th
+optimization iteration and stayed there (388, 382, 382), then rose to 2,497 in the 17th; from
+the 11th iteration on each took 5 to 8 minutes on one thread. Every marker of the 15th
+iteration's report (``route_drc.rpt-15.rpt``) lay in one box, x below 25 um and y from 25 to
+50 um: 189 end-of-line keep-out, 78 shorts, 43 end-of-line spacing, 36 metal spacing, 29 cut
+spacing and 7 cut shorts, on M2 to M5.
+
+That box is the update port's register box at the west edge (503 cells placed by the floorplan
+in 25.8 x 17.2 um at (1.1, 21.6)), behind 180 pins. The global route database held 1,134 BUFx2
+cells there, nearly all hold buffers, two to seven on each update input between its pin buffer
+and the register mux. The update-port registers sit under their own clock gate at the end of a
+long branch: on global-route parasitics at the fast corner their clock came at 388.8 ps against
+286.2 ps at the reference register of the port budgets (the mean), so an input with no delay
+needed about 100 ps of buffers to meet hold. The route was stopped in its 18th iteration, at
+2 hours 30 minutes, and no routed database was kept.
+
+The clock-tree stage had balanced those registers on the shared clock wire estimate, which
+read the top's tree much faster than its global route. Register arrivals of the S4 clock tree
+at the slow corner, timed on the S4 global route database (``estimate_parasitics``):
+
+.. list-table:: Top clock wire estimate against global route (S4, slow corner, 2,665 registers)
+   :header-rows: 1
+
+   * - Parasitics
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - RMS error (ps)
+     - Worst error (ps)
+   * - Global route
+     - 488.4
+     - 552.2
+     - 659.6
+     - (reference)
+     -
+   * - Estimate, shared resistance (0.0193)
+     - 441.8
+     - 466.0
+     - 502.7
+     - 88.7
+     - -157.2
+   * - Estimate, resistance x2
+     - 469.3
+     - 515.8
+     - 583.8
+     - 38.9
+     - -97.4
+   * - Estimate, resistance x2.5
+     - 484.0
+     - 540.4
+     - 623.2
+     - 17.5
+     - -75.1
+   * - Estimate, resistance x3
+     - 499.0
+     - 564.8
+     - 662.4
+     - 19.0
+     - +74.9
+
+The top's clock step (``flow/backend/partition_clock.tcl``, top only) now times with 2.75 times
+the shared resistance (0.0531), from its trim to the end of the clock-tree stage, and raises
+early leaves toward the arrival that 90% of the registers reach instead of the mean, since the
+late gated branches have no delay buffer to take out.
+
+A second trial on the S4 scan database also put BUFx12f repeaters every 40 um on clock wires to
+gates and tree buffers (45 repeaters). At the slow corner the repeaters made those branches
+later, not earlier (before the trim 466.7 to 691.6 ps), the trim added 1,115 leaf buffers, and
+the stage ended with hold -94.7 ps at the fast corner. It was not kept.
+
+8. Top Rebuild S6
+=================
+
+The top was built again from its floorplan (``make gds-ot_top``): its floorplan and placement
+read the S5 views of ``ot_order``, and its clock step carried the fitted estimate and the
+quantile trim of section 7. Clock step (``build/ot_top/reports/partition_clocks.rpt``)::
+
+    registers before trim: 447.0 to 569.3 ps, mean 476.9 ps
+    leaves raised toward 506.6 ps (quantile 0.90), mean 474.8 ps
+    registers after trim: 494.4 to 537.4 ps, mean 505.4 ps, 1 delay buffers removed, 419 added at leaves
+    partition insertion    pin_ps   regs_ps     error repeats delays
+    u_bank0      252.0     305.3     557.4      -4.9       3      1
+    u_bank1      252.0     318.6     570.7       8.4       2      4
+    u_bank2      252.0     309.2     561.2      -1.0       1      6
+    u_bank3      252.0     306.7     558.7      -3.6       1      6
+    u_order      246.4     306.0     552.4      -9.8       2      4
+    top registers: mean 562.3 ps at the slow corner, 1 delay buffers at the root
+
+.. list-table:: Top S6 by stage (``cts_timing.rpt``, ``grt_timing.rpt``)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS, slow (ps)
+     - Hold WNS / TNS, fast (ps)
+     - Register clock, slow, min / mean / max (ps)
+     - Register clock, fast, min / mean / max (ps)
+     - Hold buffers
+   * - Clock tree (S4)
+     - +6.3 / 0
+     - +3.1 / 0
+     - 439.6 / 463.4 / 500.7
+     - not read
+     - 2,513
+   * - Global route (S4)
+     - -45.4 / -233.8
+     - -78.4 / -5,845.2
+     - 488.4 / 552.2 / 659.6
+     - 274.1 / 323.3 / 422.0
+     - (none added)
+   * - Clock tree (S6)
+     - -25.5 / -83.8
+     - -51.0 / -1,887.5
+     - 546.3 / 573.6 / 622.0
+     - 329.0 / 359.3 / 418.6
+     - 210
+   * - Global route (S6)
+     - -75.1 / -129.5
+     - -43.6 / -2,997.5
+     - 532.1 / 585.6 / 642.9
+     - 305.1 / 340.2 / 406.5
+     - (none added)
+
+The clock-tree stage now predicts the routed clock: its slow mean is 12 ps from global route's,
+against 89 ps on S4. The hold repair stopped with RSZ-0064 after 210 buffers. The worst hold paths
+at both stages run from the ``rel_addr`` inputs to ``u_release``'s gated sample registers at the
+north edge (-43.6 ps at global route). That gate sits at the end of a long branch whose delay is
+mostly wire; balanced at the slow corner, its registers' clock came at 431.7 ps at the fast
+corner against 315.7 ps at the reference register of the port budgets, since cell delays shrink
+more than wire delays from slow to fast. This is open: the tree is balanced at one corner
+only. The worst setup path runs from ``u_bank0`` to ``u_order`` (-75.1 ps), where one net of 58.6
+fF after a BUFx12f wire buffer reached 580.6 ps of slew on global-route parasitics; global
+route had no overflow.
+
+9. Not Run
 ==========
 
-- S4 detailed route, post-route repair (``flow/top/eco.tcl`` has not run once), fill, GDS,
-  views, scan shift and sign-off of the top; flat timing on S4.
-- The clock slew at the ``g_stage[3]`` leaf, not yet addressed.
-- The ``ot_order`` rebuild and sign-off with the 10 ps post-route margin.
+- S4 detailed route: stopped at its 18th iteration (section 7); its post-route repair, GDS and
+  sign-off were not reached.
+- S6: detailed route was under way at the time of this record; the top's post-route repair
+  (``flow/top/eco.tcl``, with the clock leaf buffers) has not run once, nor have fill, GDS, views,
+  scan shift, flat timing and sign-off of the rebuilt top.
+- The balance of the top's register tree at the fast corner (section 8).

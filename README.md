@@ -8,13 +8,12 @@ snoop arrived. It is built in ASAP7 for 800 MHz at the slow corner, as four trac
 
 ![Placed top level](runs/images/ot_top_placed.png)
 
-The design is **not signed off**. Every level is routed to GDS at full size. `ot_bank` passes the
-sign-off command in full (SIGNOFF PASS). `ot_order` misses setup on one path by 1.95 ps, and the
-top misses setup and hold at its north port registers, whose clock arrives well after the mean
-(runs/first_full_pass.rst). The top's sign-off failures have been read and their causes changed
-in the flow (rows over the partitions, unbuffered ports, clock nets named like their buffers, an
-unbalanced register tree, no post-route repair); the top rebuilt with those changes has reached
-global route only (runs/top_rebuild.rst). The open items stand in `tb/pending`.
+The design is **not signed off**. Every level has been routed to GDS at full size. `ot_bank` and
+`ot_order` pass the sign-off command in full (SIGNOFF PASS, runs S1 and S5). The top's first
+sign-off (S3) failed; its failures have been read and their causes changed in the flow (rows over
+the partitions, unbuffered ports, clock nets named like their buffers, an unbalanced register
+tree, no post-route repair, long clock leaves), and the top is being rebuilt (runs/top_rebuild.rst).
+The open items stand in `tb/pending`.
 
 The RTL is frozen at commit d5cef7a. Later RTL changes need a reason from a report, a review or a
 failing test, and coverage runs in CI.
@@ -26,7 +25,7 @@ typical view only, so every routed figure that includes them is an estimate.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, slow corner, sign-off | 800 MHz | ot_bank +6.0 ps setup, +2.4 ps hold (fast); ot_order -1.95 ps setup (one endpoint), +5.4 ps hold; ot_top -74.8 ps setup, -54.7 ps hold (fast), not repaired after route | sign-off runs S1, S2, S3 |
+| Core clock, slow corner, sign-off | 800 MHz | ot_bank +6.0 ps setup, +2.4 ps hold (fast); ot_order +17.3 ps setup, +5.5 ps hold (fast); ot_top -74.8 ps setup, -54.7 ps hold (fast), first pass, not repaired after route | sign-off runs S1, S5, S3 |
 | Flat timing across the hierarchy | met in both modes | missed in every mode and corner (func slow -74.8 ps setup, func fast -64.3 ps hold) | `make flat-timing`, runs/first_full_pass.rst |
 | Issue-select loop slack, placed | positive | +277.0 ps (clear), +393.0 ps (pick) | ot_order placement, PWT_ENTRIES 48 |
 | Throughput, updates plus snoops | at least 100% of one a cycle | 112% | bench run `test=workload,seed=1` |
