@@ -384,7 +384,10 @@ corner against 315.7 ps at the reference register of the port budgets, since cel
 more than wire delays from slow to fast. This is open: the tree is balanced at one corner
 only. The worst setup path runs from ``u_bank0`` to ``u_order`` (-75.1 ps), where one net of 58.6
 fF after a BUFx12f wire buffer reached 580.6 ps of slew on global-route parasitics; global
-route had no overflow.
+route had no overflow. That net (``net8068``) is a two-pin net from a wire buffer at (152, 183)
+um, by the north edge, to one at (204, 90) um; its 158 guide boxes run down M5 at x 139 um to
+the south strip at y 39 um and along it on M2 to M4 before turning back north, so the repair's
+buffers were spaced for a much shorter wire than the one routed.
 
 9. Not Run
 ==========
