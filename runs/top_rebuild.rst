@@ -386,8 +386,8 @@ only. The worst setup path runs from ``u_bank0`` to ``u_order`` (-75.1 ps), wher
 fF after a BUFx12f wire buffer reached 580.6 ps of slew on global-route parasitics; global
 route had no overflow. That net (``net8068``) is a two-pin net from a wire buffer at (152, 183)
 um, by the north edge, to one at (204, 90) um; its 158 guide boxes run down M5 at x 139 um to
-the south strip at y 39 um and along it on M2 to M4 before turning back north, so the repair's
-buffers were spaced for a much shorter wire than the one routed.
+the south strip, east along it on M2 to M6 as low as y 16 um, and back north on M3 and M5 at x
+200 to 203 um, so the repair's buffers were spaced for a much shorter wire than the one routed.
 
 9. Not Run
 ==========
