@@ -389,12 +389,32 @@ um, by the north edge, to one at (204, 90) um; its 158 guide boxes run down M5 a
 the south strip, east along it on M2 to M6 as low as y 16 um, and back north on M3 and M5 at x
 200 to 203 um, so the repair's buffers were spaced for a much shorter wire than the one routed.
 
+
+S6's clock-tree database was also routed globally with clock wires held to M6 and M7 (a trial
+outside the build tree, first route only, before repair), to cut the resistance of the long
+branches. It made them longer instead: the register clock reached 922.7 ps at the slow corner and
+650.6 ps at the fast corner (M4 to M7, the flow's setting, on the same database: 836.7 and 571.0
+ps before repair), and hold at the fast corner fell to -282.4 ps. It was not kept.
+
+S6's detailed route started at 19:09 (``build/ot_top/logs/route.log``). Markers by iteration:
+10,898, 3,822, 3,724, 1,763, 1,501, 1,405, 1,187, 1,043, 904, falling by about 13% an iteration
+at 4 to 5 minutes each. The report after the fifth pass (``route_drc.rpt-5.rpt``) put 1,403 of its
+1,405 markers at x 0 to 20 um, y 20 to 30 um: the update port's register box again, now with 210
+hold buffers in the whole top instead of 2,513. The crowding there is therefore not the hold
+buffers alone but the box itself: 180 pins, their 180 input buffers and 503 cells in 25.8 x 17.2
+um at the west end of the south strip. The picture of the S6 global-route database is in
+``runs/images/ot_top_grt_s6.png``; the box is the dense corner at the lower left, and the strip's
+cells lie along the banks' south edge with its southern half mostly empty.
+
 9. Not Run
 ==========
 
 - S4 detailed route: stopped at its 18th iteration (section 7); its post-route repair, GDS and
   sign-off were not reached.
-- S6: detailed route was under way at the time of this record; the top's post-route repair
-  (``flow/top/eco.tcl``, with the clock leaf buffers) has not run once, nor have fill, GDS, views,
-  scan shift, flat timing and sign-off of the rebuilt top.
+- S6 detailed route was still running at the end of this session and ends with it, with no
+  routed database kept; the top's post-route repair (``flow/top/eco.tcl``, with the clock leaf
+  buffers) has not run once, nor have fill, GDS, views, scan shift, flat timing and sign-off of
+  the rebuilt top.
+- The update port's register box is to be opened up (a lower box density, or pins over more of
+  the west edge) before the next route.
 - The balance of the top's register tree at the fast corner (section 8).
