@@ -397,7 +397,7 @@ branches. It made them longer instead: the register clock reached 922.7 ps at th
 ps before repair), and hold at the fast corner fell to -282.4 ps. It was not kept.
 
 S6's detailed route started at 19:09 (``build/ot_top/logs/route.log``). Markers by iteration:
-10,898, 3,822, 3,724, 1,763, 1,501, 1,405, 1,187, 1,043, 904, falling by about 13% an iteration
+10,898, 3,822, 3,724, 1,763, 1,501, 1,405, 1,187, 1,043, 904, 874, falling by 3 to 13% an iteration
 at 4 to 5 minutes each. The report after the fifth pass (``route_drc.rpt-5.rpt``) put 1,403 of its
 1,405 markers at x 0 to 20 um, y 20 to 30 um: the update port's register box again, now with 210
 hold buffers in the whole top instead of 2,513. The crowding there is therefore not the hold
@@ -411,8 +411,8 @@ cells lie along the banks' south edge with its southern half mostly empty.
 
 - S4 detailed route: stopped at its 18th iteration (section 7); its post-route repair, GDS and
   sign-off were not reached.
-- S6 detailed route was still running at the end of this session and ends with it, with no
-  routed database kept; the top's post-route repair (``flow/top/eco.tcl``, with the clock leaf
+- S6 detailed route was stopped in its eleventh iteration (874 markers after the tenth), since it
+  could not converge in the time left, and no routed database was kept; the top's post-route repair (``flow/top/eco.tcl``, with the clock leaf
   buffers) has not run once, nor have fill, GDS, views, scan shift, flat timing and sign-off of
   the rebuilt top.
 - The update port's register box is to be opened up (a lower box density, or pins over more of
