@@ -23,6 +23,15 @@ ECO_SETUP_MARGIN     := 0
 ECO_SETUP_MARGIN_ot_order := 10
 eco_setup_margin = $(or $(ECO_SETUP_MARGIN_$*),$(ECO_SETUP_MARGIN))
 
+# The top's repair reroutes the nets around every changed cell, clock
+# leaves among them. In S8, scan inputs repaired to +5.3 ps of hold ended at
+# -13.8 ps after the reroute, and an input path repaired to meet setup
+# ended 30.7 ps short (the constraints were then read before the
+# parasitics). The top keeps 15 ps for hold and 10 ps for setup.
+ECO_HOLD_MARGIN_ot_top  := 15
+ECO_SETUP_MARGIN_ot_top := 10
+eco_hold_margin = $(or $(ECO_HOLD_MARGIN_$*),$(ECO_HOLD_MARGIN))
+
 MAX_LAYER_ot_bank    := M6
 MAX_LAYER_ot_order   := M6
 MAX_LAYER_ot_top     := M7
@@ -61,7 +70,7 @@ BACKEND_TCL = $(BACKEND_DIR)/setup.tcl $(FLOW_DIR)/common/kit.tcl $(FLOW_DIR)/co
 backend_env = FLOW_DIR=$(FLOW_DIR) DESIGN=$* BUILD=$(BUILD_DIR)/$* SDC=constraints/$*_func.sdc \
               MAX_LAYER=$(MAX_LAYER_$*) HOLD_MARGIN=$(BACKEND_HOLD_MARGIN) \
               SETUP_MARGIN=$(BACKEND_SETUP_MARGIN) PARTITION_VIEWS="$(PARTITION_VIEWS_$*)" \
-              ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(eco_setup_margin)
+              ECO_HOLD_MARGIN=$(eco_hold_margin) ECO_SETUP_MARGIN=$(eco_setup_margin)
 
 BACKEND_OPENROAD    := openroad -threads 4 -no_init -no_splash -exit
 BACKEND_OPENROAD_PY := openroad -threads 4 -no_init -no_splash -exit -python
@@ -100,7 +109,7 @@ $(BUILD_DIR)/%/stamps/route: $(BUILD_DIR)/%/grt.odb FORCE
 
 $(BUILD_DIR)/%/stamps/eco: $(BUILD_DIR)/%/route.odb FORCE
 	@$(STAMP) $@ $< $(ECO_TCL_$*) $(BACKEND_TCL) layer=$(MAX_LAYER_$*) \
-	    hold=$(ECO_HOLD_MARGIN) setup=$(eco_setup_margin)
+	    hold=$(eco_hold_margin) setup=$(eco_setup_margin)
 
 $(BUILD_DIR)/%/stamps/final: $(BUILD_DIR)/%/eco.odb FORCE
 	@$(STAMP) $@ $< $(BACKEND_DIR)/final.tcl $(BACKEND_DIR)/keepout.py $(BACKEND_TCL)
