@@ -20,7 +20,9 @@ set max_layer $::env(MAX_LAYER)
 # which reads the parasitics first, so that this repair saw port inputs
 # 32 ps early (hold buffers that sign-off did not need, and a setup miss of
 # 30.7 ps that the repair reported as met). In this order a trial on the S8
-# final database gave sign-off's worst setup and hold to 0.01 ps.
+# final database with the slow corner alone loaded, as sign-off loads it,
+# gave sign-off's worst setup and hold (-30.68 and -13.83 ps); with both
+# corners loaded, as here, setup read 1.6 ps better.
 read_db $build/route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1

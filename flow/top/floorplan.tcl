@@ -518,7 +518,11 @@ utl::info FLW 7 [format "configuration registers %d cells, %.1f um2 in %.1f x %.
 # Rows are split around the keep-out and every partition, each grown by the
 # macro halo, before taps go in. The tap inserter left the row under each
 # partition's south edge whole, and its M2 rail then ran through all five
-# partitions' obstructions (ten shorts at the first sign-off).
+# partitions' obstructions (ten shorts at the first sign-off). A row that
+# ends on the halo's edge is split too: the grid's rail there gets no via
+# to the M5 straps, which stop short of the halo, so in run S8 the cells of
+# the row under the banks drew their ground along up to 65 um of M1 and M2
+# rail to the next channel (VSS drop 3.27% at sign-off).
 set halo [ord::microns_to_dbu $macro_halo_um]
 set blocked [list $keepout]
 foreach inst [$block getInsts] {
@@ -531,7 +535,7 @@ foreach row [$block getRows] {
     set cuts {}
     foreach area $blocked {
         lassign $area x1 y1 x2 y2
-        if {[$box yMax] <= $y1 - $halo || [$box yMin] >= $y2 + $halo} continue
+        if {[$box yMax] < $y1 - $halo || [$box yMin] > $y2 + $halo} continue
         if {[$box xMax] <= $x1 - $halo || [$box xMin] >= $x2 + $halo} continue
         lappend cuts [list [expr {$x1 - $halo}] [expr {$x2 + $halo}]]
     }
