@@ -409,6 +409,10 @@ if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_ste
     detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 }
 
+# The routed database is kept before the markers are worked on: in run S9
+# a Tcl error after the repair's 44-minute route lost it.
+write_db $build/eco_routed.odb
+
 # Markers in a router report: {type sources layer x0 y0 x1 y1}, in um
 proc read_markers {file} {
     set found {}
@@ -431,53 +435,66 @@ proc read_markers {file} {
 # one M2 spacing marker between a rerouted net and u_bank2's obstruction for
 # its last 33 passes, in the 1.08 um strip that the partition's abstract
 # leaves free along its edge. The blockages are removed once routed.
-set drc_report $reports/eco_drc.rpt
-set markers [read_markers $drc_report]
-set dbu [$block getDbUnitsPerMicron]
-for {set retry 1} {$retry <= 2 && [llength $markers]} {incr retry} {
-    set blockages {}
-    set nets [dict create]
-    set anchors {}
-    foreach marker $markers {
-        lassign $marker type srcs layer x0 y0 x1 y1
-        set box [lmap v [list [expr {$x0 - 0.1}] [expr {$y0 - 0.1}] [expr {$x1 + 0.1}] [expr {$y1 + 0.1}]] {
-            expr {int(round($v * $dbu))}
-        }]
-        foreach src $srcs {
-            if {[regexp {^inst:(.+)$} $src -> name]} {
-                set inst [$block findInst $name]
-                if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-                    set tech_layer [[ord::get_db_tech] findLayer $layer]
-                    lappend blockages [odb::dbObstruction_create $block $tech_layer {*}$box]
-                } elseif {$inst ne "NULL"} {
-                    lappend anchors $inst
+proc reroute_markers {} {
+    global block reports drc_report markers blockages
+    set dbu [$block getDbUnitsPerMicron]
+    for {set retry 1} {$retry <= 2 && [llength $markers]} {incr retry} {
+        set blockages {}
+        set nets [dict create]
+        set anchors {}
+        foreach marker $markers {
+            lassign $marker type srcs layer x0 y0 x1 y1
+            set box [lmap v [list [expr {$x0 - 0.1}] [expr {$y0 - 0.1}] [expr {$x1 + 0.1}] [expr {$y1 + 0.1}]] {
+                expr {int(round($v * $dbu))}
+            }]
+            foreach src $srcs {
+                if {[regexp {^inst:(.+)$} $src -> name]} {
+                    set inst [$block findInst $name]
+                    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+                        set tech_layer [[ord::get_db_tech] findLayer $layer]
+                        lappend blockages [odb::dbObstruction_create $block $tech_layer {*}$box]
+                    } elseif {$inst ne "NULL"} {
+                        lappend anchors $inst
+                    }
+                } elseif {[regexp {^net:(.+)$} $src -> name]} {
+                    set net [$block findNet $name]
+                    if {$net ne "NULL"} { dict set nets $name $net }
                 }
-            } elseif {[regexp {^net:(.+)$} $src -> name]} {
-                set net [$block findNet $name]
-                if {$net ne "NULL"} { dict set nets $name $net }
+            }
+            # Cells within 1 um of the marker
+            set reach [expr {$dbu}]
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] isBlock]} continue
+                set bb [$inst getBBox]
+                if {[$bb xMax] < [lindex $box 0] - $reach || [$bb xMin] > [lindex $box 2] + $reach} continue
+                if {[$bb yMax] < [lindex $box 1] - $reach || [$bb yMin] > [lindex $box 3] + $reach} continue
+                lappend anchors $inst
             }
         }
-        # Cells within 1 um of the marker
-        set reach [expr {$dbu}]
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] isBlock]} continue
-            set bb [$inst getBBox]
-            if {[$bb xMax] < [lindex $box 0] - $reach || [$bb xMin] > [lindex $box 2] + $reach} continue
-            if {[$bb yMax] < [lindex $box 1] - $reach || [$bb yMin] > [lindex $box 3] + $reach} continue
-            lappend anchors $inst
+        if {[llength $anchors]} {
+            dict for {name net} [neighbour_nets $block $anchors 0] { dict set nets $name $net }
         }
+        dict for {name net} $nets {
+            if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        utl::info FLW 83 "reroute $retry: [llength $markers] markers, [llength $blockages] blockages, [dict size $nets] nets rerouted"
+        set drc_report $reports/eco_drc_retry$retry.rpt
+        detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+        foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+        set blockages {}
+        set markers [read_markers $drc_report]
     }
-    if {[llength $anchors]} {
-        dict for {name net} [neighbour_nets $block $anchors 0] { dict set nets $name $net }
-    }
-    dict for {name net} $nets {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    utl::info FLW 83 "reroute $retry: [llength $markers] markers, [llength $blockages] blockages, [dict size $nets] nets rerouted"
-    set drc_report $reports/eco_drc_retry$retry.rpt
-    detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+}
+
+# A failure here is reported with its trace, and the markers of the last
+# report stand
+set drc_report $reports/eco_drc.rpt
+set markers [read_markers $drc_report]
+set blockages {}
+if {[catch reroute_markers message]} {
+    utl::warn FLW 85 "marker reroute failed: $message\n$::errorInfo"
     foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
     set markers [read_markers $drc_report]
 }
