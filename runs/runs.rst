@@ -314,3 +314,33 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 1
      - 2,541.9
      - rebuild_s8
+   * - S9
+     - ot_top
+     - post-route repair on S8's route (parasitics read before the constraints); 1 marker, then a Tcl error before the database was written
+     - +10.8 (repair)
+     - not read
+     - +15.0 (repair)
+     - 0
+     - 1
+     - not read
+     - top_closure_s10
+   * - S10
+     - ot_top
+     - detailed route, rebuilt from floorplan with the split row, 0 markers (route_timing.rpt)
+     - +10.0
+     - 0
+     - -46.2
+     - 0
+     - 0
+     - not read
+     - top_closure_s10
+   * - S10
+     - ot_top
+     - repair, fill, GDS, sign-off OPEN (slack, electrical); flow ran without a hand step
+     - -10.7
+     - -10.7
+     - -3.8
+     - 0
+     - 0
+     - 2,662.9
+     - top_closure_s10

@@ -6,16 +6,16 @@ path, and answers each snoop only after every writeback of that line that was in
 snoop arrived. It is built in ASAP7 for 800 MHz at the slow corner, as four tracker banks
 (`ot_bank`, three SRAMs each), one ordering partition (`ot_order`) and the top (`ot_top`).
 
-![Final top level, run S8](runs/images/ot_top_final_s8.png)
+![Final top level, run S10](runs/images/ot_top_final_s10.png)
 
-The design is **not signed off**. Every level has been rebuilt to GDS at full size from an empty
-build folder (run S8, runs/rebuild_s8.rst). `ot_bank` and `ot_order` pass the sign-off command in
-full (SIGNOFF PASS), with the same figures as their first passes (runs S1 and S5). The top's
-sign-off (S8) ends SIGNOFF OPEN, 24 checks passed and five open: routing (one M2 spacing marker beside a bank), static IR drop (VSS 3.27%
-against 2%), slack (-30.7 ps setup into a clock gate behind hold-buffered ports, -13.8 ps hold on
-scan inputs), clock port skew (71.0 ps against 62.5) and slew (82 pins over 150 ps). The top's
-post-route repair stops on its one marker, and the S8 top's final stages were run by hand from
-the database it wrote.
+The design is **not signed off**. Every level has been built to GDS at full size from the
+committed files: the partitions from an empty build folder in run S8 (runs/rebuild_s8.rst), and
+the top again from its floorplan in run S10 (runs/top_closure_s10.rst), which ran from floorplan
+to GDS, views and scan shift without a hand step. `ot_bank` and `ot_order` pass the sign-off
+command in full (SIGNOFF PASS), with the figures of their first passes (runs S1 and S5). The
+top's sign-off (S10) is SIGNOFF OPEN on two checks: slack (-10.7 ps setup at one endpoint,
+-3.8 ps hold at the fast corner on five scan inputs) and slew (30 pins over 150 ps at SS). Its
+routing, static IR drop and clock port skew, open after S8, now pass.
 The open items stand in `tb/pending`.
 
 The RTL is frozen at commit d5cef7a. Later RTL changes need a reason from a report, a review or a
@@ -28,21 +28,21 @@ typical view only, so every routed figure that includes them is an estimate.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, slow corner, sign-off | 800 MHz | ot_bank +6.0 ps setup, +2.4 ps hold (fast); ot_order +17.3 ps setup, +5.5 ps hold (fast); ot_top -30.7 ps setup, -13.8 ps hold (slow), -9.9 ps hold (fast) | sign-off runs S8 (same partition figures as S1, S5) |
-| Flat timing across the hierarchy | met in both modes | shift met at every corner; func missed (slow -48.2 ps setup, hold -13.8 ps slow, -9.9 ps fast) | `make flat-timing` on the S8 databases |
+| Core clock, slow corner, sign-off | 800 MHz | ot_bank +6.0 ps setup, +2.4 ps hold (fast); ot_order +17.3 ps setup, +5.5 ps hold (fast); ot_top -10.7 ps setup (one endpoint), -3.8 ps hold (fast), hold met at slow and typical | sign-off runs S8 (partitions, same figures as S1, S5) and S10 (top) |
+| Flat timing across the hierarchy | met in both modes | shift met at every corner; func missed (slow -14.1 ps setup, 5 endpoints; fast -3.8 ps hold, 5 endpoints); func typical met | `make flat-timing` on the S10 top and S8 partitions |
 | Issue-select loop slack, placed | positive | +277.0 ps (clear), +393.0 ps (pick) | ot_order placement, PWT_ENTRIES 48 |
 | Throughput, updates plus snoops | at least 100% of one a cycle | 112% | bench run `test=workload,seed=1` |
 | Unblocked snoop latency | 10 cycles | 9 | bench run `test=latency,seed=2` |
 | Blocked snoop latency after completion | 7 cycles | 5 | bench run `test=latency,seed=2` |
 | Mutants caught, all modules | 26 of 30 | ot_bank 29, ot_order 26, ot_top 26 | sign-off runs |
 | Line and branch coverage | 90% | ot_bank 100%, 100%; passes at every level | sign-off runs |
-| SLVT share | at most 28% of cells | ot_bank 0.8%, ot_order 0.6%, ot_top 2.1% | `make layout-check` on the S8 final databases |
+| SLVT share | at most 28% of cells | ot_bank 0.8%, ot_order 0.6%, ot_top 1.9% | `make layout-check` on the S8 partitions and the S10 top |
 | Utilization | bank 54%, ordering 52% | 56.8%, 57.7% (missed, hold buffers) | `make layout-check` on the S8 final databases |
-| Channels between partitions | at most 12 um | 11.07 um | `make layout-check`, S8 |
-| Cells, placed | about 119,000 | about 86,200 (4 x 11,134 + 23,827 + 17,796; the 102,200 given before S8 counted the top twice) | S8 final reports; see below |
+| Channels between partitions | at most 12 um | 11.07 um | `make layout-check`, S10 |
+| Cells, placed | about 119,000 | about 87,500 (4 x 11,134 + 23,827 + 19,076; the 102,200 given before S8 counted the top twice) | S8 (partitions) and S10 (top) final reports; see below |
 | Routing layers | partitions M6, top M7 | met at every level | `make layout-check` |
-| Static IR drop | 2.5% (0.5% per partition, 2.0% top) | ot_bank 0.31%, ot_order 0.20%, ot_top VSS 3.27% (missed) | sign-off runs S1, S5 (partitions), S8 (top) |
-| Scan shift, 50 MHz | all chains | every level shifts clean (top: 24 chains, 14,777 flops) | `make scan-shift-LEVEL`, S8 |
+| Static IR drop | 2.5% (0.5% per partition, 2.0% top) | ot_bank 0.31%, ot_order 0.20%, ot_top VDD 1.25%, VSS 1.23% | sign-off runs S1, S5 (partitions), S10 (top) |
+| Scan shift, 50 MHz | all chains | every level shifts clean (top: 24 chains, 14,777 flops) | `make scan-shift-LEVEL`, S8 (partitions), S10 (top) |
 
 The cell count falls well short of the planned 119,000. The banks map to about 11,100 placed cells
 against an estimate of 22,000, and PWT_ENTRIES, already at its maximum of 48, cannot close the
