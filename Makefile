@@ -68,16 +68,33 @@ trace:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# Every level is built to GDS and views first. The command and the project's
-# own checks then all run, and the target fails if any of them failed.
-signoff: $(addprefix gds-,$(LEVELS)) $(addprefix final-views-,$(LEVELS)) \
-         $(addprefix scan-shift-,$(LEVELS))
+# Every level is built to GDS, views and scan shift, and each level's sign-off
+# run starts as soon as its own level is built, so that under make -j the
+# partitions are judged while the top is laid out. Each run's exit code is
+# kept in build/signoff/LEVEL.rc; the target then runs the project's own
+# checks and fails if any run or check failed, or left no exit code.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS       ?=
+SIGNOFF_JOBS_ot_top ?= 12
+signoff_jobs         = $(or $(SIGNOFF_JOBS_$*),$(JOBS))
+
+.PHONY: $(addprefix signoff-,$(LEVELS))
+
+signoff: $(addprefix signoff-,$(LEVELS))
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || status=1; \
+	  rc=$$(cat build/signoff/$$level.rc 2>/dev/null || echo none); \
+	  echo "sign-off run $$level: exit code $$rc"; \
+	  [ "$$rc" = 0 ] || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: gds-% final-views-% scan-shift-%
+	@mkdir -p build/signoff
+	@rm -f build/signoff/$*.rc
+	@$(SIGNOFF) run signoff/$*.toml -j $(signoff_jobs) $(SIGNOFF_FLAGS) --out build/signoff/$*; \
+	echo $$? > build/signoff/$*.rc
 
 # ---------------------------------------------------------------------------
 # Own checks on the final layouts
