@@ -199,6 +199,11 @@ $(BUILD_DIR)/%/scan_shift/pass: $(BUILD_DIR)/%/stamps/scan_shift
 	@tail -n 1 $(BUILD_DIR)/$*/logs/scan_shift.log
 	@touch $@
 
+# The netlist, parasitics and DEF are written by the final stage with its
+# database. Without this rule, a build folder that holds none of them has no
+# way to make the top's scan shift, which reads the partitions' netlists.
+$(BUILD_DIR)/%/final.v $(BUILD_DIR)/%/final.spef $(BUILD_DIR)/%/final.def: $(BUILD_DIR)/%/final.odb ;
+
 .SECONDARY: $(foreach name,$(BACKEND_LEVELS),$(addprefix $(BUILD_DIR)/$(name)/, \
     scan.odb cts.odb grt.odb route.odb eco.odb final.odb final.gds views/final scan_shift/pass \
     $(addprefix stamps/,scan cts grt route eco final gds final_views scan_shift)))
