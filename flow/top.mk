@@ -41,7 +41,13 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_BOX_RTL) $(TOP_SCRIPTS)/synth.tcl flow/
 	python3 flow/common/cell_count.py $@ ot_top > $(TOP_BUILD)/reports/synth_cells.rpt
 	cat $(TOP_BUILD)/reports/synth_cells.rpt
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_COMMON)
+# The top is built on the partitions' routed views, which the floorplan
+# reads first: it waits for them, so that make signoff can start from an
+# empty build folder. TOP_PARTITIONS= on the command line lays the top out
+# on whatever views there are (placement views serve until routed ones exist).
+TOP_PARTITIONS ?= build/ot_bank/views/final build/ot_order/views/final
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_COMMON) $(TOP_PARTITIONS)
 	mkdir -p $(TOP_BUILD)/logs
 	$(call top_run,floorplan)
 
