@@ -344,3 +344,33 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 0
      - 2,662.9
      - top_closure_s10
+   * - S11
+     - ot_bank
+     - sign-off, SIGNOFF PASS (make signoff from an empty build folder, same figures as S8)
+     - +6.0
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 1,532.9
+     - rebuild_s11
+   * - S11
+     - ot_order
+     - sign-off, SIGNOFF PASS (make signoff from an empty build folder, same figures as S8)
+     - +17.3
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 3,415.7
+     - rebuild_s11
+   * - S11
+     - ot_top
+     - detailed route, 1 marker (route_timing.rpt); the repair after it did not end in the session
+     - -27.9
+     - -94.0
+     - -50.8
+     - 0
+     - 1
+     - not read
+     - rebuild_s11
