@@ -1,6 +1,6 @@
-=======================================================
+========================================================
 Run Record: S11, make signoff from an Empty Build Folder
-=======================================================
+========================================================
 
 1. Setting
 ==========
@@ -58,11 +58,13 @@ code is kept in ``build/signoff/LEVEL.rc``, and the target fails if any run or o
    * - ``ot_order`` sign-off
      - 15:09 to 15:33
    * - ``ot_top``, floorplan to scan shift
-     - TOP_TIMES
+     - 15:08 to 18:01 (detailed route 1 hour 40 minutes at 4 threads, repair and partial
+       reroute 1 hour 2 minutes at 12)
    * - ``ot_top`` sign-off
-     - TOP_SIGNOFF_TIME
+     - 18:01 to 18:20
    * - Own checks
-     - OWN_TIME
+     - 18:02 to 18:10 by hand beside the top's sign-off (same make targets), then again by
+       ``make signoff`` after it
 
 3. Partitions
 =============
@@ -111,7 +113,8 @@ latencies, repair counts and sign-off figures. ``--record`` left their rows of
 
 The top was laid out on the S11 partitions' routed views. Floorplan, grid, placement, scan and
 clock tree ran from 15:08 to 15:13, global route to 15:15, detailed route to 16:55 (1 hour
-40 minutes at 4 threads), and the repair from 16:55.
+40 minutes at 4 threads), the repair to 17:58, and fill, GDS, views and scan
+shift to 18:01.
 
 The clock-tree report equals that of S10 to the last figure, but the global route does not
 (S10: +1.4 ps setup, -46.6 / -45.0 ps hold, 17,420 cells; S11: -9.8 ps, -29.2 / -53.3 ps,
@@ -151,11 +154,16 @@ in the 1.08 um strip along the bank's west edge where S8 and S9 left theirs.
      - -35.2 / -32.6 ps
      - 17,449
      - as above
+   * - Final database (``final_timing.rpt``), constraints read first
+     - +16.2 ps
+     - -11.1 / -4.7 ps
+     - 18,864 (SLVT 2.1%)
+     - 463.4 / 529.2 / 604.7 ps
 
 Detailed route markers by pass: 9,029, 2,728, 2,615, 716, 291, 165, 130, 117, 92, 92, 44, 13, 3,
 3, then 1 for the last 38 passes.
 
-.. list-table:: S11 repair (``build/ot_top/logs/eco.log``), as far as it ran
+.. list-table:: S11 repair (``build/ot_top/logs/eco.log``, ``eco_checks.rpt``)
    :header-rows: 1
    :widths: 40 60
 
@@ -174,20 +182,95 @@ Detailed route markers by pass: 9,029, 2,728, 2,615, 716, 291, 165, 130, 117, 92
      - 1,476 cells added or resized, 468 moved off the partitions and closed channels before
        legalization; 17,413 nets rerouted
    * - Detailed route, 12 threads
-     - still routing when the session ended (markers by pass: 14,222, 2,452, 1,659, 815, ...)
+     - 1 hour at 12 threads, 17 passes (14,222, 2,452, 1,659, 815, 584, 503, 283, 239, 194, 167,
+       63, 23, 23, 3, 2, 2, 0); no marker, so the marker reroute did not run (the route stage's
+       one marker lay among the rerouted nets); 0 antenna violations, 0 unrouted nets
 
-5. Not Run, and Open
+.. list-table:: S11 top, final checks
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Keep-out (``keepout.py``)
+     - pass, clear of cells and of signal wires up to M7
+   * - GDS
+     - ``build/ot_top/final.gds``, 228 cells
+   * - Scan shift
+     - PASS: 24 chains, 14,777 flops, each shifted 200 bits through
+   * - ``make own-checks`` (run by hand beside the top's sign-off, same targets), layout
+     - ot_top 0 failures (ports on their edges, channels at most 11.07 um, keep-out, M7, SLVT
+       2.1%); ot_bank and ot_order fail on utilization only (56.8% and 57.7%), as in S8
+   * - ``make flat-timing``, func
+     - slow: setup -15.9 ps (TNS -35.2, 3 endpoints), hold -11.1 ps (1 endpoint); typical:
+       setup +167.3 ps, hold -2.3 ps (1 endpoint); fast: setup +257.4 ps, hold -4.7 ps (TNS
+       -11.2, 5 endpoints); no driver unannotated
+   * - ``make flat-timing``, shift
+     - pass at every corner (hold +45.0, +23.8 and +9.8 ps)
+
+The flat setup misses: ``u_reset.rst_core`` into the reset registers of ``u_bank0`` (-15.9 ps)
+and ``u_bank1`` (-14.2 ps), which end inside the banks, and ``upd_attr[0]`` into
+``u_decode.drop_update`` (-5.1 ps). The flat hold misses: ``u_wb_merge.u_port.in_ready`` to
+``u_wb_merge.u_port.out_data[13]`` (-11.1 ps slow, -2.3 ps typical, -1.4 ps fast), and at the
+fast corner four ``g_stage[3]`` ``spare_data`` registers fed from ``g_stage[2]`` (-4.7 to
+-0.3 ps). S10 had no slow hold miss.
+
+The picture of the final top is ``runs/images/ot_top_final_s11.png``.
+
+The final report reads the constraints before the parasitics, as S10's did, so its setup figure
+for port paths is not sign-off's.
+
+5. S11 Top Sign-off
+===================
+
+``make signoff`` started the top's run (``signoff run signoff/ot_top.toml -j 12 --record --out
+build/signoff/ot_top``) at 18:01, with the pending rows that S10 had left. Its results, as the
+command printed them:
+
+.. list-table:: ot_top sign-off, S10 against S11
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Check
+     - S10
+     - S11
+   * - slack
+     - setup -10.7 ps (SS, 1 endpoint); hold -3.8 ps (FF, 5 endpoints); SS and TT hold met
+     - setup met; hold -11.1 ps (SS, 1 endpoint: ``u_wb_merge.u_port.in_ready`` to the scan
+       input of ``out_data[13]``), -2.3 ps (TT, the same), -4.7 ps (FF, 5 endpoints, the
+       ``g_stage[3]`` ``spare_data`` scan inputs from ``g_stage[2]``), in both modes
+   * - electrical
+     - 30 pins over 150 ps at SS (14 at TT and FF), worst 216.6 ps
+     - 20 pins over 150 ps at SS (11 at TT and FF), worst ``wire4407/A`` 231.6 ps, then
+       ``wire8357/A`` 230.0 ps
+   * - clocks
+     - pass: port skew 50.1 ps at SS
+     - **fail**: port skew 62.87 ps at SS and 62.64 ps at TT against 62.5, one of 650 port
+       registers (``u_decode.u_upd_port.spare_valid``, 592.1 ps against a mean of 529.2 ps);
+       no pending row named it
+   * - routing, ir, and the rest
+     - pass
+     - pass: routing (no marker), ir (worst drop 1.25%), drc, lvs, power, gatesim, mutants and
+       the rest
+
+The run ended **SIGNOFF FAIL ot_top (not signed off): 26 passed; failed: clocks; open: slack,
+electrical** (18:01 to 18:20), and ``make signoff`` reported exit code 0 for both partitions'
+runs and 1 for the top's. Figures written to ``runs/signoff.csv``: setup +0.005418 ns, hold
+-0.011095 ns, power 73.07 mW, cell area 2,652.5 um2, wire length 349,777 um, port skew
+0.0629 ns. The clocks failure has a pending row now (``ot_top:clocks``), and the slack,
+electrical and flat timing rows carry the S11 figures; no run has been made with them.
+
+6. Not Run, and Open
 ====================
 
-- The top's repair was still routing when the session's time ran out, and the run was stopped
-  with it: S11 has no final top database, GDS, views, scan shift or top sign-off, and the own
-  checks of ``make signoff`` did not run. The top's latest sign-off stays that of S10
-  (``runs/top_closure_s10.rst``): SIGNOFF OPEN on slack and electrical.
-- ``make signoff`` as one command has thus run every stage of the partitions and of the top up
-  to its repair from an empty build folder, but has not yet run to its end.
+- No post-route ECO was run on the S11 top for its last misses: one slow hold endpoint at
+  ``u_wb_merge`` (its cause was not read), five fast hold endpoints on scan inputs, 20 slew pins and one port register 0.4 ps over the port skew limit. These, with the
+  causes read in S10 (new clock nets timed with no wire in the repair, long-net buffers moved
+  off the partitions after placement), are the next work.
+- The top's figures differ from S10's from the global route on (below), so S11 does not repeat
+  S10, although the partitions repeat S8.
 - Why S10's global route differed from S11's on the same clock tree report was not traced.
 - The bank's timing view does hold the reset input's setup arc (``ot_bank_slow.lib``, pin
   ``rst``: setup -95.6 ps rise, -92.1 ps fall, against ``clk``), so run S10's record is wrong to
   say that the view does not show the path from ``u_reset.rst_core`` to the bank. How the top's
-  sign-off times that path through the view, against flat timing's -14.1 ps in S10, was not
-  read.
+  sign-off times that path through the view, against flat timing's figure, was not read.

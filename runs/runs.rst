@@ -366,11 +366,21 @@ Area is the standard-cell area without taps and macros. The record column names 
      - rebuild_s11
    * - S11
      - ot_top
-     - detailed route, 1 marker (route_timing.rpt); the repair after it did not end in the session
+     - detailed route, 1 marker (route_timing.rpt)
      - -27.9
      - -94.0
      - -50.8
      - 0
      - 1
      - not read
+     - rebuild_s11
+   * - S11
+     - ot_top
+     - repair, fill, GDS, sign-off FAIL (clocks; open slack, electrical); make signoff from an empty build folder
+     - +5.4
+     - 0
+     - -11.1
+     - 0
+     - 0
+     - 2,652.5
      - rebuild_s11

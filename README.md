@@ -6,17 +6,15 @@ path, and answers each snoop only after every writeback of that line that was in
 snoop arrived. It is built in ASAP7 for 800 MHz at the slow corner, as four tracker banks
 (`ot_bank`, three SRAMs each), one ordering partition (`ot_order`) and the top (`ot_top`).
 
-![Final top level, run S10](runs/images/ot_top_final_s10.png)
+![Final top level, run S11](runs/images/ot_top_final_s11.png)
 
 The design is **not signed off**. `make signoff` has built every level from an empty build folder
-as one command (run S11, runs/rebuild_s11.rst): the partitions to GDS, views, scan shift and
-sign-off, where both repeat run S8 to the last figure and pass the sign-off command in full
-(SIGNOFF PASS), and the top through its detailed route and post-route repair, which had not
-ended when the session's time ran out (section 4 of that record). The top's latest sign-off is
-therefore still that of run S10 (runs/top_closure_s10.rst), built from its floorplan on the same
-partitions without a hand step: SIGNOFF OPEN on two checks, slack (-10.7 ps setup at one
-endpoint, -3.8 ps hold at the fast corner on five scan inputs) and slew (30 pins over 150 ps at
-SS), with routing, static IR drop and clock port skew passing.
+as one command and judged it (run S11, runs/rebuild_s11.rst). Both partitions repeat run S8 to
+the last figure and pass the sign-off command in full (SIGNOFF PASS). The top ran from its
+floorplan to GDS, views and scan shift without a hand step; its sign-off (S11) is SIGNOFF FAIL (failed: clocks; open: slack, electrical):
+setup is met, and open are hold (-11.1 ps at one endpoint at SS, -4.7 ps at five scan inputs at
+FF), slew (20 pins over 150 ps at SS) and clock port skew (62.87 ps against 62.5 at one port
+register, a check that had passed in S10 and had no pending row). Routing and static IR drop pass.
 The open items stand in `tb/pending`.
 
 The RTL is frozen at commit d5cef7a. Later RTL changes need a reason from a report, a review or a
@@ -29,21 +27,21 @@ typical view only, so every routed figure that includes them is an estimate.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, slow corner, sign-off | 800 MHz | ot_bank +6.0 ps setup, +2.4 ps hold (fast); ot_order +17.3 ps setup, +5.5 ps hold (fast); ot_top -10.7 ps setup (one endpoint), -3.8 ps hold (fast), hold met at slow and typical | sign-off runs S11 (partitions, same figures as S1, S5, S8) and S10 (top) |
-| Flat timing across the hierarchy | met in both modes | shift met at every corner; func missed (slow -14.1 ps setup, 5 endpoints; fast -3.8 ps hold, 5 endpoints); func typical met | `make flat-timing` on the S10 top and S8 partitions |
+| Core clock, slow corner, sign-off | 800 MHz | ot_bank +6.0 ps setup, +2.4 ps hold (fast); ot_order +17.3 ps setup, +5.5 ps hold (fast); ot_top +5.4 ps setup, hold missed: -11.1 ps (slow, 1 endpoint), -2.3 ps (typical), -4.7 ps (fast, 5 endpoints) | sign-off runs S11 (partitions with the same figures as S1, S5, S8; top) |
+| Flat timing across the hierarchy | met in both modes | shift met at every corner; func missed (slow -15.9 ps setup, 3 endpoints, and -11.1 ps hold, 1 endpoint; typical -2.3 ps hold; fast -4.7 ps hold, 5 endpoints) | `make flat-timing`, S11 |
 | Issue-select loop slack, placed | positive | +277.0 ps (clear), +393.0 ps (pick) | ot_order placement, PWT_ENTRIES 48 |
 | Throughput, updates plus snoops | at least 100% of one a cycle | 112% | bench run `test=workload,seed=1` |
 | Unblocked snoop latency | 10 cycles | 9 | bench run `test=latency,seed=2` |
 | Blocked snoop latency after completion | 7 cycles | 5 | bench run `test=latency,seed=2` |
 | Mutants caught, all modules | 26 of 30 | ot_bank 29, ot_order 26, ot_top 26 | sign-off runs |
 | Line and branch coverage | 90% | ot_bank 100%, 100%; passes at every level | sign-off runs |
-| SLVT share | at most 28% of cells | ot_bank 0.8%, ot_order 0.6%, ot_top 1.9% | `make layout-check` on the S11 partitions and the S10 top |
+| SLVT share | at most 28% of cells | ot_bank 0.8%, ot_order 0.6%, ot_top 2.1% | `make layout-check`, S11 |
 | Utilization | bank 54%, ordering 52% | 56.8%, 57.7% (missed, hold buffers) | `make layout-check` on the S11 final databases |
-| Channels between partitions | at most 12 um | 11.07 um | `make layout-check`, S10 |
-| Cells, placed | about 119,000 | about 87,500 (4 x 11,134 + 23,827 + 19,076; the 102,200 given before S8 counted the top twice) | S11 (partitions) and S10 (top) final reports; see below |
+| Channels between partitions | at most 12 um | 11.07 um | `make layout-check`, S11 |
+| Cells, placed | about 119,000 | about 87,200 (4 x 11,134 + 23,827 + 18,864; the 102,200 given before S8 counted the top twice) | S11 final reports; see below |
 | Routing layers | partitions M6, top M7 | met at every level | `make layout-check` |
-| Static IR drop | 2.5% (0.5% per partition, 2.0% top) | ot_bank 0.31%, ot_order 0.20%, ot_top VDD 1.25%, VSS 1.23% | sign-off runs S1, S5, S11 (partitions), S10 (top) |
-| Scan shift, 50 MHz | all chains | every level shifts clean (top: 24 chains, 14,777 flops) | `make scan-shift-LEVEL`, S11 (partitions), S10 (top) |
+| Static IR drop | 2.5% (0.5% per partition, 2.0% top) | ot_bank 0.31%, ot_order 0.20%, ot_top VDD 1.25%, VSS 1.23% (S10), worst 1.25% (S11) | sign-off runs S1, S5, S11 (partitions), S10 and S11 (top) |
+| Scan shift, 50 MHz | all chains | every level shifts clean (top: 24 chains, 14,777 flops) | `make scan-shift-LEVEL`, S11 |
 
 The cell count falls well short of the planned 119,000. The banks map to about 11,100 placed cells
 against an estimate of 22,000, and PWT_ENTRIES, already at its maximum of 48, cannot close the
