@@ -184,7 +184,7 @@ Detailed route markers by pass: 9,029, 2,728, 2,615, 716, 291, 165, 130, 117, 92
    * - Detailed route, 12 threads
      - 1 hour at 12 threads, 17 passes (14,222, 2,452, 1,659, 815, 584, 503, 283, 239, 194, 167,
        63, 23, 23, 3, 2, 2, 0); no marker, so the marker reroute did not run (the route stage's
-       one marker lay among the rerouted nets); 0 antenna violations, 0 unrouted nets
+       one marker was gone after the partial reroute); 0 antenna violations, 0 unrouted nets
 
 .. list-table:: S11 top, final checks
    :header-rows: 1
@@ -236,7 +236,7 @@ command printed them:
      - S11
    * - slack
      - setup -10.7 ps (SS, 1 endpoint); hold -3.8 ps (FF, 5 endpoints); SS and TT hold met
-     - setup met; hold -11.1 ps (SS, 1 endpoint: ``u_wb_merge.u_port.in_ready`` to the scan
+     - setup met (+5.4 ps); hold -11.1 ps (SS, 1 endpoint: ``u_wb_merge.u_port.in_ready`` to the scan
        input of ``out_data[13]``), -2.3 ps (TT, the same), -4.7 ps (FF, 5 endpoints, the
        ``g_stage[3]`` ``spare_data`` scan inputs from ``g_stage[2]``), in both modes
    * - electrical
