@@ -255,7 +255,9 @@ command printed them:
 
 The run ended **SIGNOFF FAIL ot_top (not signed off): 26 passed; failed: clocks; open: slack,
 electrical** (18:01 to 18:20), and ``make signoff`` reported exit code 0 for both partitions'
-runs and 1 for the top's. Figures written to ``runs/signoff.csv``: setup +0.005418 ns, hold
+runs and 1 for the top's. It then ran its own checks again, with the same figures as the run by
+hand (layout-check fails on the partitions' utilization; flat timing fails in func at every
+corner), and ended at 18:21 with an error, as it should on these results. Figures written to ``runs/signoff.csv``: setup +0.005418 ns, hold
 -0.011095 ns, power 73.07 mW, cell area 2,652.5 um2, wire length 349,777 um, port skew
 0.0629 ns. The clocks failure has a pending row now (``ot_top:clocks``), and the slack,
 electrical and flat timing rows carry the S11 figures; no run has been made with them.
