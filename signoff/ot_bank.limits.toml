@@ -24,3 +24,7 @@ macro_mw.fakeram7_256x32 = 1.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"
+max = 9300

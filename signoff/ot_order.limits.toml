@@ -20,3 +20,7 @@ uncertainty_ns = [0.01, 0.04]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"
+max = 7060

@@ -94,3 +94,7 @@ max = 7
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
+
+[[goal]]
+figure = "die_area_um2"
+max = 76400
