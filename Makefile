@@ -42,7 +42,7 @@ xcheck:
 # floorplan targets
 place-check: ci-place-ot_order
 	openroad -threads 1 -no_splash -exit -python scripts/check_floorplan.py \
-	    --level ot_order build/ot_order/global_place.odb
+	    --level ot_order --placement build/ot_order/global_place.odb
 
 # Constraints of every level before routing
 early-check: build/ot_order/global_place.odb synth-ot_bank top-synth

@@ -16,7 +16,7 @@ except ImportError:
 # Targets of the specification
 # ---------------------------------------------------------------------------
 
-UTILIZATION_TOLERANCE_PCT = 2.0
+UTILIZATION_TOLERANCE_PCT = 1.0
 SLVT_MAX_PCT              = 28.0
 CHANNEL_MAX_UM            = 12.0
 KEEPOUT_UM                = 30.0
@@ -150,7 +150,7 @@ def check_placed(block, report):
         report.passed("placed", f"{len(list(block.getInsts()))} instances placed")
 
 
-def check_utilization(block, target, dbu, report):
+def check_utilization(block, target, dbu, report, placement):
     core = box_um(block.getCoreArea(), dbu)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     if core_area <= 0:
@@ -163,8 +163,17 @@ def check_utilization(block, target, dbu, report):
             continue
         used += master.getWidth() * master.getHeight() / dbu / dbu
     percent = 100.0 * used / core_area
-    text = f"{percent:.1f}% of the core (target {target:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f})"
-    if abs(percent - target) > UTILIZATION_TOLERANCE_PCT:
+
+    # The clock tree and the repairs add cells after placement, so a placed
+    # database is held only below the target's upper bound
+    if placement:
+        text = f"{percent:.1f}% of the core at placement (final target {target:.0f} +- " \
+               f"{UTILIZATION_TOLERANCE_PCT:.0f}, held here to at most {target + UTILIZATION_TOLERANCE_PCT:.0f})"
+        missed = percent > target + UTILIZATION_TOLERANCE_PCT
+    else:
+        text = f"{percent:.1f}% of the core (target {target:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f})"
+        missed = abs(percent - target) > UTILIZATION_TOLERANCE_PCT
+    if missed:
         report.fail("utilization", text)
     else:
         report.passed("utilization", text)
@@ -443,6 +452,8 @@ def main():
     parser.add_argument("--level", choices=sorted(LEVELS), help="the level the database must hold")
     parser.add_argument("--settings", action="append",
                         help="a flow settings file of the level (Tcl set lines), repeatable")
+    parser.add_argument("--placement", action="store_true",
+                        help="the database is from placement, before the clock tree and repairs")
     args = parser.parse_args()
 
     if not os.path.isfile(args.database):
@@ -475,7 +486,7 @@ def main():
     if targets["outline"]:
         check_outline(block, targets["outline"], dbu, report)
     if targets["utilization_pct"] is not None:
-        check_utilization(block, targets["utilization_pct"], dbu, report)
+        check_utilization(block, targets["utilization_pct"], dbu, report, args.placement)
     if targets["pin_sides"]:
         check_pin_sides(block, targets["pin_sides"], dbu, report)
     if level == "ot_top":

@@ -10,15 +10,6 @@ set hold_margin  $::env(HOLD_MARGIN)
 set setup_margin $::env(SETUP_MARGIN)
 
 # ---------------------------------------------------------------------------
-# Scan nets
-# ---------------------------------------------------------------------------
-
-# The stitched chains and the unbuffered scan_en net get their buffers here
-estimate_parasitics -placement
-repair_design
-detailed_placement
-
-# ---------------------------------------------------------------------------
 # SRAM clock pins
 # ---------------------------------------------------------------------------
 
@@ -50,13 +41,19 @@ foreach inst [$block getInsts] {
 # Clock tree
 # ---------------------------------------------------------------------------
 
+# A level may set its own tree options and steps around the tree builder
+set cts_args {}
+if {[info exists ::env(CTS_ARGS)]} { set cts_args $::env(CTS_ARGS) }
+if {[info exists ::env(CTS_BEFORE_TCL)] && $::env(CTS_BEFORE_TCL) ne ""} { source $::env(CTS_BEFORE_TCL) }
+
 set root_buffer BUFx12_ASAP7_75t_R
 clock_tree_synthesis \
     -buf_list         [list $root_buffer BUFx12f_ASAP7_75t_R] \
     -root_buf         $root_buffer \
     -sink_clustering_enable \
     -balance_levels \
-    -repair_clock_nets
+    -repair_clock_nets \
+    {*}$cts_args
 
 # Each SRAM gets a buffer beside its clock pin, fed from the net above the
 # leaf whose buffer lies closest. Hung on that leaf itself, 30 to 118 um
@@ -145,6 +142,17 @@ if {[llength $partition_clocks]} {
     source $::env(FLOW_DIR)/backend/partition_clock.tcl
     balance_partition_clocks $partition_clocks
 }
+
+if {[info exists ::env(CTS_AFTER_TCL)] && $::env(CTS_AFTER_TCL) ne ""} { source $::env(CTS_AFTER_TCL) }
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+# The chains and the scan_en net get their buffers in the repair below
+source $::env(FLOW_DIR)/backend/restitch.tcl
+restitch::run $::env(SCAN_CHAINS) $reports/scan_chains.rpt
+estimate_parasitics -placement
 
 report_stage cts_tree
 

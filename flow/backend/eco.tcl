@@ -19,8 +19,9 @@ report_stage eco_before
 # Repair
 # ---------------------------------------------------------------------------
 
+source $::env(FLOW_DIR)/backend/reroute.tcl
 foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]
 }
 
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
@@ -58,14 +59,9 @@ global_connect
 # Routing
 # ---------------------------------------------------------------------------
 
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && [lindex $before($name) 1] eq [$inst getLocation]
-        && [lindex $before($name) 0] eq [[$inst getMaster] getName]} continue
-    incr moved
-}
-utl::info FLW 60 "eco: [llength $changed] cells added or resized, $moved added, resized or moved"
+set anchors [changed_cells $block before]
+set touched [neighbour_nets $block $anchors 1.0]
+utl::info FLW 60 "eco: [llength $changed] cells added or resized, [llength $anchors] added, resized, moved or reconnected, [dict size $touched] nets to reroute"
 
 utl::redirectStringBegin
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt \
@@ -77,32 +73,43 @@ if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $text -> overflow]} {
 }
 if {$overflow} { utl::error FLW 62 "incremental global route overflow $overflow" }
 
-# Every signal wire is removed and the block is routed again from its guides.
-# Rerouting only the changed nets stopped with DRT-1231 (a pin without access
-# point) at cells that were not touched, in both partitions, and after two
-# retries the bank kept 180 markers through 64 iterations.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr rerouted
+# Only the nets on changed cells and on cells within 1 um of them are routed
+# again, as at the top. In S11 the full reroute that stood here took 70
+# minutes for 46 changed cells of the ordering partition. Should the router
+# stop on DRT-1231 (a pin without access point) or leave a marker, every
+# wire is routed again.
+proc marker_count {file} {
+    if {![file exists $file]} { utl::error FLW 84 "no router report $file" }
+    return [regexp -all -line {^\s*violation type:} [exec cat $file]]
 }
-
-detailed_route \
-    -output_drc           $reports/eco_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose              1
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set rerouted [dict size $touched]
+set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+if {!$failed && [marker_count $reports/eco_drc.rpt]} {
+    set failed 1
+    set message "[marker_count $reports/eco_drc.rpt] markers"
+}
+if {$failed} {
+    utl::warn FLW 65 "partial detailed route failed ($message), routing every net again"
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+    detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+}
 
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 
-set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-    set markers [regexp -all -line {^\s*violation type:} [exec cat $reports/eco_drc.rpt]]
-}
+set markers [marker_count $reports/eco_drc.rpt]
 set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
 set unrouted 0
 foreach net [$block getNets] {

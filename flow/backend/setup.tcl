@@ -9,7 +9,10 @@ set build   $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
 
-set_thread_count 4
+# The flow gives each level its own fixed count
+set threads 4
+if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
+set_thread_count $threads
 
 # ---------------------------------------------------------------------------
 # Corners
