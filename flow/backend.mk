@@ -49,12 +49,21 @@ BACKEND_SDC_ot_top   := constraints/ot_top_func.sdc
 # The top hangs the partitions' clock pins on its tree, and has global
 # route and post-route repair stages of its own
 CTS_TCL_ot_top   := $(BACKEND_DIR)/partition_clock.tcl
+
+# Tree options and steps of a level's own (none for the partitions)
+CTS_ARGS_ot_top       :=
+CTS_BEFORE_TCL_ot_top :=
+CTS_AFTER_TCL_ot_top  := $(FLOW_DIR)/top/clock_tree.tcl
 GRT_TCL_ot_bank  := $(BACKEND_DIR)/grt.tcl
 GRT_TCL_ot_order := $(BACKEND_DIR)/grt.tcl
 GRT_TCL_ot_top   := $(FLOW_DIR)/top/grt.tcl
 ECO_TCL_ot_bank  := $(BACKEND_DIR)/eco.tcl
 ECO_TCL_ot_order := $(BACKEND_DIR)/eco.tcl
-ECO_TCL_ot_top   := $(FLOW_DIR)/top/eco.tcl
+ECO_TCL_ot_top   := $(FLOW_DIR)/top/eco.tcl $(FLOW_DIR)/top/eco_loop.sh
+
+# The top's repair runs in rounds, each in a session of its own
+ECO_COMMAND_ot_top := sh $(FLOW_DIR)/top/eco_loop.sh
+eco_command = $(or $(ECO_COMMAND_$*),$(route_openroad) $(ECO_TCL_$*))
 
 PARTITION_VIEWS_ot_top := $(BUILD_DIR)/ot_bank/views $(BUILD_DIR)/ot_order/views
 PARTITION_READY_ot_top := $(BUILD_DIR)/ot_bank/views/final $(BUILD_DIR)/ot_order/views/final
@@ -64,27 +73,27 @@ SHIFT_NETLISTS_ot_top  := $(BUILD_DIR)/ot_bank/final.v $(BUILD_DIR)/ot_order/fin
 SHIFT_CHAINS_ot_top    := ot_bank=$(BUILD_DIR)/ot_bank/reports/scan_chains.rpt \
                           ot_order=$(BUILD_DIR)/ot_order/reports/scan_chains.rpt
 
-BACKEND_TCL = $(BACKEND_DIR)/setup.tcl $(FLOW_DIR)/common/kit.tcl $(FLOW_DIR)/common/timing.tcl \
+BACKEND_TCL = threads=$(level_threads) $(BACKEND_DIR)/setup.tcl $(FLOW_DIR)/common/kit.tcl $(FLOW_DIR)/common/timing.tcl \
               $(BACKEND_SDC_$*) $(wildcard $(addsuffix /*.lib,$(PARTITION_VIEWS_$*)))
+
+# Threads of every back-end stage, fixed per level, since a route and a
+# repair repeat exactly only at a fixed count. The two partitions run side
+# by side on the 15 cores, and the top runs alone once they are done.
+THREADS_ot_bank  := 6
+THREADS_ot_order := 8
+THREADS_ot_top   := 12
+level_threads = $(or $(THREADS_$*),4)
 
 backend_env = FLOW_DIR=$(FLOW_DIR) DESIGN=$* BUILD=$(BUILD_DIR)/$* SDC=constraints/$*_func.sdc \
               MAX_LAYER=$(MAX_LAYER_$*) HOLD_MARGIN=$(BACKEND_HOLD_MARGIN) \
               SETUP_MARGIN=$(BACKEND_SETUP_MARGIN) PARTITION_VIEWS="$(PARTITION_VIEWS_$*)" \
-              ECO_HOLD_MARGIN=$(eco_hold_margin) ECO_SETUP_MARGIN=$(eco_setup_margin)
+              ECO_HOLD_MARGIN=$(eco_hold_margin) ECO_SETUP_MARGIN=$(eco_setup_margin) \
+              SCAN_CHAINS="$(SCAN_CHAINS_$*)" THREADS=$(level_threads) CTS_ARGS="$(CTS_ARGS_$*)" \
+              CTS_BEFORE_TCL=$(CTS_BEFORE_TCL_$*) CTS_AFTER_TCL=$(CTS_AFTER_TCL_$*)
 
-BACKEND_OPENROAD    := openroad -threads 4 -no_init -no_splash -exit
-BACKEND_OPENROAD_PY := openroad -threads 4 -no_init -no_splash -exit -python
-
-# The top's post-route repair runs with more threads, since it comes after
-# the partitions are done. The count is fixed per level, since a route
-# repeats exactly only at a fixed count. The back-end setup sets 4 threads
-# after the command line's count, so the detailed route itself runs at 4 at
-# every level (the top's S7 route too), and only a script that sets the
-# count again from THREADS, as the top's repair does, runs at this one.
-ROUTE_THREADS         := 4
-ROUTE_THREADS_ot_top  := 12
-route_threads  = $(or $(ROUTE_THREADS_$*),$(ROUTE_THREADS))
-route_openroad = THREADS=$(route_threads) openroad -threads $(route_threads) -no_init -no_splash -exit
+BACKEND_OPENROAD    = openroad -threads $(level_threads) -no_init -no_splash -exit
+BACKEND_OPENROAD_PY = openroad -threads $(level_threads) -no_init -no_splash -exit -python
+route_openroad      = $(BACKEND_OPENROAD)
 
 # ---------------------------------------------------------------------------
 # Stamps
@@ -97,8 +106,9 @@ $(BUILD_DIR)/%/stamps/scan: $(BUILD_DIR)/%/placed.odb FORCE
 	@$(STAMP) $@ $< $(BACKEND_DIR)/scan.py chains="$(SCAN_CHAINS_$*)" async="$(ASYNC_PORTS_$*)"
 
 $(BUILD_DIR)/%/stamps/cts: $(BUILD_DIR)/%/scan.odb $$(PARTITION_READY_$$*) FORCE
-	@$(STAMP) $@ $< $(BACKEND_DIR)/cts.tcl $(BACKEND_TCL) $(CTS_TCL_$*) \
-	    hold=$(BACKEND_HOLD_MARGIN) setup=$(BACKEND_SETUP_MARGIN)
+	@$(STAMP) $@ $< $(BACKEND_DIR)/cts.tcl $(BACKEND_DIR)/restitch.tcl $(BACKEND_TCL) $(CTS_TCL_$*) \
+	    $(CTS_BEFORE_TCL_$*) $(CTS_AFTER_TCL_$*) cts_args="$(CTS_ARGS_$*)" \
+	    hold=$(BACKEND_HOLD_MARGIN) setup=$(BACKEND_SETUP_MARGIN) chains="$(SCAN_CHAINS_$*)"
 
 $(BUILD_DIR)/%/stamps/grt: $(BUILD_DIR)/%/cts.odb FORCE
 	@$(STAMP) $@ $< $(GRT_TCL_$*) $(BACKEND_TCL) layer=$(MAX_LAYER_$*) \
@@ -108,7 +118,7 @@ $(BUILD_DIR)/%/stamps/route: $(BUILD_DIR)/%/grt.odb FORCE
 	@$(STAMP) $@ $< $(BACKEND_DIR)/route.tcl $(BACKEND_TCL) layer=$(MAX_LAYER_$*)
 
 $(BUILD_DIR)/%/stamps/eco: $(BUILD_DIR)/%/route.odb FORCE
-	@$(STAMP) $@ $< $(ECO_TCL_$*) $(BACKEND_TCL) layer=$(MAX_LAYER_$*) \
+	@$(STAMP) $@ $< $(ECO_TCL_$*) $(BACKEND_DIR)/reroute.tcl $(BACKEND_TCL) layer=$(MAX_LAYER_$*) \
 	    hold=$(eco_hold_margin) setup=$(eco_setup_margin)
 
 $(BUILD_DIR)/%/stamps/final: $(BUILD_DIR)/%/eco.odb FORCE
@@ -152,8 +162,8 @@ $(BUILD_DIR)/%/route.odb: $(BUILD_DIR)/%/stamps/route
 
 $(BUILD_DIR)/%/eco.odb: $(BUILD_DIR)/%/stamps/eco
 	@echo "repair on extracted parasitics $*"
-	@$(call run,eco,$(backend_env) $(route_openroad) $(ECO_TCL_$*))
-	@cat $(BUILD_DIR)/$*/reports/eco_before_timing.rpt $(BUILD_DIR)/$*/reports/eco_checks.rpt
+	@$(call run,eco,$(backend_env) $(eco_command))
+	@cat $(BUILD_DIR)/$*/reports/eco_checks.rpt
 
 $(BUILD_DIR)/%/final.odb: $(BUILD_DIR)/%/stamps/final
 	@echo "fill and final database $*"

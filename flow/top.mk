@@ -32,10 +32,12 @@ TOP_COMMON = $(TOP_SCRIPTS)/setup.tcl $(TOP_SCRIPTS)/settings.tcl \
 # Stages
 # ---------------------------------------------------------------------------
 
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_BOX_RTL) $(TOP_SCRIPTS)/synth.tcl flow/synth/synth.tcl flow/common/kit.tcl
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_BOX_RTL) $(TOP_SCRIPTS)/synth.tcl flow/synth/synth.tcl \
+                        flow/synth/keep_registers.tcl flow/common/kit.tcl
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	DESIGN=ot_top BUILD=$(TOP_BUILD) FLOW_DIR=flow RTL_FILES="$(TOP_RTL)" SYNTH_KEEP="" \
 	    BLACK_BOXES="$(TOP_BOXES)" BLACK_BOX_RTL="$(TOP_BOX_RTL)" SYNTH_PERIOD_PS=1250 \
+	    SYNTH_KEEP_REGISTERS=ot_top_reset \
 	    TMPDIR=/tmp yosys -c $(TOP_SCRIPTS)/synth.tcl > $(TOP_BUILD)/logs/synth.log 2>&1 || \
 	    (tail -n 30 $(TOP_BUILD)/logs/synth.log; exit 1)
 	python3 flow/common/cell_count.py $@ ot_top > $(TOP_BUILD)/reports/synth_cells.rpt

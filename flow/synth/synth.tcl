@@ -28,6 +28,11 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design \
 setattr -unset init
 hierarchy -check -top $design
 
+# Registers that must stay apart, for the top
+if {[info exists ::env(SYNTH_KEEP_REGISTERS)]} {
+    source $::env(FLOW_DIR)/synth/keep_registers.tcl
+}
+
 # ---------------------------------------------------------------------------
 # Coarse synthesis and hierarchy
 # ---------------------------------------------------------------------------

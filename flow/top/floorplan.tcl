@@ -104,6 +104,19 @@ set order [lindex [instances_of ot_order] 0]
 place_macro -macro_name [$order getName] -orientation R0 \
     -location [list [on_step $x $step_x(ot_order)] [on_step $row_y $step_y(ot_order)]]
 
+# A partition's abstract leaves its 1.08 um core margin free of obstruction,
+# and the top's router used that strip: S8, S9 and S11 each kept one M2
+# spacing marker there against u_bank2's obstruction, 38 of S11's 52
+# detailed-route passes long. M1 to M3 are blocked over each partition's
+# whole outline. Its pins are on M4 and M5 and are reached from outside.
+foreach inst [concat $banks [list $order]] {
+    set box [$inst getBBox]
+    foreach name {M1 M2 M3} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Thermal sensor keep-out
 # ---------------------------------------------------------------------------
@@ -510,6 +523,53 @@ foreach name $names {
 utl::info FLW 7 [format "configuration registers %d cells, %.1f um2 in %.1f x %.1f um at (%.1f, %.1f)" \
     [llength $names] $area [ord::dbu_to_microns $config_width] $config_box_height_um \
     [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+
+# ---------------------------------------------------------------------------
+# Partition reset registers
+# ---------------------------------------------------------------------------
+
+# Each partition's reset comes from a register of its own in the reset
+# module, which is set just below the partition's reset pin and held there
+# through global placement, with any inverter or buffer between them. Only
+# the register's input then crosses the die. In S11 one merged register
+# drove every partition, and its net reached the banks' pins 840 ps after
+# the clock (-15.9 ps in flat timing).
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm rst]
+    if {$pin eq "NULL"} continue
+    set cells {}
+    set net [$pin getNet]
+    while {1} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq ""} { utl::error FLW 8 "the reset pin of [$inst getName] has no driving cell" }
+        lappend cells $driver
+        set master [[$driver getMaster] getName]
+        if {[regexp $::register_masters $master]} break
+        if {![regexp {^(INV|BUF)} $master] || [llength $cells] > 4} {
+            utl::error FLW 9 "the reset pin of [$inst getName] is not driven by a register"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {[llength [[$pin getNet] getITerms]] != 2} {
+        utl::error FLW 10 "the reset net of [$inst getName] drives more than its pin"
+    }
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu [expr {$macro_halo_um + 1.0}]] - $site_h}]
+    foreach cell $cells {
+        set x [expr {[$core_box xMin] + (($x - [$core_box xMin]) / $site_w) * $site_w}]
+        set y [expr {[$core_box yMin] + (($y - [$core_box yMin]) / $site_h) * $site_h}]
+        $cell setLocation $x $y
+        $cell setPlacementStatus FIRM
+        set y [expr {$y - $site_h}]
+    }
+    utl::info FLW 11 [format "reset of %s from %s at (%.1f, %.1f)" [$inst getName] \
+        [[lindex $cells end] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 
 # ---------------------------------------------------------------------------
 # Taps
