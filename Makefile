@@ -100,7 +100,14 @@ $(addprefix signoff-,$(LEVELS)): signoff-%: gds-% final-views-% scan-shift-%
 # Own checks on the final layouts
 # ---------------------------------------------------------------------------
 
-.PHONY: own-checks layout-check flat-timing
+.PHONY: own-checks layout-check flat-timing hold-report
+
+# Hold buffers of each level's final database by the endpoint class served
+hold-report:
+	@set -o pipefail; for level in $(LEVELS); do \
+	  openroad -threads 1 -no_init -no_splash -exit -python scripts/hold_buffers.py \
+	      $(BUILD_DIR)/$$level/final.odb | grep -v '^\[' || exit 1; \
+	done
 
 own-checks: layout-check flat-timing
 
@@ -131,6 +138,53 @@ $(FLAT_DIR)/%.pass: $(FLAT_INPUT)
 	    > $(FLAT_DIR)/$*.log 2>&1; \
 	tail -n 3 $(FLAT_DIR)/$*.log; \
 	tail -n 1 $(FLAT_DIR)/$*.log | grep -q ' PASS$$' && touch $@
+
+# ---------------------------------------------------------------------------
+# Issue-select loop slack
+# ---------------------------------------------------------------------------
+
+# The loop of the ordering partition after detailed route, on the final
+# database and on the sign-off command's parasitics of that database, setup
+# at the slow corner and hold at the fast one. The sign-off parasitics are
+# left by make signoff-ot_order.
+LOOP_DIR        := $(BUILD_DIR)/ot_order/loop
+LOOP_PARASITICS := build/signoff/ot_order/parasitics
+LOOP_CHECKS     := setup_slow hold_fast
+LOOP_INPUT      := scripts/loop_slack.tcl $(FLOW_DIR)/partition/ot_order_paths.tcl $(SDC_ot_order)
+
+.PHONY: loop-slack loop-slack-route loop-slack-final loop-slack-signoff
+
+loop-slack: loop-slack-route loop-slack-final loop-slack-signoff
+loop-slack-route:   $(addprefix $(LOOP_DIR)/route_,$(addsuffix .pass,$(LOOP_CHECKS)))
+loop-slack-final:   $(addprefix $(LOOP_DIR)/final_,$(addsuffix .pass,$(LOOP_CHECKS)))
+loop-slack-signoff: $(addprefix $(LOOP_DIR)/signoff_,$(addsuffix .pass,$(LOOP_CHECKS)))
+
+# The route stage writes its parasitics with its database, but no netlist
+$(BUILD_DIR)/ot_order/route.spef: $(BUILD_DIR)/ot_order/route.odb ;
+
+$(BUILD_DIR)/ot_order/route.v: $(BUILD_DIR)/ot_order/route.odb
+	printf 'read_db %s\nwrite_verilog -remove_cells TAPCELL_ASAP7_75t_R %s\n' $< $@ | \
+	    openroad -threads 1 -no_init -no_splash -exit /dev/stdin
+
+# Database, check and corner, netlist, parasitics
+loop_slack = mkdir -p $(LOOP_DIR) && rm -f $@ && \
+    FLOW_DIR=$(FLOW_DIR) NETLIST=$(3) SPEF=$(4) CHECK=$(word 1,$(subst _, ,$(2))) \
+    CORNER=$(word 2,$(subst _, ,$(2))) OUT=$(LOOP_DIR)/$(1)_$(2).rpt \
+    sta -no_init -no_splash -exit scripts/loop_slack.tcl > $(LOOP_DIR)/$(1)_$(2).log 2>&1; \
+    tail -n 6 $(LOOP_DIR)/$(1)_$(2).log; \
+    tail -n 1 $(LOOP_DIR)/$(1)_$(2).log | grep -q ' PASS$$' && touch $@
+
+$(LOOP_DIR)/route_%.pass: $(BUILD_DIR)/ot_order/route.v $(BUILD_DIR)/ot_order/route.spef $(LOOP_INPUT)
+	@$(call loop_slack,route,$*,$(word 1,$^),$(word 2,$^))
+
+$(LOOP_DIR)/final_%.pass: $(BUILD_DIR)/ot_order/final.v $(BUILD_DIR)/ot_order/final.spef $(LOOP_INPUT)
+	@$(call loop_slack,final,$*,$(word 1,$^),$(word 2,$^))
+
+$(LOOP_DIR)/signoff_setup_slow.pass: $(BUILD_DIR)/ot_order/final.v $(LOOP_PARASITICS)/SS.spef $(LOOP_INPUT)
+	@$(call loop_slack,signoff,setup_slow,$(word 1,$^),$(word 2,$^))
+
+$(LOOP_DIR)/signoff_hold_fast.pass: $(BUILD_DIR)/ot_order/final.v $(LOOP_PARASITICS)/FF.spef $(LOOP_INPUT)
+	@$(call loop_slack,signoff,hold_fast,$(word 1,$^),$(word 2,$^))
 
 # ---------------------------------------------------------------------------
 # Hand-off views

@@ -316,6 +316,11 @@ asynchronous reset. ``rst_n`` and ``presetn`` are each brought through a two-flo
 synchronizer and then distributed as a registered synchronous reset. The synchronized reset also
 opens every clock gate, so that gated flops see it.
 
+Each partition takes its reset from a distribution register of its own in the top, which is
+placed just below the partition's reset pin, and the partition registers it again at the pin. The
+copies are kept apart through synthesis, which would otherwise merge them into one register whose
+net crosses the die into every partition within one cycle.
+
 The minimum assertion of each reset covers what it must clear. For ``rst_n``: 2 cycles of
 synchronizer, up to 2 cycles of distribution registers, and one cycle in which every flop sees
 the reset, 5 ``clk`` cycles in all, plus the crossing's ``pclk`` half, which takes the
@@ -343,6 +348,33 @@ Delay buffers are added at the root of the top's tree while the latest partition
 and ahead of each pin buffer while a whole buffer still fits. The remaining error is written to
 the clock tree stage's report for each partition.
 
+The top's tree is finished at the clock tree stage, before any timing repair, to the targets in
+the table below. A clock net whose registers or clock gates lie more than 25 um from its driver
+gets a repeater at the centre of each far group. A port register clocked more than 40 ps before
+the mean gets a delay buffer, and one clocked more than 40 ps after it is moved to the net above
+its leaf buffer. The 22.5 ps between this target and the sign-off limit are kept for the repair
+and the route, which move the mean and the leaves a little.
+
+.. list-table:: Top clock tree targets
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Target
+     - Limit it serves
+   * - Port register offset from the mean, SS
+     - within 40 ps
+     - port skew of 62.5 ps
+   * - Sink distance from its clock driver
+     - at most 25 um
+     - clock pin slew of 60 ps and pin slew of 150 ps
+   * - Partition register arrival
+     - the mean of the top's registers
+     - flat hold and setup across the boundary
+
+Flat timing reports the arrivals of the top's and the partitions' registers and the port register
+offsets at each corner and in each mode.
+
 8. Scan and Clock Gating
 ========================
 
@@ -351,6 +383,11 @@ chain is longer than about 1,000 flops. Each partition has four chains with port
 the top concatenates them with its own three ``clk`` chains and one ``pclk`` chain on 24 scan
 ports. No chain ends on a synchronizer's first stage. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
 the wrapper ``ot_clock_gate``, with the test enable driven by ``scan_en``.
+
+Chains are first stitched by placement and then stitched again once the clock tree is built,
+leaf by leaf, so that a shift path leaves its clock leaf only where the chain moves on to the next
+one. A shift path between two leaves shares only the upper tree, so the derates part its launch and
+capture clocks and it needs hold buffers, while one within a leaf needs none.
 
 9. Sizes
 ========
@@ -431,6 +468,31 @@ Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. The 
 typical view only, so they take a 10% derate and their figures are estimates. Every partition
 output is driven by a flop, and every partition input reaches a flop through a short path, so a
 top route between partitions has a whole cycle less skew.
+
+Each partition port is budgeted from the mean clock arrival of the partition's registers. The
+budgets are given in the table below.
+
+.. list-table:: Partition port budgets
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Budget
+     - Value
+     - Derivation
+   * - Input and output, maximum
+     - 850 ps
+     - 400 ps inside each partition and 450 ps for the top route
+   * - Input, minimum
+     - 30 ps
+     - Every register is an RVT scan flop clocked at the mean arrival. The fastest clock-to-output
+       of ``SDFHx1`` and ``SDFHx4`` at FF with the least load is 33 ps, 32 ps with the early
+       derate, and the nearest launching flop adds no wire.
+   * - Output, minimum
+     - 0 ps
+     - The capturing flop's hold time at FF lies between -9 and +8 ps at the slews of these nets.
+
+Flat timing of the routed hierarchy checks both minimum budgets against the top's launching and
+capturing registers.
 
 12. Power
 =========

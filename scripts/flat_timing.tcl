@@ -115,6 +115,77 @@ set file [open $prefix.annotation.rpt a]
 puts $file "$unannotated unannotated drivers have loads, $unloaded have none"
 close $file
 
+# ---------------------------------------------------------------------------
+# Clock tree figures
+# ---------------------------------------------------------------------------
+
+# Arrivals at the top's own registers and at the partitions' registers, and
+# the offset of the top's port registers from the top's mean, against the
+# tree targets of the specification. These figures are reported only.
+proc port_registers {} {
+    set registers [dict create]
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_name $port] ni {clk pclk}} { lappend inputs $port }
+    }
+    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+                     -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set pin [$end pin]
+        if {![$pin is_top_level_port]} { dict set registers [get_full_name [$pin instance]] 1 }
+    }
+    foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+                     -endpoint_path_count 1] {
+        set pin [get_property $end startpoint]
+        if {![$pin is_top_level_port]} { dict set registers [get_full_name [$pin instance]] 1 }
+    }
+    return $registers
+}
+
+set ports [port_registers]
+set file [open $prefix.clock.rpt w]
+puts $file [format "%-6s %-10s %8s %8s %8s %8s %8s %8s" clock registers count min mean max \
+    early late]
+foreach clock {clk pclk} {
+    set top {}
+    set inside {}
+    set port_times {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock"] {
+        set time [get_property $pin arrival_max_rise]
+        if {$time eq ""} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[string first / $name] >= 0} {
+            lappend inside $time
+        } else {
+            lappend top $time
+            if {[dict exists $ports $name]} { lappend port_times $time }
+        }
+    }
+    foreach {label times} [list top $top partitions $inside] {
+        if {![llength $times]} continue
+        set times [lsort -real $times]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        if {$label eq "top"} { set top_mean $mean }
+        set early ""
+        set late  ""
+        if {$label eq "top" && [llength $port_times]} {
+            set port_times [lsort -real $port_times]
+            set early [format %.1f [expr {$mean - [lindex $port_times 0]}]]
+            set late  [format %.1f [expr {[lindex $port_times end] - $mean}]]
+        }
+        puts $file [format "%-6s %-10s %8d %8.1f %8.1f %8.1f %8s %8s" $clock $label [llength $times] \
+            [lindex $times 0] $mean [lindex $times end] $early $late]
+    }
+}
+set worst 0.0
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+}
+puts $file [format "worst register clock pin slew %.1f ps" $worst]
+puts $file "early and late: the top's port registers' earliest and latest arrival from the top's mean"
+close $file
+puts [exec cat $prefix.clock.rpt]
+
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]

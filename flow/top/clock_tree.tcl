@@ -213,7 +213,7 @@ proc lift_late_port_registers {clock corner late_ps} {
         $iterm connect $parent
         incr lifted
         utl::info FLW 80 [format "port register %s %.1f ps late, moved from %s to %s" \
-            [get_full_name $pin] $offset [[$driver findITerm Y] getNet] [$parent getName]]
+            [get_full_name $pin] $offset [[[$driver findITerm Y] getNet] getName] [$parent getName]]
     }
     return $lifted
 }
