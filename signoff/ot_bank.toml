@@ -29,13 +29,16 @@ model = ["tb/models/fakeram7_256x32.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched by location after placement"
+reason = "scan chains are stitched by location after placement and again by clock leaf after the tree"
 
 # Partition port budgets: 850 ps outside every port, from the boundary rule
-# that each partition output leaves a flop and each input reaches one
+# that each partition output leaves a flop and each input reaches one. No
+# input changes sooner than 30 ps after the mean edge, the fastest
+# clock-to-output of the launching flops (Timing Budgets of the
+# specification), which flat timing checks across the boundary.
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.85]
+input_ns  = [0.03, 0.85]
 output_ns = [0.0, 0.85]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5

@@ -41,7 +41,7 @@ lib  = { slow = "build/ot_order/views/ot_order_slow.lib", typical = "build/ot_or
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched by location after placement"
+reason = "scan chains are stitched by location after placement and again by clock leaf after the tree"
 
 # Scan ports keep the tightest functional budget in capture, and in shift
 # every port keeps at least that budget too

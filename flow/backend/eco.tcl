@@ -27,6 +27,44 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 global_route -start_incremental
 
+# Every switching input gets a buffer beside its pin. The scan inputs are
+# connected only by the scan stage, after placement has buffered the ports,
+# and once the chains were restitched at the tree stage the bank's
+# scan_in[2] reached its first flop with no buffer between (S12 sign-off);
+# before, a hold buffer had stood there by chance.
+set port_master [[ord::get_db] findMaster $port_buffer]
+set port_buffers 0
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$port getName] in {clk}} continue
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {![string match BUF* [[[$term getInst] getMaster] getName]]} { lappend sinks $term }
+    }
+    if {![llength $sinks]} continue
+    set name [string map {[ _ ] _} [$port getName]]
+    set buffer [odb::dbInst_create $block $port_master port_buffer_$name]
+    set out    [odb::dbNet_create $block port_buffer_${name}_out]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    foreach term $sinks {
+        $term disconnect
+        $term connect $out
+    }
+    set pin [lindex [$port getBPins] 0]
+    set box [$pin getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+    utl::info FLW 67 "port buffer on [$port getName], [llength $sinks] sinks"
+}
+global_connect
+
 # Setup is mended by sizing and threshold swaps alone. Buffering on a routed
 # net stops the resizer (RSZ-0074), and removed buffers and swapped pins
 # would leave changed nets that no new or resized cell points to.
@@ -119,6 +157,7 @@ foreach net [$block getNets] {
 }
 
 set summary [open $reports/eco_checks.rpt w]
+puts $summary [format "%-20s %d" port_buffers $port_buffers]
 puts $summary [format "%-20s %d" cells_changed [llength $changed]]
 puts $summary [format "%-20s %d" nets_rerouted $rerouted]
 puts $summary [format "%-20s %d" router_markers $markers]
