@@ -27,11 +27,13 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 global_route -start_incremental
 
-# Every switching input gets a buffer beside its pin. The scan inputs are
-# connected only by the scan stage, after placement has buffered the ports,
-# and once the chains were restitched at the tree stage the bank's
+# Every switching input gets a buffer ahead of its logic. The scan inputs
+# are connected only by the scan stage, after placement has buffered the
+# ports, and once the chains were restitched at the tree stage the bank's
 # scan_in[2] reached its first flop with no buffer between (S12 sign-off);
-# before, a hold buffer had stood there by chance.
+# before, a hold buffer had stood there by chance. The buffer stands beside
+# its loads: set beside the pin, among the clock, reset and scan pins, it
+# left the bank's reroute 97 markers there.
 set port_master [[ord::get_db] findMaster $port_buffer]
 set port_buffers 0
 foreach port [$block getBTerms] {
@@ -53,12 +55,14 @@ foreach port [$block getBTerms] {
         $term disconnect
         $term connect $out
     }
-    set pin [lindex [$port getBPins] 0]
-    set box [$pin getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
-    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
-    $buffer setLocation $x $y
+    set sx 0
+    set sy 0
+    foreach term $sinks {
+        lassign [$term getAvgXY] found x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    $buffer setLocation [expr {$sx / [llength $sinks]}] [expr {$sy / [llength $sinks]}]
     $buffer setPlacementStatus PLACED
     incr port_buffers
     utl::info FLW 67 "port buffer on [$port getName], [llength $sinks] sinks"
@@ -113,23 +117,40 @@ if {$overflow} { utl::error FLW 62 "incremental global route overflow $overflow"
 
 # Only the nets on changed cells and on cells within 1 um of them are routed
 # again, as at the top. In S11 the full reroute that stood here took 70
-# minutes for 46 changed cells of the ordering partition. Should the router
-# stop on DRT-1231 (a pin without access point) or leave a marker, every
-# wire is routed again.
+# minutes for 46 changed cells of the ordering partition. The router can stop
+# on DRT-1231 (a pin without access point) at a cell that was not touched:
+# in S12 the bank's did so at the scan enable pin of a flop on a neighbour's
+# scan_en net. The nets of that cell and of the cells beside it then lose
+# their wires too, up to three times. Should it still fail or leave a marker,
+# every wire is routed again.
 proc marker_count {file} {
     if {![file exists $file]} { utl::error FLW 84 "no router report $file" }
     return [regexp -all -line {^\s*violation type:} [exec cat $file]]
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+set failed 1
+for {set attempt 1} {$attempt <= 3 && $failed} {incr attempt} {
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
+    set text [utl::redirectStringEnd]
+    puts $text
+    if {!$failed} {
+        if {[marker_count $reports/eco_drc.rpt]} {
+            set failed 1
+            set message "[marker_count $reports/eco_drc.rpt] markers"
+        }
+        break
+    }
+    if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> name]
+        || [set inst [$block findInst $name]] eq "NULL"} break
+    set extra [neighbour_nets $block [list $inst] 1.0]
+    utl::info FLW 68 "partial route $attempt stopped at [$inst getName], [dict size $extra] nets beside it added"
+    set touched [dict merge $touched $extra]
 }
 set rerouted [dict size $touched]
-set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1} message]
-if {!$failed && [marker_count $reports/eco_drc.rpt]} {
-    set failed 1
-    set message "[marker_count $reports/eco_drc.rpt] markers"
-}
 if {$failed} {
     utl::warn FLW 65 "partial detailed route failed ($message), routing every net again"
     set rerouted 0
