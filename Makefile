@@ -12,6 +12,8 @@ include flow/flow.mk
 include flow/top.mk
 include flow/backend.mk
 include model/model.mk
+include tb/bench.mk
+include formal/formal.mk
 
 .PHONY: ci lock-check rtl-check bench-check early-check place-check model-test xcheck
 .PHONY: bench trace signoff views clean
@@ -109,7 +111,7 @@ hold-report:
 	      $(BUILD_DIR)/$$level/final.odb | grep -v '^\[' || exit 1; \
 	done
 
-own-checks: layout-check flat-timing
+own-checks: layout-check flat-timing formal
 
 # Utilization, pin sides, orientations, channels, keep-out, routing layers
 # and SLVT share, on each level's final database

@@ -81,7 +81,8 @@
       "+test=early +seed=7",
       "+test=notices +seed=8",
       "+test=protocol +seed=9",
-      "+test=corners +seed=10"
+      "+test=corners +seed=10",
+      "+test=windows +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -93,7 +93,8 @@
       "+test=notices +seed=8",
       "+test=protocol +seed=9",
       "+test=corners +seed=10",
-      "+test=reuse +seed=11"
+      "+test=reuse +seed=11",
+      "+test=windows +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

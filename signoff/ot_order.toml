@@ -51,3 +51,12 @@ load_ff   = 5
 what   = "constant_output"
 names  = ["rsp_data[19]"]
 reason = "the top sets the error bit of a response; the partition never answers an undefined snoop type"
+
+# Partition bench at the ordering partition's own ports. From the top's
+# ports no bench can hold a notice channel low, offer a completion while
+# the partition is in reset or see the order in which bank events are
+# taken, so those cases are driven here.
+[[extra_bench]]
+top      = "ot_order_tb"
+files    = ["tb/ot_tb_pkg.sv", "tb/ot_order_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=notices +seed=2", "+test=resets +seed=3", "+test=order +seed=4"]

@@ -2981,6 +2981,104 @@ module ot_tb;
   endtask
 
   // ==========================================================================
+  // Notice slots and the last identifiers
+  // ==========================================================================
+  // Release completions return three to six cycles apart, so that the
+  // queue empties between notices, while snoops of idle lines arrive at
+  // other spacings and reach an empty queue in every phase of a notice,
+  // some in the read slot that the notice takes. The notice must still
+  // mark its line clean-owned.
+  task automatic snoops_beside_notices(logic [13:0] base, int bank, int count);
+    logic [8:0] tag;
+    int prior;
+    int id;
+    tag = 9'h1A0 + 9'(bank);
+    for (int i = 0; i < count; i++) make_dirty(make_addr(base, tag, 256 + i, bank));
+    wait_quiet();
+
+    cpl_min      = 1;
+    cpl_max      = 1;
+    cpl_park_new = 1'b1;
+    prior        = acc_wb;
+    start_release(make_addr(base, tag, 256, 0), 6'd8);
+    wait_wb_stopped();
+    cpl_park_new = 1'b0;
+    if (acc_wb - prior != count) fail($sformatf("release of %0d dirty lines issued %0d writebacks", count, acc_wb - prior));
+
+    fork
+      for (int k = 0; parked_count() > 0; k++) begin
+        unpark_next();
+        wait_cycles(3 + k % 4);
+      end
+      for (int k = 0; k < count; k++) begin
+        wait_cycles(5 + k % 5);
+        id = send_snoop(make_addr(base, 9'h1B8, 320 + k % 64, bank), 2'(k % 2));
+      end
+    join
+    wait_release();
+    wait_quiet();
+
+    // Every released line is clean-owned
+    cpl_min = 20;
+    cpl_max = 40;
+    for (int i = 0; i < count; i++) id = send_snoop(make_addr(base, tag, 256 + i, bank), 2'd0);
+    wait_quiet();
+    for (int i = 0; i < count; i++) send_update(make_addr(base, tag, 256 + i, bank), OP_EVICT);
+    wait_quiet();
+  endtask
+
+  // Lower identifiers parked, so that the banks hold the last four. Each
+  // round fills the response path from one bank and lets the other three
+  // snoop dirty lines, whose completions return while their events wait.
+  // The filling bank keeps its identifier for the next round, so every one
+  // of the last four completes early at least once.
+  task automatic early_on_last(logic [13:0] base, int parked);
+    park_evictions(base, parked, 9'h0F4);
+    cpl_min = 1;
+    cpl_max = 3;
+    for (int round = 0; round < 8; round++) begin
+      logic [33:0] lines[4];
+      int filler;
+      int id;
+      filler = round % 4;
+      for (int b = 0; b < 4; b++) begin
+        lines[b] = make_addr(base, 9'h0F5 + 9'(round), 360 + round, b);
+        if (b != filler) make_dirty(lines[b]);
+      end
+      wait_settled();
+
+      rsp_hold_low = 1'b1;
+      for (int i = 0; i < 10; i++) id = send_snoop(make_addr(base, 9'h1F4, 400 + i, filler), 2'd0);
+      wait_cycles(60);
+      for (int b = 0; b < 4; b++) begin
+        if (b != filler) id = send_snoop(lines[b], 2'(b % 2));
+      end
+      wait_cycles(40 + int'(rnd(20)));
+      while (completion_waiting()) @(posedge clk);
+      rsp_hold_low = 1'b0;
+      wait_settled();
+      for (int b = 0; b < 4; b++) begin
+        if (b != filler) send_update(lines[b], OP_EVICT);
+      end
+      wait_settled();
+    end
+    expect_cpl_count($sformatf("after early completions with %0d parked", parked));
+    unpark_all();
+    wait_quiet();
+  endtask
+
+  task automatic test_windows();
+    logic [13:0] base;
+    base = 14'h2E1;
+    configure(base);
+    for (int bank = 0; bank < 4; bank++) snoops_beside_notices(base, bank, 40);
+    check_registers("after snoops beside notices");
+    early_on_last(base, TABLE_ENTRIES - 4);
+    early_on_last(base, TABLE_ENTRIES - 8);
+    check_registers("after early completions on the last entries");
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
   initial begin : run
@@ -2999,6 +3097,7 @@ module ot_tb;
       "corners":  test_corners();
       "protocol": test_protocol();
       "reuse":    test_reuse();
+      "windows":  test_windows();
       default:    fail({"unknown test ", test_name});
     endcase
     wait_cycles(10);

@@ -1,0 +1,284 @@
+===================================================
+Run Record: Mutant Survivors, Better Tests, Proofs
+===================================================
+
+1. Setting
+==========
+
+The sign-off mutant check was run at every level on the frozen RTL, each time with the command
+of the level and two cores::
+
+    signoff run signoff/LEVEL.toml --only mutants -j 2 --out /var/cache/carrizozo-ot/mut_LEVEL
+
+It drew the same mutants as the S11 sign-off runs and left 14 survivors: two in ``ot_bank``,
+five in ``ot_order`` and seven in ``ot_top``. Each survivor's changed line was read and given a
+verdict. Where the changed behaviour can be seen at a port, a test was written. Where it cannot,
+a proof was written that the change leaves every output the same, or the verdict says why
+neither was possible. No RTL was changed.
+
+2. New Tests
+============
+
+``tb/ot_order_tb.sv`` is a testbench of ``ot_order`` at its own ports. It plays the four banks
+and the host side, with backpressure on every channel, and holds a scoreboard of writebacks,
+lookups and notices. It checks every response against the writebacks of its line that can
+still be matched when its event is taken, the order of responses of one line, one notice for
+each completed release writeback, stable payloads while a channel waits, the round-robin order
+of bank events, ``rel_done`` and ``flush_done`` against the entries they wait for, one
+``err_cpl`` pulse for each stray completion, the occupancy counts once quiet, and every output
+during reset. Its runs are listed under ``[[extra_bench]]`` in ``signoff/ot_order.toml``, so
+the sign-off mutant check uses them, and ``make bench-order`` (``tb/bench.mk``) runs the same
+ones. It checks the base revision's strict ordering rule, and the ECO's sign-off configuration
+does not name it.
+
+.. list-table:: Runs of the ot_order testbench
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - Run
+     - Contents
+     - CPU time
+   * - ``test=random,seed=1``
+     - Eight rounds of mixed traffic with parked, early and stray completions, a release in
+       each round, a flush at the end
+     - 0.14 s
+   * - ``test=notices,seed=2``
+     - Every pair of one bank's entries waiting together for a notice channel held low,
+       then backlogs in chosen completion orders
+     - 0.69 s
+   * - ``test=resets,seed=3``
+     - Twelve resets in traffic, a stray completion offered across each odd one
+     - 0.04 s
+   * - ``test=order,seed=4``
+     - Walk-done events from every bank at once, then early completions with the table held
+       up to every fourth identifier
+     - 0.07 s
+
+The top's testbench gains the run ``test=windows,seed=12`` in ``designs/ot_bank.json`` and
+``designs/ot_top.json``. It drains release notices into each bank while snoops of idle lines
+reach an empty queue in every phase of a notice, then checks that every released line is
+clean-owned. It then parks writebacks so that the banks hold the last four identifiers, and
+lands early completions on each of them. The run takes 0.14 s of CPU time. The existing tests
+are unchanged.
+
+Each new test was seen to fail on the changed RTL: the sign-off runs below catch the mutants
+with it, and on changed copies of the RTL (a ``sed`` edit of one line in a build folder) the
+ot_order testbench failed on the round-robin change of ``ot_top`` mutant 22 (``bank 2 taken
+after bank 3, ahead of bank 0, out of round-robin order``) and on entry 47's early-completion
+change of ``ot_top`` mutant 101 (progress watchdog).
+
+3. Proofs
+=========
+
+``formal/`` holds one SBY file for each proof, with its harness, and ``formal/formal.mk`` runs
+them (``make formal``, 2 min 9 s on two cores). Every file has a control task that runs the same
+check on a changed copy that must fail, and every control failed. The changed copies are made
+in ``build/formal`` by ``formal/mutate.sh``, which stops if the named line no longer holds the
+text it replaces. All proofs use ``abc pdr`` from a start of zeros, with the kit's clock gate
+model and ``multiclock on``. The harnesses around more than one block take every input through
+a flop, because in the design each such input changes only after a clock edge.
+
+.. list-table:: Proofs
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Target
+     - What is proved
+     - Conditions
+   * - ``formal-early_clear``
+     - Entry 39 with the mutant equals the RTL entry at every output
+     - None, every input free
+   * - ``formal-bank_invariants``
+     - No queue entry of a bank is a release walker operation, no walk-done event carries a
+       writeback, and no event leaves the bank in its clear walk
+     - SRAM read data free
+   * - ``formal-order_allocate``
+     - Entry 0's allocation term with the mutant equals the RTL's term
+     - Functional mode, and bank events as ``formal-bank_invariants`` proves them
+   * - ``formal-order_notice_source``
+     - A pending notice, a notice register and a table entry of ``ot_order`` name only banks
+       whose events were accepted since the partition's reset
+     - Functional mode
+   * - ``formal-notice_skid``
+     - Bank 0's notice source, the transport register with and without the mutant, and the
+       whole bank: the two registers agree at every output
+     - No bank 0 notice pending in the bank's clear walk, which ``formal-order_notice_source``
+       and ``formal-bank_invariants`` give
+   * - ``formal-response_stale``
+     - Response stream and top response merge: every handshake equal in every cycle, and
+       ``rsp_data`` equal whenever the top is out of reset
+     - A reset lasts at least three cycles
+   * - ``formal-release_payload``
+     - Release port and dispatch: everything the rest of the top reads is equal
+     - The release handshake of the port document (Carrizozo-OT Ports, section 3.6), and no
+       ``rel_done`` while a release start waits for the dispatch
+
+The second condition of ``formal-release_payload`` follows from the architecture (a release is
+done only after the fourth walk-done event, and the banks walk only once the dispatch has sent
+the start), but it was not proved. The proof also does not cover a requester that withdraws
+``rel_valid`` before ``rel_ready``, which the port document rules out. Without the reset term,
+``formal-response_stale`` fails: the mutant changes ``rsp_data`` in the first cycles of a core
+reset, while ``rsp_valid`` is low, so mutant 17 is not equivalent bit for bit.
+
+4. Survivors
+============
+
+The verdict of every survivor is given below. Lines are those of the frozen RTL.
+
+.. list-table:: Survivors and verdicts
+   :header-rows: 1
+   :widths: 9 6 20 27 24 14
+
+   * - Level
+     - Mutant
+     - Line
+     - Verdict
+     - Test or proof
+     - Run
+   * - ot_bank
+     - 31
+     - ``ot_bank_pipe.sv:154``
+     - Snoop bypass opens only beside a held notice, which is then lost. Not driven before.
+     - Caught by ``test=windows,seed=12``
+     - ci_ot_bank
+   * - ot_bank
+     - 97
+     - ``ot_bank_update.sv:82``
+     - An eviction leaves the mask of a now invalid slot. Every fill writes the mask before
+       the slot is valid again, so no output changes. Not proved, because the proof would need
+       the mask SRAM contents.
+     - None, survives
+     - ci_ot_bank
+   * - ot_order
+     - 8
+     - ``ot_order_first.sv:19``
+     - The lowest-entry choice of notices can pick two entries. Needs two waiting notices.
+     - Caught by ``ot_order_tb.test=notices``
+     - ci_ot_order
+   * - ot_order
+     - 11
+     - ``ot_order_pwt.sv:53``
+     - ``cpl_ready`` high in reset. The top's port register hides it.
+     - Caught by ``ot_order_tb.test=resets``
+     - ci_ot_order
+   * - ot_order
+     - 21
+     - ``ot_order_pwt_entry.sv:78``
+     - Equivalent: ``early`` is only set while reserved, and leaves that state with it.
+     - ``formal-early_clear``, still counted as a survivor by the sign-off command
+     - ci_ot_order
+   * - ot_order
+     - 30
+     - ``ot_order_notice.sv:31``
+     - Entry 16 reads another bank's channel. Needs a notice waiting on bank 0 or 1.
+     - Caught by ``ot_order_tb.test=notices``
+     - ci_ot_order
+   * - ot_order
+     - 92
+     - ``ot_order_notice.sv:74``
+     - Bank 0's notice line changes while it waits.
+     - Caught by ``ot_order_tb.test=resets``
+     - ci_ot_order
+   * - ot_top
+     - 4
+     - ``ot_order.sv:178``
+     - Equivalent at the top: only a walk-done event with a writeback would allocate entry 0,
+       and no bank sends one.
+     - ``formal-bank_invariants`` and ``formal-order_allocate``, joined by the top, which wires
+       each bank's event port straight to ``ot_order``
+     - ci_ot_top
+   * - ot_top
+     - 5
+     - ``ot_skid.sv:34``
+     - Equivalent at the top: the bank 0 notice register keeps ``in_ready`` high when full,
+       but it never fills, because ``ot_order`` offers a bank's notices at most every other
+       cycle, a bank takes a held notice in its next read slot, and no notice comes in a
+       clear walk.
+     - ``formal-notice_skid``, ``formal-order_notice_source`` and ``formal-bank_invariants``,
+       joined by the top's reset registers, which switch together
+     - ci_ot_top
+   * - ot_top
+     - 17
+     - ``ot_order_response.sv:62``
+     - Changes a response slot that is no longer valid. Seen only on ``rsp_data`` during a
+       core reset, with ``rsp_valid`` low, which the port document does not define.
+     - ``formal-response_stale``, and no test is possible
+     - ci_ot_top
+   * - ot_top
+     - 22
+     - ``ot_order_event_select.sv:33``
+     - Changes the order in which bank events are taken. At the top's ports that order only
+       changes responses of different lines, which the port document leaves free.
+     - Caught by ``ot_order_tb`` on a changed copy, which the top's check cannot use
+     - manual build
+   * - ot_top
+     - 90
+     - ``ot_top_release.sv:47``
+     - The release payload register samples outside reset without ``rel_valid``. No output
+       changes while the requester keeps the release handshake.
+     - ``formal-release_payload``, under its two conditions
+     - ci_ot_top
+   * - ot_top
+     - 101
+     - ``ot_order_pwt_entry.sv:65``
+     - Entry 47 loses an early completion. The table was never full when one arrived.
+     - Caught by ``test=windows,seed=12``
+     - ci_ot_top
+   * - ot_top
+     - 109
+     - ``ot_bank_pkg.sv:88``
+     - Equivalent: bank 2's queue never holds a release walker operation.
+     - ``formal-bank_invariants``
+     - ci_ot_top
+
+5. Results
+==========
+
+After the changes, the sign-off checks that ``make ci`` runs at each level (``lock``,
+``design``, ``bench``, ``coverage``, ``mutants``) were run with two cores, each into its own
+folder (``/var/cache/carrizozo-ot/ci_LEVEL``). Every check passed. Line and branch coverage
+are 100% at ``ot_bank`` and ``ot_order``, and 99.8% and 99.4% at ``ot_top``. The counts before
+and after are given below.
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Level
+     - All, before
+     - All, after
+     - Control, before
+     - Control, after
+   * - ot_bank
+     - 29 of 30
+     - 30 of 30
+     - 19 of 20
+     - 19 of 20
+   * - ot_order
+     - 26 of 30
+     - 29 of 30
+     - 19 of 20
+     - 20 of 20
+   * - ot_top
+     - 26 of 30
+     - 26 of 30
+     - 17 of 20
+     - 18 of 20
+
+With the design's own bench alone, which is what counts at a release, ``ot_order`` catches 26
+of 30 and 19 of 20, as before. The wall times of the five checks on a loaded machine were
+9 min 23 s (``ot_order``), 7 min 14 s (``ot_bank``) and 13 min 42 s (``ot_top``). The
+ot_order testbench is built twice in that run (36 s for coverage, 123 s for mutants beside the
+other build), and its four runs take about 1 s, so it adds one to two minutes. The new top run
+adds under a second of CPU time to each use of the bench.
+
+6. Not Run
+==========
+
+``make ci`` itself was not run, since its placement steps were out of scope, and neither was
+``tb/run.sh``, which builds with three cores. ``make formal`` is not part of ``make ci``. No
+gate-level simulation was run with the new top run, which the sign-off gatesim check will run
+in ``make signoff``. Survivor 97 has neither a test nor a proof, 22 is caught only by the
+ot_order testbench, which the top's check cannot use, and the sign-off command still counts 4,
+5, 17, 21, 90 and 109 as survivors, since their proofs lie outside it. The proofs that join at the top rest on its wiring as
+``ot_top.sv`` and ``ot_top_reset.sv`` give it, which was read, not proved.
