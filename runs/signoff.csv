@@ -4,18 +4,18 @@ ot_bank,bench_cycles,12000
 ot_bank,bench_snoop_latency_cycles,9
 ot_bank,bench_throughput_pct,112
 ot_bank,bench_wb_per_100_cycles,17
-ot_bank,cell_area_um2,1532.91
-ot_bank,core_area_um2,8328.27
-ot_bank,die_area_um2,8762.99
+ot_bank,cell_area_um2,1452.18
+ot_bank,core_area_um2,8636.73
+ot_bank,die_area_um2,9076.22
 ot_bank,excepted_endpoints,0
 ot_bank,exceptions,2
-ot_bank,hold_slack_ns,0.00236
+ot_bank,hold_slack_ns,0.008143
 ot_bank,period_ns,1.25
-ot_bank,power_mw,16.3543
-ot_bank,setup_slack_ns,0.005979
+ot_bank,power_mw,16.3425
+ot_bank,setup_slack_ns,0.004944
 ot_bank,synth_cells,7906
 ot_bank,timed_endpoints,8902
-ot_bank,wire_length_um,77415
+ot_bank,wire_length_um,79355.3
 ot_order,bench_blocked_latency_cycles,5
 ot_order,bench_cycles,12000
 ot_order,bench_snoop_latency_cycles,9
