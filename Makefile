@@ -14,6 +14,7 @@ include flow/backend.mk
 include model/model.mk
 include tb/bench.mk
 include formal/formal.mk
+include eco/eco.mk
 
 .PHONY: ci lock-check rtl-check bench-check early-check place-check model-test xcheck
 .PHONY: bench trace signoff views clean

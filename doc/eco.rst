@@ -1,0 +1,458 @@
+============================================
+Carrizozo-OT Ownership Tracker: ECO Revision
+============================================
+
+1. Revision
+===========
+
+The ECO revision changes one decision in ``ot_order``: a shared snoop no longer waits for a
+pending writeback of its line whose sector-dirty bits miss the 32-byte sector that the snoop
+names. The banks, the top and every partition port are unchanged. The base revision keeps the
+strict rule, and both revisions are delivered, because the host-side condition that the ECO
+relies on (Ports, section 6) is subject to the host vendor's interoperability review.
+
+The revision is kept as patches that are applied to copies of the frozen sources, so that the
+base still builds from ``rtl/``, ``tb/`` and ``model/`` as they are. The patches are listed
+below.
+
+.. list-table:: Patches
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Patch
+     - Content
+   * - ``eco/ot_order.patch``
+     - The skip term in ``ot_order_pwt_entry``, its inputs through ``ot_order_pwt``, and the
+       sector decode in ``ot_order``
+   * - ``eco/tb.patch``
+     - The scoreboard rule for shared snoops, the ECO cases, two latency cases and the
+       ``passed_snoops`` figure
+   * - ``eco/model.patch``
+     - The ECO rule in the reference model, and the immediate answer of a lookup whose every
+       match is skipped in both Murphi models
+   * - ``eco/bad/*.patch``
+     - Faulty versions of the ECO RTL that the ECO bench must reject (section 6.3)
+
+2. Rule
+=======
+
+When a lookup result is taken, a PWT entry that holds its line is skipped when all of the
+conditions below hold. This is the rule of finding S5 of the second review (Review Log,
+section 2) and of rule T4 of the protocol model (Protocol Model, section 4).
+
+* The snoop is shared (``snp_attr[13:12]`` = 0).
+* The entry is allocated, so its writeback has not completed.
+* The entry's sector-dirty bit for ``snp_sector`` is 0.
+* No conflict-queue row holds the entry, so no older snoop of the line waits on it.
+
+The snoop's own writeback is never skipped. Its entry is still reserved when the lookup is
+taken, so it never matches, and it joins the row's blocked set directly. A command with a full
+mask reports all four sector bits (Protocol Model, section 6.3), so a downgrade or recall of an
+owned line is never skipped either.
+
+A skipped entry does not match the lookup. The row neither waits on it nor holds it, and its
+sector bits are not reported. A lookup whose every match is skipped, and which issues no
+writeback of its own, is therefore answered at once like an unblocked snoop, with waited 0 and
+sectors 0. Its order behind older snoops of the line holds because every queued row of the
+line holds at least one entry that the new lookup matches and cannot skip.
+
+3. Logic and Registers
+======================
+
+The term is added to the state term of each entry's search, next to the line compare, so the
+lookup decision, the blocked set and the reported sectors follow from the changed match with no
+change of their own. The state term and the term's inputs come from registers and from the
+selected event, and are ready before the compare, so the match path is expected to keep its
+depth. Timing was not run for the revision.
+
+The registers that the term reads already exist in the base, which keeps the snoop type and
+sector for this purpose and reads the sector-dirty bits in every response to a blocked snoop.
+They are listed below.
+
+.. list-table:: Registers read by the term
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Register
+     - Module
+     - Content
+   * - ``g_bank[b].u_input.out_data[44]``, ``[46:45]``
+     - ``ot_order_event_input``
+     - Snoop type and sector of the held lookup, selected as ``sel_snp_inv`` and
+       ``sel_snp_sector``
+   * - ``u_pwt.g_entry[e].u_entry.state``, ``sector``
+     - ``ot_order_pwt_entry``
+     - State and sector-dirty bits of each entry
+   * - ``u_cq.blocked``
+     - ``ot_order_cq``
+     - Entries that a queued row holds
+
+No register is added. The registers whose next value changes are listed below.
+
+.. list-table:: Registers with a changed next value
+   :header-rows: 1
+   :widths: 40 24 36
+
+   * - Register
+     - Module
+     - Change
+   * - ``u_cq.g_row[i].u_row.dep``
+     - ``ot_order_cq_row``
+     - Loaded without the skipped entries
+   * - ``u_cq.g_row[i].u_row.payload[17:14]``
+     - ``ot_order_cq_row``
+     - Sectors of the held entries only
+   * - ``u_cq.g_row[i].u_row.valid``, ``ready``
+     - ``ot_order_cq_row``
+     - No row is taken by a lookup that skips every match
+   * - ``u_cq.blocked``, ``u_cq.full``
+     - ``ot_order_cq``
+     - Follow the blocked set and row use
+   * - ``u_response`` slots, ``count``, ``rsp_valid``, ``pick_room``, ``answer_room``
+     - ``ot_order_response``
+     - Take the immediate answer of a lookup that skips every match
+
+4. Cells
+========
+
+Each of the 48 entries needs an AND-OR select of its sector bit by the decoded sector, and an
+AND with the state, the snoop type and the blocked bit, folded into the state term of its
+match. That is about four cells an entry and a 2-to-4 decode in ``ot_order``, about 200 cells
+in all, with no flop. The plan's estimate of about 130 gates and two flops was made when 32
+entries were planned. No flop is needed, because the term reads the type and sector from the
+event input registers that the base keeps.
+
+The patched ``ot_order`` was synthesized with the project's synthesis script and settings, and
+compared with the base synthesized the same way (``make eco-synth``). The delta is given below.
+
+.. list-table:: Synthesis delta of ``ot_order``
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Module
+     - Base
+     - ECO
+     - Delta
+   * - ``ot_order_pwt_entry``, 48 instances
+     - 6,178
+     - 6,357
+     - +179
+   * - ``ot_order`` own cells
+     - 420
+     - 421
+     - +1
+   * - ``ot_order_track``, unchanged RTL
+     - 781
+     - 726
+     - -55
+   * - ``ot_order`` in all
+     - 19,891
+     - 20,016
+     - +125
+   * - Flops
+     - 4,249
+     - 4,249
+     - 0
+
+The RTL of ``ot_order_track`` and its inputs are unchanged, and its count differs only because
+synthesis mapped the same logic differently in the ECO run. The cells that the term adds are
+therefore the 179 of the entries and one in ``ot_order``. The base figures equal those of the
+base's own synthesis report.
+
+5. Differences at the Ports
+===========================
+
+Only the timing and the ``waited`` and ``sectors`` fields of some responses to shared snoops
+differ between the revisions. Every other port behaviour, every register and every command is
+the same. The cases are listed below for a writeback W of line L that is pending when a snoop of
+L is taken.
+
+.. list-table:: Responses in the two revisions
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Snoop of L
+     - Base
+     - ECO
+   * - Shared, sector clean in W, no older snoop of L waiting on W
+     - After W completes, waited 1, sectors include W's bits
+     - At once, as an unblocked snoop, waited 0, sectors 0
+   * - Shared, sector clean in W, also waiting on its own or another writeback X
+     - After W and X complete, sectors of both
+     - After X completes, sectors of X only
+   * - Shared, sector dirty in W
+     - After W completes
+     - Same
+   * - Invalidating
+     - After W completes
+     - Same
+   * - Any, behind an older snoop of L that waits on W
+     - After W completes, in port order
+     - Same
+   * - Shared, W a downgrade or recall of an owned line (all four sector bits)
+     - After W completes
+     - Same
+
+An answer at once can leave before W's command has left the ``wb`` port, because that port may
+be stalled. With the ECO, a writeback of an evicted line can therefore reach the host after a
+"not held" answer for that line (Ports, section 6). During a flush, a shared snoop of a shared
+line skips that line's recall, whose sector bits are 0, so the flush rule that each snoop waits
+for the recall of its line (Ports, section 8.2) holds in the ECO revision for invalidating
+snoops and dirty sectors only. This follows from the rule, and no directed case covers it. The
+latency limits (Ports, section 5.2) apply unchanged, and a snoop answered at once counts as
+unblocked.
+
+6. Verification
+===============
+
+6.1 ECO Bench
+-------------
+
+The ECO bench is the base bench with its scoreboard rule for shared snoops changed as in
+section 2, and with the ECO cases. The scoreboard lets a shared snoop be answered before a
+pending writeback whose sector bits miss its sector. Whether an older snoop waits on that
+writeback is left to the per-line order check, which holds the snoop behind the older one. The
+ECO cases run at the end of the run ``test=protocol``, so the ECO bench has as many runs as the
+base bench, and they can also be run alone as ``test=eco``. They check the cases below at the
+ports, in every bank.
+
+.. list-table:: ECO cases
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Check
+   * - Clean sector behind an eviction, a clean eviction and a shared-line recall
+     - Answered while the writeback is held, with waited 0
+   * - Invalidating snoop, dirty sector
+     - Not answered while the writeback is held, then answered with its sectors
+   * - Behind an older invalidating or shared snoop that waits, 0 to 3 cycles apart
+     - Not answered while the writeback is held, then answered after the older snoop
+   * - Two snoops of one line, both clean, or clean then dirty
+     - The first is answered at once, and the second in port order after it
+   * - Two evictions of one line
+     - A clean sector is answered at once, and a sector of the second eviction after that one
+       completes, with its sectors only
+   * - Released line
+     - A shared snoop waits for its own downgrade and not for the release writeback, and reports
+       sectors 1111
+   * - Protocol model counterexamples, every variant of section 6.4
+     - The shared snoop is not answered while the recall is held, then answered after it and
+       after the older snoop
+
+The latency run adds, in every bank and phase, a shared snoop of a clean and of a dirty sector
+behind an eviction. The results of ``make eco-bench`` are given below. The workload's port trace
+also passes the patched reference model.
+
+.. list-table:: ECO bench runs
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Run
+     - Result
+     - Figures
+   * - ``test=workload,seed=1``
+     - pass
+     - 112% throughput (at least 100%), 17 writebacks per 100 cycles, 11 snoops answered while a
+       writeback of their line was open
+   * - ``test=latency,seed=2``
+     - pass
+     - 9 cycles unblocked (limit 10), 5 cycles after the last completion (limit 7)
+   * - ``test=protocol,seed=9``
+     - pass
+     - 36 snoops answered while a writeback of their line was open, all in the ECO cases
+   * - The other nine runs
+     - pass
+     -
+
+6.2 Base Bench on the ECO RTL
+-----------------------------
+
+The base bench and the base reference model were run unchanged on the ECO RTL
+(``make eco-bench-base``). Seven runs fail and five pass. In every failing run the first
+response that the base scoreboard rejects is a shared snoop answered "not held" with waited 0
+while a writeback of its line, whose sector bits miss the snoop's sector, was still open. The
+run then stops on the progress watchdog, because the base scoreboard still waits for that
+response. The first rejected response of each run is listed below.
+
+.. list-table:: Base bench on the ECO RTL
+   :header-rows: 1
+   :widths: 24 12 20 44
+
+   * - Run
+     - Cycle
+     - Snoop
+     - Open writeback of the line
+   * - ``test=workload,seed=1``
+     - 750
+     - shared, sector 0
+     - eviction, sector bits 1010
+   * - ``test=latency,seed=2``
+     - 2,017
+     - shared, sector 0
+     - eviction, sector bits 1110
+   * - ``test=resets,seed=3``
+     - 1,117
+     - shared, sector 2
+     - eviction of a clean line, 0000
+   * - ``test=stress,seed=4``
+     - 816
+     - shared, sector 3
+     - recall of a shared line, 0000
+   * - ``test=directed,seed=5``
+     - 40,959
+     - shared, sector 3
+     - eviction of a clean line, 0000
+   * - ``test=flush,seed=6``
+     - 1,270
+     - shared, sector 1
+     - eviction of a clean line, 0000
+   * - ``test=notices,seed=8``
+     - 28,448
+     - shared, sector 1
+     - eviction of a clean line, 0000
+
+The runs ``test=early``, ``test=protocol``, ``test=corners``, ``test=reuse`` and
+``test=windows`` pass, so no snoop in them met such a writeback. The protocol model cases of
+the ECO (Protocol Model, sections 6.3 and 6.4) wait in both revisions. The base reference model
+rejects the workload's trace at the same response, with "writeback id 2 (cycle 722) of the line
+has not completed". Every difference therefore comes from the ECO rule, and the ECO bench's
+expected order comes from the patched scoreboard and reference model, with no check removed.
+The patched reference model was also run by hand on the traces of the model tests in
+``tests/cases``, and gives the base model's verdict on all of them (15 that must pass, 29 that
+must fail).
+
+6.3 Faulty RTL
+--------------
+
+Each new check was shown to fail on a faulty design. ``make eco-bench-bad`` runs ``test=eco`` on
+the unpatched RTL and on four faulty versions of the ECO RTL, and fails unless each run fails
+with every message named for it.
+
+.. list-table:: Faulty designs
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Name
+     - Fault
+     - Failures required
+   * - ``base``
+     - Unpatched RTL
+     - A clean sector is not answered without waiting, and a snoop waiting for its own or the
+       second writeback is not answered after that one completes
+   * - ``type``
+     - The term ignores the snoop type
+     - An invalidating snoop is answered before its writeback completes
+   * - ``sector``
+     - The term ignores the sector
+     - A snoop of a dirty sector is answered before its writeback completes
+   * - ``blocked``
+     - The term ignores the blocked set
+     - Responses out of line order, a second snoop answered ahead of the first, and the
+       counterexample cases answered before their recall completes
+   * - ``dependency``
+     - The term clears only the dependency bits, and the match stays whole
+     - A clean sector answered with waited set, and the sectors of a passed writeback reported
+
+6.4 Protocol Models
+-------------------
+
+Both Murphi models were changed so that a lookup whose every match is skipped is answered at
+once, as in the RTL. Before, such a lookup took a row with no dependency bits. The ECO runs of
+the protocol model check were repeated on the patched models with the settings and limits of
+the base runs (``make eco-model``, two threads, 300 s). The results of one run are given below,
+with the states of the unpatched models (Protocol Model, section 5) for comparison.
+
+.. list-table:: ECO model runs
+   :header-rows: 1
+   :widths: 26 14 14 10 14 22
+
+   * - Run
+     - States
+     - Unpatched
+     - Time (s)
+     - Result
+     - Violation
+   * - ``messages_eco``
+     - 6,788,129
+     - 7,079,632
+     - 73
+     - passes
+     -
+   * - ``messages_eco_open``
+     - 8,196
+     - 12,151
+     - 0
+     - fails as required
+     - response overtakes an older snoop
+   * - ``messages_eco_sectors``
+     - 751
+     - 12,768
+     - 0
+     - fails as required
+     - no second owner
+   * - ``pipeline_eco``
+     - 10,452,639
+     - 10,453,017
+     - 141
+     - passes
+     -
+   * - ``pipeline_eco_open``
+     - 867,086
+     - 1,050,905
+     - 7
+     - fails as required
+     - response overtakes an older snoop
+
+The verifier explores on two threads, so a run that must fail can reach a different trace, and
+for ``messages_eco_sectors`` a different violation, each time. ``make eco-model`` therefore
+accepts either violation of that run ("no second owner" or "dirty sector neither in memory nor
+in an eviction writeback"). The traces seen in the runs of this revision are of the two kinds
+below, and every variant seen is a case of the ECO bench.
+
+.. list-table:: Counterexamples and bench cases
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Counterexample
+     - Bench case
+   * - An invalidating snoop recalls shared line A, and a shared snoop of A skips the recall
+       and is answered first. Variants had the fill and the invalidating snoop accepted in one
+       cycle, a release between the snoops, a dropped write, and the command and response ports
+       stalled.
+     - Shared snoop behind an invalidating snoop of a shared line, with the fill queued ahead
+       of the snoops, with the fill beside the invalidating snoop behind a dropped write to B,
+       and with the recall held in the command port, a release between the snoops and the
+       response port stalled
+   * - A fill of C recalls owned A with empty sector bits, and a shared snoop of A skips the
+       recall. The L2 still owns A, or writes A after the fill, when A is answered "not held".
+     - Shared snoop behind a full-line recall, after a fill of C shared, and after a fill of C
+       owned with a write of A behind it
+
+7. Running
+==========
+
+The targets are in ``eco/eco.mk``, which the top ``Makefile`` includes after ``model/model.mk``
+with the line ``include eco/eco.mk``. Everything is built under ``build/eco``.
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Target
+     - What it does
+   * - ``make eco-rtl``
+     - Copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco`` and applies the patches; fails
+       when a hunk does not apply without fuzz
+   * - ``make eco-bench``
+     - Every run of the ECO bench on the ECO RTL, then the workload trace against the patched
+       reference model
+   * - ``make eco-bench-base``
+     - The base bench and reference model unchanged on the ECO RTL; fails only when a run ends
+       without a verdict
+   * - ``make eco-bench-bad``
+     - The ECO run on the faulty designs of section 6.3
+   * - ``make eco-model``
+     - The ECO runs of the protocol model check on the patched models
+   * - ``make eco-synth``
+     - Synthesis of the base and the ECO ``ot_order`` and their cell delta

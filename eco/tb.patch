@@ -1,0 +1,549 @@
+diff -ruN a/tb/ot_tb.sv b/tb/ot_tb.sv
+--- a/tb/ot_tb.sv
++++ b/tb/ot_tb.sv
+@@ -208,6 +208,12 @@
+ 
+   snoop_record_t snp_open[int];
+   int            line_order[longint][$];
++
++  // Responses by snoop id, for the ECO cases
++  int            rsp_seen[int];
++  logic [19:0]   rsp_word[int];
++  logic [33:0]   obs_addr[$];
++  int            passed_count = 0;
+   bit            id_queued[4096];
+   int            id_open[64];
+   int            next_snoop_id = 0;
+@@ -531,7 +537,7 @@
+     end else if ((m_enable || m_flush) && addr[33:20] == m_base) begin
+       model      = get_slot(addr[1:0], addr[10:2]);
+       record.key = line_key(addr[1:0], addr[10:2], addr[19:11]);
+-      model.snoop(id, addr[19:11], attr[12]);
++      model.snoop(id, addr[19:11], attr[12], sector);
+       if (!line_open.exists(record.key)) line_open[record.key] = 0;
+       line_open[record.key]++;
+     end
+@@ -548,6 +554,7 @@
+     serial = obs_cpl_cycle.size();
+     obs_cpl_cycle.push_back(-1);
+     obs_seen_cycle.push_back(cycle);
++    obs_addr.push_back(addr);
+     if (id >= FIRST_BOGUS_ID) fail($sformatf("wb_id %0d beyond the table", id));
+     else if (id_open[id] >= 0) fail($sformatf("wb_id %0d issued again before its completion", id));
+     else id_open[id] = serial;
+@@ -586,6 +593,21 @@
+     end
+     record = snp_open[id];
+     snp_open.delete(id);
++    rsp_seen[id] = first_seen;
++    rsp_word[id] = data;
++
++    // Answered without waiting while a writeback of the line issued before
++    // the snoop was accepted is still open
++    if (record.key >= 0 && !data[18]) begin
++      bit passed;
++      passed = 1'b0;
++      foreach (id_open[i]) begin
++        if (id_open[i] >= 0 && obs_addr[id_open[i]] == record.addr && obs_seen_cycle[id_open[i]] < record.accepted) begin
++          passed = 1'b1;
++        end
++      end
++      if (passed) passed_count++;
++    end
+     if (!record.error) begin
+       line = longint'(record.addr);
+       if (line_order[line].size() == 0 || line_order[line][0] != id) begin
+@@ -1305,6 +1327,7 @@
+              updates, snoops, writebacks, releases, cycles, rel_longest);
+     $display("FIGURE throughput_pct %0d", throughput);
+     $display("FIGURE wb_per_100_cycles %0d", (100 * writebacks) / cycles);
++    $display("FIGURE passed_snoops %0d", passed_count);
+     $display("FIGURE cycles %0d", cycles);
+     if (throughput < 100) fail($sformatf("accepted %0d updates and snoops per 100 cycles, below one a cycle", throughput));
+     if (releases == 0) fail("no release completed during the workload");
+@@ -1314,11 +1337,11 @@
+   // ==========================================================================
+   // Latency
+   // ==========================================================================
+-  task automatic snoop_alone(logic [33:0] addr, logic [1:0] kind, int hold_cpl);
++  task automatic snoop_alone(logic [33:0] addr, logic [1:0] kind, int hold_cpl, logic [1:0] sector = '0);
+     int id;
+     cpl_min = hold_cpl;
+     cpl_max = hold_cpl;
+-    id = send_snoop(addr, kind);
++    id = send_snoop(addr, kind, sector);
+     wait_quiet();
+   endtask
+ 
+@@ -1365,6 +1388,19 @@
+         send_update(line, OP_EVICT);
+         wait_cycles(12 + phase);
+         snoop_alone(line, 2'd0, 40);
++
++        // Shared snoops of a clean and of a dirty sector behind an eviction
++        for (int dirty = 0; dirty < 2; dirty++) begin
++          line = make_addr(base, 9'h038, slot + 192 + 64 * dirty, bank);
++          send_update(line, OP_FILL_OWNED);
++          send_update(line, OP_WRITE, {96'h0, 32'hFFFF_FFFF});
++          wait_quiet();
++          cpl_min = 40;
++          cpl_max = 40;
++          send_update(line, OP_EVICT);
++          wait_cycles(12 + phase);
++          snoop_alone(line, 2'd0, 40, dirty ? 2'd0 : 2'(1 + bank % 3));
++        end
+       end
+     end
+     measure_latency = 1'b0;
+@@ -2891,6 +2927,369 @@
+     murphi_upgrade_race();
+     clear_case_lines();
+     check_registers("after protocol cases");
++    test_eco();
++  endtask
++
++  // ==========================================================================
++  // ECO revision
++  // ==========================================================================
++  localparam logic [127:0] SECTOR2_MASK = {32'h0, 32'hFFFF_FFFF, 64'h0};
++  localparam int           ECO_SETTLE   = 40;
++
++  function automatic int eco_snoop(logic [33:0] line, logic [1:0] kind, logic [1:0] sector);
++    int id;
++    id = send_snoop(line, kind, sector);
++    rsp_seen.delete(id);
++    return id;
++  endfunction
++
++  // Owned line with the given dirty bytes, evicted with its completion held
++  task automatic eco_evict_held(logic [33:0] line, logic [127:0] mask, output int wb);
++    int prior;
++    send_update(line, OP_FILL_OWNED);
++    if (mask != '0) send_update(line, OP_WRITE, mask);
++    wait_quiet();
++    cpl_hold = 1'b1;
++    prior    = acc_wb;
++    send_update(line, OP_EVICT);
++    wait_wb(prior);
++    wb = last_wb_id;
++  endtask
++
++  task automatic eco_release_held();
++    cpl_hold = 1'b0;
++    wait_release();
++    wait_quiet();
++  endtask
++
++  function automatic void expect_passed(int id, string what);
++    if (!rsp_seen.exists(id)) fail($sformatf("%s: snoop %h not answered without waiting", what, id));
++    else if (rsp_word[id][18]) fail($sformatf("%s: snoop %h answered with waited set", what, id));
++  endfunction
++
++  function automatic void expect_held(int id, string what);
++    if (rsp_seen.exists(id)) fail($sformatf("%s: snoop %h answered at cycle %0d before its writeback completed",
++                                             what, id, rsp_seen[id]));
++  endfunction
++
++  function automatic void expect_waited(int id, logic [3:0] sectors, string what);
++    if (!rsp_seen.exists(id)) fail($sformatf("%s: snoop %h not answered after its writeback completed", what, id));
++    else if (!rsp_word[id][18] || rsp_word[id][17:14] != sectors) begin
++      fail($sformatf("%s: snoop %h answered %h, expected waited with sectors %h", what, id, rsp_word[id], sectors));
++    end
++  endfunction
++
++  function automatic void expect_before(int first, int second, string what);
++    if (rsp_seen.exists(first) && rsp_seen.exists(second) && rsp_seen[second] <= rsp_seen[first]) begin
++      fail($sformatf("%s: snoop %h answered ahead of older snoop %h", what, second, first));
++    end
++  endfunction
++
++  // Shared snoops of sectors that an eviction or a recall leaves clean
++  task automatic eco_pass(logic [13:0] base);
++    logic [33:0] line;
++    logic [33:0] other;
++    int wb;
++    int id;
++    int prior;
++    for (int bank = 0; bank < 4; bank++) begin
++      for (int sector = 1; sector < 4; sector++) begin
++        line = make_addr(base, 9'h0E0, 4 * bank + sector, bank);
++        eco_evict_held(line, {96'h0, 32'hFFFF_FFFF}, wb);
++        id = eco_snoop(line, 2'd0, 2'(sector));
++        wait_cycles(ECO_SETTLE);
++        expect_passed(id, "clean sector behind an eviction");
++        complete_now(wb);
++        eco_release_held();
++      end
++
++      line = make_addr(base, 9'h0E1, 20 + bank, bank);
++      eco_evict_held(line, '0, wb);
++      id = eco_snoop(line, 2'd0, 2'(bank));
++      wait_cycles(ECO_SETTLE);
++      expect_passed(id, "behind a clean eviction");
++      complete_now(wb);
++      eco_release_held();
++
++      line  = make_addr(base, 9'h0E2, 28 + bank, bank);
++      other = make_addr(base, 9'h0E3, 28 + bank, bank);
++      send_update(line, OP_FILL_SHARED);
++      wait_quiet();
++      cpl_hold = 1'b1;
++      prior    = acc_wb;
++      send_update(other, OP_FILL_SHARED);
++      wait_wb(prior);
++      wb = last_wb_id;
++      id = eco_snoop(line, 2'd0, 2'(3 - bank));
++      wait_cycles(ECO_SETTLE);
++      expect_passed(id, "behind the recall of a shared line");
++      complete_now(wb);
++      eco_release_held();
++      send_update(other, OP_EVICT);
++      wait_quiet();
++    end
++  endtask
++
++  // Invalidating snoops and snoops of a dirty sector still wait
++  task automatic eco_wait(logic [13:0] base);
++    logic [33:0] line;
++    int wb;
++    int id;
++    for (int bank = 0; bank < 4; bank++) begin
++      for (int kind = 0; kind < 2; kind++) begin
++        line = make_addr(base, 9'h0E4, 40 + 2 * bank + kind, bank);
++        eco_evict_held(line, {96'h0, 32'hFFFF_FFFF}, wb);
++        id = eco_snoop(line, 2'(kind), kind ? 2'(1 + bank % 3) : 2'd0);
++        wait_cycles(ECO_SETTLE);
++        expect_held(id, kind ? "invalidating snoop behind an eviction" : "dirty sector behind an eviction");
++        complete_now(wb);
++        eco_release_held();
++        expect_waited(id, 4'b0001, kind ? "invalidating snoop" : "dirty sector");
++      end
++    end
++  endtask
++
++  // A shared snoop behind an older snoop that waits on the writeback
++  task automatic eco_blocked(logic [13:0] base);
++    logic [33:0] line;
++    int wb;
++    int older;
++    int id;
++    for (int gap = 0; gap < 4; gap++) begin
++      for (int kind = 0; kind < 2; kind++) begin
++        line = make_addr(base, 9'h0E5, 56 + 2 * gap + kind, gap);
++        eco_evict_held(line, {96'h0, 32'hFFFF_FFFF}, wb);
++        older = eco_snoop(line, 2'(kind), 2'd0);
++        wait_cycles(gap);
++        id = eco_snoop(line, 2'd0, 2'(1 + gap % 3));
++        wait_cycles(ECO_SETTLE);
++        expect_held(older, "older snoop");
++        expect_held(id, kind ? "behind a waiting invalidating snoop" : "behind a waiting shared snoop");
++        complete_now(wb);
++        eco_release_held();
++        expect_waited(older, 4'b0001, "older snoop");
++        expect_waited(id, 4'b0001, "snoop behind a waiting snoop");
++        expect_before(older, id, "two snoops of one line");
++      end
++    end
++  endtask
++
++  // Two snoops of one line keep their port order
++  task automatic eco_order(logic [13:0] base);
++    logic [33:0] line;
++    int wb;
++    int first;
++    int second;
++    for (int bank = 0; bank < 4; bank++) begin
++      for (int variant = 0; variant < 2; variant++) begin
++        line = make_addr(base, 9'h0E6, 72 + 2 * bank + variant, bank);
++        eco_evict_held(line, {96'h0, 32'hFFFF_FFFF}, wb);
++        first  = eco_snoop(line, 2'd0, 2'd1);
++        second = eco_snoop(line, 2'd0, variant ? 2'd0 : 2'd2);
++        wait_cycles(ECO_SETTLE);
++        expect_passed(first, "first of two snoops");
++        if (variant) expect_held(second, "second snoop of a dirty sector");
++        else expect_passed(second, "second of two snoops");
++        expect_before(first, second, "two snoops of one line");
++        complete_now(wb);
++        eco_release_held();
++        if (variant) expect_waited(second, 4'b0001, "second snoop of a dirty sector");
++      end
++    end
++  endtask
++
++  // Two evictions of one line: each snoop waits only for the one that holds
++  // its sector, and reports only that one's sectors
++  task automatic eco_two_writebacks(logic [13:0] base);
++    logic [33:0] line;
++    int first_wb;
++    int second_wb;
++    int prior;
++    int passing;
++    int waiting;
++    for (int bank = 0; bank < 4; bank++) begin
++      line = make_addr(base, 9'h0E7, 88 + bank, bank);
++      eco_evict_held(line, {96'h0, 32'hFFFF_FFFF}, first_wb);
++      send_update(line, OP_FILL_OWNED);
++      send_update(line, OP_WRITE, SECTOR2_MASK);
++      prior = acc_wb;
++      send_update(line, OP_EVICT);
++      wait_wb(prior);
++      second_wb = last_wb_id;
++      passing = eco_snoop(line, 2'd0, 2'd1);
++      waiting = eco_snoop(line, 2'd0, 2'd2);
++      wait_cycles(ECO_SETTLE);
++      expect_passed(passing, "clean sector behind two evictions");
++      expect_held(waiting, "dirty sector of the second eviction");
++      complete_now(second_wb);
++      wait_cycles(ECO_SETTLE);
++      expect_waited(waiting, 4'b0100, "dirty sector of the second eviction");
++      complete_now(first_wb);
++      eco_release_held();
++    end
++  endtask
++
++  // A released line: a shared snoop passes the release writeback and waits
++  // for its own downgrade
++  task automatic eco_own_writeback(logic [13:0] base);
++    logic [33:0] line;
++    int release_wb;
++    int downgrade_wb;
++    int prior;
++    int id;
++    for (int bank = 0; bank < 4; bank++) begin
++      line = make_addr(base, 9'h0E8, 96 + bank, bank);
++      send_update(line, OP_FILL_OWNED);
++      send_update(line, OP_WRITE, {96'h0, 32'hFFFF_FFFF});
++      wait_quiet();
++      cpl_hold = 1'b1;
++      prior    = acc_wb;
++      start_release(line, 6'd0);
++      wait_wb(prior);
++      release_wb = last_wb_id;
++      prior      = acc_wb;
++      id         = eco_snoop(line, 2'd0, 2'd3);
++      wait_wb(prior);
++      downgrade_wb = last_wb_id;
++      wait_cycles(ECO_SETTLE);
++      expect_held(id, "snoop behind its own downgrade");
++      complete_now(downgrade_wb);
++      wait_cycles(ECO_SETTLE);
++      expect_waited(id, 4'hF, "snoop behind its own downgrade");
++      complete_now(release_wb);
++      eco_release_held();
++    end
++  endtask
++
++  // Protocol model counterexamples of the ECO revision, on lines A and C of
++  // one slot and B beside A in its state word
++  task automatic eco_model_cases(logic [13:0] base);
++    logic [33:0] line_a;
++    logic [33:0] line_b;
++    logic [33:0] line_c;
++    int wb;
++    int older;
++    int id;
++    int prior;
++    for (int bank = 0; bank < 4; bank++) begin
++      line_a = make_addr(base, 9'h0F0, 104 + bank, bank);
++      line_b = make_addr(base, 9'h0F0, (104 + bank) ^ 1, bank);
++      line_c = make_addr(base, 9'h0F1, 104 + bank, bank);
++
++      // Shared snoop behind an older invalidating snoop of a shared line
++      send_update(line_a, OP_FILL_SHARED);
++      wait_quiet();
++      cpl_hold = 1'b1;
++      prior    = acc_wb;
++      older    = eco_snoop(line_a, 2'd1, 2'd0);
++      id       = eco_snoop(line_a, 2'd0, 2'(bank));
++      wait_wb(prior);
++      wb = last_wb_id;
++      wait_cycles(ECO_SETTLE);
++      expect_held(id, "shared snoop behind an invalidating snoop");
++      complete_now(wb);
++      eco_release_held();
++      expect_waited(older, 4'b0000, "invalidating snoop");
++      expect_waited(id, 4'b0000, "shared snoop behind an invalidating snoop");
++      expect_before(older, id, "two snoops of one line");
++
++      // The same with the recall held in the command port, a release of the
++      // line between the snoops, and the response port stalled
++      send_update(line_a, OP_FILL_SHARED);
++      wait_quiet();
++      wb_hold_low  = 1'b1;
++      rsp_hold_low = 1'b1;
++      prior        = acc_wb;
++      older        = eco_snoop(line_a, 2'd1, 2'd0);
++      start_release(line_a, 6'd0);
++      id           = eco_snoop(line_a, 2'd0, 2'(bank));
++      wait_cycles(12);
++      rsp_hold_low = 1'b0;
++      wait_cycles(ECO_SETTLE);
++      expect_held(older, "invalidating snoop with its recall held");
++      expect_held(id, "shared snoop behind a held recall");
++      cpl_hold    = 1'b1;
++      wb_hold_low = 1'b0;
++      wait_wb(prior);
++      complete_now(last_wb_id);
++      eco_release_held();
++      expect_waited(older, 4'b0000, "invalidating snoop with its recall held");
++      expect_waited(id, 4'b0000, "shared snoop behind a held recall");
++      expect_before(older, id, "two snoops of one line");
++
++      // The same with the fill and the invalidating snoop accepted in one
++      // cycle, behind a dropped write to the other line of the state word
++      send_update(line_b, OP_WRITE, {96'h0, 32'hFFFF_FFFF});
++      wait_quiet();
++      cpl_hold = 1'b1;
++      prior    = acc_wb;
++      send_update(line_a, OP_FILL_SHARED);
++      older    = eco_snoop(line_a, 2'd1, 2'd0);
++      wait_wb(prior);
++      wb = last_wb_id;
++      id = eco_snoop(line_a, 2'd0, 2'(bank));
++      wait_cycles(ECO_SETTLE);
++      expect_held(id, "shared snoop behind a fill and an invalidating snoop");
++      complete_now(wb);
++      eco_release_held();
++      expect_waited(older, 4'b0000, "invalidating snoop beside a fill");
++      expect_waited(id, 4'b0000, "shared snoop behind a fill and an invalidating snoop");
++      expect_before(older, id, "two snoops of one line");
++
++      // Shared snoop behind a full-line recall
++      send_update(line_a, OP_FILL_OWNED);
++      wait_quiet();
++      cpl_hold = 1'b1;
++      prior    = acc_wb;
++      send_update(line_c, OP_FILL_SHARED);
++      wait_wb(prior);
++      wb = last_wb_id;
++      id = eco_snoop(line_a, 2'd0, 2'(3 - bank));
++      wait_cycles(ECO_SETTLE);
++      expect_held(id, "shared snoop behind a full-line recall");
++      complete_now(wb);
++      eco_release_held();
++      expect_waited(id, 4'hF, "shared snoop behind a full-line recall");
++      send_update(line_c, OP_EVICT);
++      wait_quiet();
++
++      // The same with both fills owned and a write of A behind the fill of C
++      send_update(line_a, OP_FILL_OWNED);
++      wait_quiet();
++      cpl_hold = 1'b1;
++      prior    = acc_wb;
++      send_update(line_c, OP_FILL_OWNED);
++      send_update(line_a, OP_WRITE, {96'h0, 32'hFFFF_FFFF});
++      wait_wb(prior);
++      wb = last_wb_id;
++      id = eco_snoop(line_a, 2'd0, 2'(1 + bank % 3));
++      wait_cycles(ECO_SETTLE);
++      expect_held(id, "shared snoop behind a full-line recall and a late write");
++      complete_now(wb);
++      eco_release_held();
++      expect_waited(id, 4'hF, "shared snoop behind a full-line recall and a late write");
++      send_update(line_c, OP_EVICT);
++      wait_quiet();
++    end
++  endtask
++
++  // test_protocol ends with these cases, with its window still in force,
++  // because WINDOW can't be written while tracking is enabled.
++  task automatic test_eco();
++    logic [13:0] base;
++    if (!m_enable) configure(14'h0E9);
++    base    = m_base;
++    cpl_min = 20;
++    cpl_max = 40;
++    eco_pass(base);
++    eco_wait(base);
++    eco_blocked(base);
++    eco_order(base);
++    eco_two_writebacks(base);
++    eco_own_writeback(base);
++    eco_model_cases(base);
++    check_registers("after ECO cases");
++    $display("FIGURE passed_snoops %0d", passed_count);
+   endtask
+ 
+   // ==========================================================================
+@@ -3086,6 +3485,7 @@
+     $display("bench: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+     start_design();
+     case (test_name)
++      "eco":      test_eco();
+       "workload": test_workload();
+       "latency":  test_latency();
+       "resets":   test_resets();
+diff -ruN a/tb/ot_tb_pkg.sv b/tb/ot_tb_pkg.sv
+--- a/tb/ot_tb_pkg.sv
++++ b/tb/ot_tb_pkg.sv
+@@ -149,6 +149,7 @@
+     bit         may_wait;
+     int         own_seq;
+     int         deps[$];
++    int         passed[$];
+ 
+     function bit same(snoop_expect other);
+       if (state != other.state || maybe_clean != other.maybe_clean) return 0;
+@@ -158,13 +159,15 @@
+       if (must_wait != other.must_wait || may_wait != other.may_wait) return 0;
+       if (deps.size() != other.deps.size()) return 0;
+       foreach (deps[i]) if (deps[i] != other.deps[i]) return 0;
++      if (passed.size() != other.passed.size()) return 0;
++      foreach (passed[i]) if (passed[i] != other.passed[i]) return 0;
+       return 1;
+     endfunction
+ 
+     function string show();
+-      return $sformatf("state %0d%s sectors %h..%h wait %0d/%0d deps %0d",
++      return $sformatf("state %0d%s sectors %h..%h wait %0d/%0d deps %0d passed %0d",
+                        state, maybe_clean ? " or 2" : "", sector_min, sector_max,
+-                       must_wait, may_wait, deps.size());
++                       must_wait, may_wait, deps.size(), passed.size());
+     endfunction
+   endclass
+ 
+@@ -347,7 +350,7 @@
+     endfunction
+ 
+     // Snoop lookup
+-    function void snoop(int id, logic [8:0] line_tag, bit invalidating);
++    function void snoop(int id, logic [8:0] line_tag, bit invalidating, logic [1:0] need);
+       snoop_expect expect_rsp;
+       bit   hit;
+       int   own;
+@@ -362,9 +365,13 @@
+       expect_rsp.sector_min  = '0;
+       expect_rsp.sector_max  = '0;
+ 
++      // A shared snoop may pass a writeback whose sector bits miss its
++      // sector. Whether an older snoop of the line waits on that writeback is
++      // left to the line order check, which answers this snoop after it.
+       foreach (wbs[i]) begin
+         if (wbs[i].tag == line_tag && !entry_freed(wbs[i], key)) begin
+-          expect_rsp.deps.push_back(wbs[i].seq);
++          if (!invalidating && !wbs[i].sector[need]) expect_rsp.passed.push_back(wbs[i].seq);
++          else expect_rsp.deps.push_back(wbs[i].seq);
+           expect_rsp.sector_max |= wbs[i].sector;
+         end
+       end
+@@ -390,7 +397,7 @@
+       expect_rsp.own_seq     = own;
+       expect_rsp.sector_max |= expect_rsp.sector_min;
+       expect_rsp.must_wait   = own >= 0;
+-      expect_rsp.may_wait    = expect_rsp.deps.size() > 0;
++      expect_rsp.may_wait    = expect_rsp.deps.size() + expect_rsp.passed.size() > 0;
+       snoops[id] = expect_rsp;
+     endfunction
+ 
+@@ -549,9 +556,9 @@
+       return flags;
+     endfunction
+ 
+-    function void snoop(int id, logic [8:0] line_tag, bit invalidating);
++    function void snoop(int id, logic [8:0] line_tag, bit invalidating, logic [1:0] need);
+       touch();
+-      foreach (cands[i]) cands[i].snoop(id, line_tag, invalidating);
++      foreach (cands[i]) cands[i].snoop(id, line_tag, invalidating, need);
+       dedupe();
+     endfunction
+ 
