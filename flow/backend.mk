@@ -57,6 +57,11 @@ CTS_AFTER_TCL_ot_top  := $(FLOW_DIR)/top/clock_tree.tcl
 GRT_TCL_ot_bank  := $(BACKEND_DIR)/grt.tcl
 GRT_TCL_ot_order := $(BACKEND_DIR)/grt.tcl
 GRT_TCL_ot_top   := $(FLOW_DIR)/top/grt.tcl
+# How a partition's repair reroutes: the nets around changed cells, or all
+ECO_REROUTE          := partial
+ECO_REROUTE_ot_order := full
+eco_reroute = $(or $(ECO_REROUTE_$*),$(ECO_REROUTE))
+
 ECO_TCL_ot_bank  := $(BACKEND_DIR)/eco.tcl
 ECO_TCL_ot_order := $(BACKEND_DIR)/eco.tcl
 ECO_TCL_ot_top   := $(FLOW_DIR)/top/eco.tcl $(FLOW_DIR)/top/eco_loop.sh
@@ -89,7 +94,8 @@ backend_env = FLOW_DIR=$(FLOW_DIR) DESIGN=$* BUILD=$(BUILD_DIR)/$* SDC=constrain
               SETUP_MARGIN=$(BACKEND_SETUP_MARGIN) PARTITION_VIEWS="$(PARTITION_VIEWS_$*)" \
               ECO_HOLD_MARGIN=$(eco_hold_margin) ECO_SETUP_MARGIN=$(eco_setup_margin) \
               SCAN_CHAINS="$(SCAN_CHAINS_$*)" THREADS=$(level_threads) CTS_ARGS="$(CTS_ARGS_$*)" \
-              CTS_BEFORE_TCL=$(CTS_BEFORE_TCL_$*) CTS_AFTER_TCL=$(CTS_AFTER_TCL_$*)
+              CTS_BEFORE_TCL=$(CTS_BEFORE_TCL_$*) CTS_AFTER_TCL=$(CTS_AFTER_TCL_$*) \
+              ECO_REROUTE=$(eco_reroute)
 
 BACKEND_OPENROAD    = openroad -threads $(level_threads) -no_init -no_splash -exit
 BACKEND_OPENROAD_PY = openroad -threads $(level_threads) -no_init -no_splash -exit -python
@@ -119,6 +125,7 @@ $(BUILD_DIR)/%/stamps/route: $(BUILD_DIR)/%/grt.odb FORCE
 
 $(BUILD_DIR)/%/stamps/eco: $(BUILD_DIR)/%/route.odb FORCE
 	@$(STAMP) $@ $< $(ECO_TCL_$*) $(BACKEND_DIR)/reroute.tcl $(BACKEND_TCL) layer=$(MAX_LAYER_$*) \
+	    reroute=$(eco_reroute) \
 	    hold=$(eco_hold_margin) setup=$(eco_setup_margin)
 
 $(BUILD_DIR)/%/stamps/final: $(BUILD_DIR)/%/eco.odb FORCE

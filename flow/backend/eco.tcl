@@ -127,8 +127,14 @@ proc marker_count {file} {
     if {![file exists $file]} { utl::error FLW 84 "no router report $file" }
     return [regexp -all -line {^\s*violation type:} [exec cat $file]]
 }
+# A level can be routed in full at once. The ordering partition's partial
+# reroute stopped on DRT-1231 twice in S12, at D and SI pins of untouched
+# flops, and the full reroute in the same session then kept 442 markers
+# through 64 passes, against none when routed in full from the start (S11).
 set failed 1
-for {set attempt 1} {$attempt <= 3 && $failed} {incr attempt} {
+set message "full reroute set for this level"
+if {$::env(ECO_REROUTE) eq "full"} { set attempt 4 } else { set attempt 1 }
+for {} {$attempt <= 3 && $failed} {incr attempt} {
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -152,7 +158,7 @@ for {set attempt 1} {$attempt <= 3 && $failed} {incr attempt} {
 }
 set rerouted [dict size $touched]
 if {$failed} {
-    utl::warn FLW 65 "partial detailed route failed ($message), routing every net again"
+    utl::warn FLW 65 "routing every net again: $message"
     set rerouted 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
