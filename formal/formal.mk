@@ -69,3 +69,18 @@ formal-release_payload:
 	$(FORMAL_MUTATE) rtl/ot_top_release.sv $(FORMAL_DIR)/release_payload_control.sv 47 \
 	    "(rel_valid | rst)" "(rst)" ot_top_release
 	sby -f -j 2 --prefix $(FORMAL_DIR)/release_payload formal/release_payload.sby
+
+# ot_bank survivor: an eviction leaves the mask of the slot it frees. The
+# mutant's bank and pipe copies only rename the modules they instantiate.
+# The control also stops a fill from writing the mask. This target is kept
+# out of FORMAL_PROOFS because neither task has finished yet.
+formal-evict_mask:
+	$(FORMAL_MUTATE) rtl/ot_bank_update.sv $(FORMAL_DIR)/evict_mask_update.sv 85 \
+	    "mask_write  = owned;" "mask_write  = 1'b0;" ot_bank_update
+	$(FORMAL_MUTATE) rtl/ot_bank_pipe.sv $(FORMAL_DIR)/evict_mask_pipe.sv 330 \
+	    "ot_bank_update u_update" "ot_bank_update_mutant u_update" ot_bank_pipe
+	$(FORMAL_MUTATE) rtl/ot_bank.sv $(FORMAL_DIR)/evict_mask_bank.sv 211 \
+	    "ot_bank_pipe u_pipe" "ot_bank_pipe_mutant u_pipe" ot_bank
+	$(FORMAL_MUTATE) $(FORMAL_DIR)/evict_mask_update.sv $(FORMAL_DIR)/evict_mask_control.sv 57 \
+	    "mask_write  = 1'b1;" "mask_write  = 1'b0;"
+	sby -f -j 1 --prefix $(FORMAL_DIR)/evict_mask formal/evict_mask.sby

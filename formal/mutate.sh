@@ -27,7 +27,7 @@ OLD="$old" NEW="$new" LINE="$line" MODULE="$module" awk '
     at = index($0, ENVIRON["OLD"])
     $0 = substr($0, 1, at - 1) ENVIRON["NEW"] substr($0, at + length(ENVIRON["OLD"]))
   }
-  ENVIRON["MODULE"] != "" && $0 ~ "^module " ENVIRON["MODULE"] "[ (#]" {
+  ENVIRON["MODULE"] != "" && $0 ~ "^module " ENVIRON["MODULE"] "([ (#]|$)" {
     sub("^module " ENVIRON["MODULE"], "module " ENVIRON["MODULE"] "_mutant")
   }
   { print }

@@ -113,6 +113,47 @@ a flop, because in the design each such input changes only after a clock edge.
      - The release handshake of the port document (Carrizozo-OT Ports, section 3.6), and no
        ``rel_done`` while a release start waits for the dispatch
 
+``formal-evict_mask`` compares the bank with and without ``ot_bank`` mutant 97. The mutant copy
+changes line 85 of ``ot_bank_update.sv`` (``mask_write = owned`` to ``1'b0``), which is the same
+function as the mutant at line 82, because only the mask write of a hit eviction depends on that
+match. Both banks take the same inputs in functional mode. One state memory serves both, which
+holds while their state pins agree, and that is asserted. Each bank has its own copy of the mask
+of one watched slot, chosen freely at the first edge, and reads of every other slot return free
+data, the same in both banks. That is enough because mask data never steers control, and the
+mask of a slot reaches only writes of that slot and commands of operations on it, so any
+difference would show with that slot watched. The invariant is that both banks hold the same
+mask for the watched slot while its state is valid, since a slot becomes valid only by a fill or
+an upgrade miss, and both write the mask at the same edge as the state. A second check asserts
+that mask data is only taken after a read of that memory and address. The control also stops a
+fill from writing the mask, so that a refilled line keeps the stale mask. Neither task finished,
+so the target is not in ``make formal``.
+
+.. list-table:: Runs of formal-evict_mask, one core
+   :header-rows: 1
+   :widths: 22 22 14 42
+
+   * - Task
+     - Engine
+     - Wall time
+     - Result
+   * - proof, one assertion per port
+     - ``abc pdr``
+     - 4 min
+     - Stopped, undecided. Two of 30 outputs proved.
+   * - control
+     - ``abc pdr``
+     - 32 min
+     - Stopped at frame 15, undecided. No counterexample.
+   * - control
+     - ``abc bmc3``
+     - 5 min 31 s
+     - Time-out at step 16 (8 cycles), no counterexample.
+
+The proof task as now written (one assertion, ``abc scorr; pdr``) was not run. Signal
+correspondence alone reduces the model from 6991 to 4500 latches in 28 s. Mutant 97 therefore
+remains a survivor, believed equivalent by the reading above but not proved, and the control has
+not yet been seen to fail.
+
 The second condition of ``formal-release_payload`` follows from the architecture (a release is
 done only after the fourth walk-done event, and the banks walk only once the dispatch has sent
 the start), but it was not proved. The proof also does not cover a requester that withdraws
@@ -145,10 +186,9 @@ The verdict of every survivor is given below. Lines are those of the frozen RTL.
      - 97
      - ``ot_bank_update.sv:82``
      - An eviction leaves the mask of a now invalid slot. Every fill writes the mask before
-       the slot is valid again, so no output changes. Not proved, because the proof would need
-       the mask SRAM contents.
-     - None, survives
-     - ci_ot_bank
+       the slot is valid again, so no output changes. No test can show it at the ports.
+     - ``formal-evict_mask``, undecided, survives
+     - manual runs, section 3
    * - ot_order
      - 8
      - ``ot_order_first.sv:19``
@@ -277,8 +317,9 @@ adds under a second of CPU time to each use of the bench.
 
 ``make ci`` itself was not run, since its placement steps were out of scope, and neither was
 ``tb/run.sh``, which builds with three cores. ``make formal`` is not part of ``make ci``. No
-gate-level simulation was run with the new top run, which the sign-off gatesim check will run
-in ``make signoff``. Survivor 97 has neither a test nor a proof, 22 is caught only by the
-ot_order testbench, which the top's check cannot use, and the sign-off command still counts 4,
-5, 17, 21, 90 and 109 as survivors, since their proofs lie outside it. The proofs that join at the top rest on its wiring as
-``ot_top.sv`` and ``ot_top_reset.sv`` give it, which was read, not proved.
+gate-level simulation was run with the new top run, which the sign-off gatesim check will run in
+``make signoff``. Survivor 97 has a proof harness whose proof and control are both undecided, 22
+is caught only by the ot_order testbench, which the top's check cannot use, and the sign-off
+command still counts 4, 5, 17, 21, 90 and 109 as survivors, since their proofs lie outside it.
+The proofs that join at the top rest on its wiring as ``ot_top.sv`` and ``ot_top_reset.sv`` give
+it, which was read, not proved.
