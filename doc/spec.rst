@@ -395,10 +395,12 @@ capture clocks and it needs hold buffers, while one within a leaf needs none.
 9.1 Cells
 ---------
 
-The cells are counted as placed cells without fill, tap and decap cells. The estimates are
-given below.
+The cells are counted as placed cells without fill, tap and decap cells. The planned size below
+is the measured one: the partitions' figures come from their final databases in run S12 and the
+top's own cells from run S11. The first estimates (22,000 cells and a core of about 12,000 um2 for
+each bank, about 119,000 cells in all) assumed larger banks than the RTL maps to.
 
-.. list-table:: Size estimates
+.. list-table:: Planned size
    :header-rows: 1
    :widths: 16 18 30 14 22
 
@@ -406,25 +408,31 @@ given below.
      - Cells
      - Macros
      - Utilization
-     - Core area
+     - Core
    * - ``ot_bank``
-     - 22,000
+     - about 10,000
      - 2 ``fakeram_256x128``, 1 ``fakeram7_256x32``
      - 54%
-     - about 12,000 um2
+     - 61.992 x 139.32 um (8,637 um2)
    * - ``ot_order``
-     - 21,000
+     - about 22,000
      - none
      - 52%
-     - about 6,000 um2
+     - 80.028 x 80.19 um (6,417 um2)
    * - ``ot_top``
-     - 10,000 of its own
+     - about 19,000 of its own
      - 4 banks, 1 ordering partition
      -
-     - about 420 x 210 um
+     - about 388 x 194 um die, from the partitions, the channels and the 2:1 outline
+   * - Total
+     - about 81,000
+     -
+     -
+     -
 
-The areas assume 0.13 um2 a cell after scan and 15% growth in clock tree synthesis and repair.
-Utilization is the area of the placed standard cells and macros over the core area.
+Utilization is the area of the placed standard cells and macros over the core area, and each
+partition's final database is held to it within one point. Each core is sized on the final cell
+area that the flow gives, hold buffers and the clock tree included.
 
 9.2 PWT Size
 ------------

@@ -384,3 +384,33 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 0
      - 2,652.5
      - rebuild_s11
+   * - S12
+     - ot_bank
+     - sign-off, SIGNOFF PASS on 28 checks (restitched chains, 30 ps input budget, core 61.992 um wide, 53.8% utilization)
+     - +4.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 1,452.2
+     - closure_s12
+   * - S12
+     - ot_order
+     - repair (full reroute), fill, GDS, views, scan shift; 51.7% utilization; sign-off SIGNOFF PASS on 27 checks
+     - +11.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 3,287.9
+     - closure_s12
+   * - S12
+     - ot_top
+     - global route on the S12 partitions (reset registers per partition, tree-stage leaves, restitched chains)
+     - -12.2
+     - -12.2
+     - -76.0
+     - 0
+     - not run
+     - not read
+     - closure_s12
