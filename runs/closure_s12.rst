@@ -231,8 +231,9 @@ loop while ``scan_en`` is low.
 The top was synthesized with one reset register for each partition (``u_reset.rst_bank[0]`` to
 ``[3]`` and ``u_reset.rst_order``, 2,729 flops in all) and laid out on the S12 partitions with
 ``make route-ot_top``. Its die is 382.32 x 191.16 um (73,084 um2, goal at most 76,400), and the
-floorplan set each reset register below its partition's reset pin. The stage figures up to global
-route are below, against S11. The detailed route had not ended when this record was written.
+floorplan set each reset register below its partition's reset pin. The stage figures to detailed
+route are below, against S11. The repair rounds, fill, views and sign-off of the top were not run
+in this session.
 
 .. list-table:: Top, S11 and S12
    :header-rows: 1
@@ -262,6 +263,16 @@ route are below, against S11. The detailed route had not ended when this record 
    * - Slew pins over 150 ps at global route
      - not kept
      - 118
+   * - Detailed route: time (threads), passes, markers
+     - 1 hour 40 minutes (4), 52, 1 (M2 against ``u_bank2`` in its margin strip)
+     - 41 minutes (12), 17, none
+   * - After detailed route, extracted: setup, hold at SS; hold at FF (ps)
+     - -27.9, -50.8; not kept
+     - -10.7, -87.2; -59.8
+
+.. figure:: images/ot_top_placed_s12.png
+
+   The top after detailed placement in S12, on the wider partitions.
 
 The worst hold miss at global route is a shift link from ``u_dispatch.rel_armed`` (an ungated
 leaf, clocked at 484 ps) to ``g_stage[2].u_stage.u_stage.spare_data[181]`` (the gated spare

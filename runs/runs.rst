@@ -406,11 +406,11 @@ Area is the standard-cell area without taps and macros. The record column names 
      - closure_s12
    * - S12
      - ot_top
-     - global route on the S12 partitions (reset registers per partition, tree-stage leaves, restitched chains)
-     - -12.2
-     - -12.2
-     - -76.0
+     - detailed route on the S12 partitions (reset registers per partition, tree-stage leaves, restitched chains, strips blocked); 41 minutes at 12 threads, 17 passes
+     - -10.7
+     - -10.7
+     - -87.2
      - 0
-     - not run
+     - 0
      - not read
      - closure_s12

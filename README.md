@@ -15,9 +15,9 @@ PASS on 28 checks at 53.8% utilization with half of S11's hold buffers, and `ot_
 PASS on 27 checks at 51.7% with 566 hold buffers against S11's 2,419. The
 top was not rebuilt in S12: its flow now keeps one reset register per partition below the
 partition's reset pin, balances the clock leaves and port registers at the tree stage and repairs
-after route in rounds, but those changes have not been run past a trial on S11's databases. The
-top's figures below are S11's, and its open items (clock port skew, hold, slew) and flat timing
-stand in `tb/pending`.
+after route in rounds. In S12 it was laid out through detailed route (no marker, 41 minutes at 12
+threads) but not repaired or signed off, so the top's figures below are S11's, and its open items
+(clock port skew, hold, slew) and flat timing stand in `tb/pending`.
 
 The RTL is frozen at commit d5cef7a. Later RTL changes need a reason from a report, a review or a
 failing test, and coverage runs in CI.
