@@ -57,6 +57,7 @@ CTS_AFTER_TCL_ot_top  := $(FLOW_DIR)/top/clock_tree.tcl
 GRT_TCL_ot_bank  := $(BACKEND_DIR)/grt.tcl
 GRT_TCL_ot_order := $(BACKEND_DIR)/grt.tcl
 GRT_TCL_ot_top   := $(FLOW_DIR)/top/grt.tcl
+GRT_SOURCES_ot_top := $(FLOW_DIR)/top/grt_trim.tcl $(BACKEND_DIR)/partition_clock.tcl
 # How a partition's repair reroutes: the nets around changed cells, or all
 ECO_REROUTE          := partial
 ECO_REROUTE_ot_order := full
@@ -117,7 +118,7 @@ $(BUILD_DIR)/%/stamps/cts: $(BUILD_DIR)/%/scan.odb $$(PARTITION_READY_$$*) FORCE
 	    hold=$(BACKEND_HOLD_MARGIN) setup=$(BACKEND_SETUP_MARGIN) chains="$(SCAN_CHAINS_$*)"
 
 $(BUILD_DIR)/%/stamps/grt: $(BUILD_DIR)/%/cts.odb FORCE
-	@$(STAMP) $@ $< $(GRT_TCL_$*) $(BACKEND_TCL) layer=$(MAX_LAYER_$*) \
+	@$(STAMP) $@ $< $(GRT_TCL_$*) $(GRT_SOURCES_$*) $(BACKEND_TCL) layer=$(MAX_LAYER_$*) \
 	    hold=$(BACKEND_HOLD_MARGIN) setup=$(BACKEND_SETUP_MARGIN)
 
 $(BUILD_DIR)/%/stamps/route: $(BUILD_DIR)/%/grt.odb FORCE

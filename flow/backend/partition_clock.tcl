@@ -31,21 +31,55 @@ proc slow_arrival {name} {
     return [expr {[dict get $times clk slow] * 1e12}]
 }
 
-# The top's clock wires are timed with more resistance than the shared
+# The top's clock wires are timed with twice the capacitance of the shared
 # estimate in setup.tcl, which was fitted to the ordering partition's short
-# tree. On the top's S4 clock tree, register arrivals on that estimate came
-# out 88.7 ps (rms) from those on its global route (mean 466.0 against
-# 552.2 ps, max 502.7 against 659.6 ps), and the trim below balanced the
-# wrong figures. With 2.5 and 3 times the resistance the error was 17.5
-# and 19.0 ps. This holds for the rest of the clock-tree stage, its repair
-# included, and the global route stage times on its own routes.
+# tree. On S13's tree, register arrivals on the placement estimate were
+# compared with those on a global route of the same database: with the shared
+# estimate they came out 137.7 ps early on average and 35.6 ps apart (rms,
+# mean removed), with 2.75 times its resistance (the value until S12) 75.9
+# and 32.2 ps, and with twice its capacitance 37.1 and 26.8 ps, the best of
+# 16 pairs tried. This holds for the repair of the clock-tree stage. The
+# tree itself is balanced on global routes (below).
 proc clock_wire_estimate {} {
-    set_wire_rc -clock -resistance 0.0531 -capacitance 0.12
+    set_wire_rc -clock -resistance 0.0193 -capacitance 0.24
 }
 clock_wire_estimate
 
+# While the tree is balanced, arrivals are read on global routes, which are
+# made again for the changed nets after each edit. On S13's tree the
+# placement estimate was 27 to 37 ps (rms) off the global route's arrivals
+# for every wire resistance and capacitance tried, and clock nets that run
+# around the partitions came out up to 51 ps slower a stage. The trim then
+# raised gated g_stage branches that were already late. The route makes no
+# congestion passes: ahead of the repair, scan_en still reaches 2,731 pins,
+# and the stock 50 passes had not ended after 20 minutes.
+set ::routed_arrivals 0
+
+proc start_routed_arrivals {} {
+    set layer $::env(MAX_LAYER)
+    set_routing_layers -signal M2-$layer -clock M4-$layer
+    set_global_routing_layer_adjustment M2-$layer 0.25
+    global_connect
+    global_route -congestion_iterations 0 -allow_congestion
+    global_route -start_incremental
+    set ::routed_arrivals 1
+}
+
+proc end_routed_arrivals {} {
+    global_connect
+    global_route -end_incremental -allow_congestion
+    set ::routed_arrivals 0
+}
+
 proc update_arrivals {} {
-    estimate_parasitics -placement
+    if {$::routed_arrivals} {
+        global_connect
+        global_route -end_incremental -allow_congestion
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    } else {
+        estimate_parasitics -placement
+    }
     sta::worst_slack_cmd max
 }
 
@@ -115,7 +149,10 @@ proc delay_buffers_above {pin_name} {
         }
         if {$driver eq ""} break
         set inst [$driver getInst]
-        if {[string match delaybuf_* [$inst getName]]} { lappend buffers $inst }
+        set name [$inst getName]
+        if {[string match delaybuf_* $name] || [string match *_skew_delay_* $name]} {
+            lappend buffers $inst
+        }
         set term [$inst findITerm A]
         if {$term eq "NULL"} { set term [$inst findITerm CLK] }
     }
@@ -167,13 +204,13 @@ proc register_arrivals {} {
 # route did not converge in that corner (382 markers after 16 iterations).
 # Raising the other leaves to them instead brings the port registers
 # together.
-proc trim_register_tree {limit floor quantile} {
+proc trim_register_tree {limit floor quantile {max_removed 8}} {
     set block [ord::get_db_block]
     set delay [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
     set report {}
 
     set removed 0
-    while {$removed < 8} {
+    while {$removed < $max_removed} {
         lassign [register_arrivals] mean rows
         if {$removed == 0} {
             lappend report [format "registers before trim: %.1f to %.1f ps, mean %.1f ps" \
@@ -247,6 +284,103 @@ proc trim_register_tree {limit floor quantile} {
     return $report
 }
 
+# Clock nets that reach registers or clock gates far from their driver get
+# a buffer at each far group's centre. At the rebuilt top's global route,
+# leaves of the g_stage[3] clocks reached registers 60 to 80 um from their
+# buffer and the register clock pins saw up to 197 ps of slew at TT, against
+# sign-off's 60 ps for this kit; with a BUFx6f at each group of registers
+# more than 25 um away, no register clock pin was over 45 ps on placement
+# estimates. In S11 the leaf clknet_leaf_0_clk fed clock gates 134 um
+# apart, and its repair buffer wire4407 saw 231.6 ps at SS.
+proc repair_clock_leaves {limit_um group_um master_name} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set limit [expr {$limit_um * $dbu}]
+    set reach [expr {$group_um * $dbu}]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { utl::error FLW 70 "no master $master_name" }
+    set nets [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        dict set nets [$net getName] $net
+    }
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL"} { dict set nets [$net getName] $net }
+    }
+    set added 0
+    set moved_sinks 0
+    dict for {name net} $nets {
+        set driver NULL
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            lappend sinks $iterm
+        }
+        if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
+        lassign [$driver getAvgXY] ok dx dy
+        if {!$ok} continue
+        set far {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] ok x y
+            if {!$ok} continue
+            if {abs($x - $dx) + abs($y - $dy) > $limit} { lappend far [list $iterm $x $y] }
+        }
+        # Greedy groups: the farthest sink left and every far sink near it
+        while {[llength $far]} {
+            set far [lsort -integer -decreasing -command [list apply {{dx dy a b} {
+                set da [expr {abs([lindex $a 1]-$dx)+abs([lindex $a 2]-$dy)}]
+                set db [expr {abs([lindex $b 1]-$dx)+abs([lindex $b 2]-$dy)}]
+                expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}
+            }} $dx $dy] $far]
+            set seed [lindex $far end]
+            set group {}
+            set rest {}
+            foreach item $far {
+                if {abs([lindex $item 1]-[lindex $seed 1]) + abs([lindex $item 2]-[lindex $seed 2]) <= $reach} {
+                    lappend group $item
+                } else {
+                    lappend rest $item
+                }
+            }
+            set far $rest
+            set sx 0; set sy 0
+            foreach item $group { set sx [expr {$sx + [lindex $item 1]}]; set sy [expr {$sy + [lindex $item 2]}] }
+            set cx [expr {int($sx / [llength $group])}]
+            set cy [expr {int($sy / [llength $group])}]
+            set index 0
+            while {[$block findInst clock_leaf_repeater_$index] ne "NULL"} { incr index }
+            set inst [odb::dbInst_create $block $master clock_leaf_repeater_$index]
+            set leaf [odb::dbNet_create $block clock_leaf_repeater_${index}_out]
+            $leaf setSigType CLOCK
+            set rule [$net getNonDefaultRule]
+            if {$rule ne "NULL"} { $leaf setNonDefaultRule $rule }
+            $inst setLocation $cx $cy
+            $inst setPlacementStatus PLACED
+            foreach term [$inst getITerms] {
+                set mterm [$term getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                if {[$mterm getIoType] eq "INPUT"} { $term connect $net } else { $term connect $leaf }
+            }
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $leaf
+                incr moved_sinks
+            }
+            incr added
+            utl::info FLW 71 "clock leaf [$net getName]: [llength $group] sinks moved to clock_leaf_repeater_$index at [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] um"
+        }
+    }
+    utl::info FLW 72 "clock leaves: $added repeaters, $moved_sinks sinks moved, [dict size $nets] leaf nets read"
+    return $added
+}
+
 # Each partition's registers should see the clock at the mean arrival of the
 # top's own registers. Every partition is fed from the end of the clock trunk,
 # where the top's tree branches, by repeaters every 80 um and a buffer beside
@@ -256,6 +390,14 @@ proc trim_register_tree {limit floor quantile} {
 # of the top's tree, and delay buffers ahead of each pin buffer then take up
 # the rest.
 proc balance_partition_clocks {partition_clocks} {
+    # Leaf repeaters go in ahead of the trim, so that the trim balances the
+    # branches that they delay. In S12 they went in after it: a repeater
+    # ahead of a g_stage spare_clk clock gate added 50 to 60 ps to a branch
+    # that the trim had already raised with three or four delay buffers, and
+    # at global route those registers were clocked up to 165 ps after the
+    # mean (hold -62.6 ps on shift links into them before repair).
+    set ::clock_leaf_repeaters [repair_clock_leaves 25 20 BUFx6f_ASAP7_75t_R]
+    start_routed_arrivals
     set trim [trim_register_tree 20.0 100.0 0.9]
     set db       [ord::get_db]
     set block    [ord::get_db_block]
@@ -367,6 +509,7 @@ proc balance_partition_clocks {partition_clocks} {
 
     # The estimate is made again once the supplies are joined, or the
     # repair that follows stops with EST-0104
+    end_routed_arrivals
     global_connect
     estimate_parasitics -placement
 }

@@ -6,103 +6,6 @@
 # partitions' clock pins are hung on it, ahead of the timing repair, so that
 # the repair and the router see the tree as it is signed off.
 
-# Clock nets that reach registers or clock gates far from their driver get
-# a buffer at each far group's centre. At the rebuilt top's global route,
-# leaves of the g_stage[3] clocks reached registers 60 to 80 um from their
-# buffer and the register clock pins saw up to 197 ps of slew at TT, against
-# sign-off's 60 ps for this kit; with a BUFx6f at each group of registers
-# more than 25 um away, no register clock pin was over 45 ps on placement
-# estimates. In S11 the leaf clknet_leaf_0_clk fed clock gates 134 um
-# apart, and its repair buffer wire4407 saw 231.6 ps at SS.
-proc repair_clock_leaves {limit_um group_um master_name} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set limit [expr {$limit_um * $dbu}]
-    set reach [expr {$group_um * $dbu}]
-    set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} { utl::error FLW 70 "no master $master_name" }
-    set nets [dict create]
-    foreach pin [all_registers -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL"} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        dict set nets [$net getName] $net
-    }
-    foreach inst [$block getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm CLK] getNet]
-        if {$net ne "NULL"} { dict set nets [$net getName] $net }
-    }
-    set added 0
-    set moved_sinks 0
-    dict for {name net} $nets {
-        set driver NULL
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-            if {[[[$iterm getInst] getMaster] isBlock]} continue
-            lappend sinks $iterm
-        }
-        if {$driver eq "NULL" || [llength [$net getBTerms]]} continue
-        lassign [$driver getAvgXY] ok dx dy
-        if {!$ok} continue
-        set far {}
-        foreach iterm $sinks {
-            lassign [$iterm getAvgXY] ok x y
-            if {!$ok} continue
-            if {abs($x - $dx) + abs($y - $dy) > $limit} { lappend far [list $iterm $x $y] }
-        }
-        # Greedy groups: the farthest sink left and every far sink near it
-        while {[llength $far]} {
-            set far [lsort -integer -decreasing -command [list apply {{dx dy a b} {
-                set da [expr {abs([lindex $a 1]-$dx)+abs([lindex $a 2]-$dy)}]
-                set db [expr {abs([lindex $b 1]-$dx)+abs([lindex $b 2]-$dy)}]
-                expr {$da < $db ? -1 : ($da > $db ? 1 : 0)}
-            }} $dx $dy] $far]
-            set seed [lindex $far end]
-            set group {}
-            set rest {}
-            foreach item $far {
-                if {abs([lindex $item 1]-[lindex $seed 1]) + abs([lindex $item 2]-[lindex $seed 2]) <= $reach} {
-                    lappend group $item
-                } else {
-                    lappend rest $item
-                }
-            }
-            set far $rest
-            set sx 0; set sy 0
-            foreach item $group { set sx [expr {$sx + [lindex $item 1]}]; set sy [expr {$sy + [lindex $item 2]}] }
-            set cx [expr {int($sx / [llength $group])}]
-            set cy [expr {int($sy / [llength $group])}]
-            set index 0
-            while {[$block findInst clock_leaf_repeater_$index] ne "NULL"} { incr index }
-            set inst [odb::dbInst_create $block $master clock_leaf_repeater_$index]
-            set leaf [odb::dbNet_create $block clock_leaf_repeater_${index}_out]
-            $leaf setSigType CLOCK
-            set rule [$net getNonDefaultRule]
-            if {$rule ne "NULL"} { $leaf setNonDefaultRule $rule }
-            $inst setLocation $cx $cy
-            $inst setPlacementStatus PLACED
-            foreach term [$inst getITerms] {
-                set mterm [$term getMTerm]
-                if {[$mterm getSigType] in {POWER GROUND}} continue
-                if {[$mterm getIoType] eq "INPUT"} { $term connect $net } else { $term connect $leaf }
-            }
-            foreach item $group {
-                set iterm [lindex $item 0]
-                $iterm disconnect
-                $iterm connect $leaf
-                incr moved_sinks
-            }
-            incr added
-            utl::info FLW 71 "clock leaf [$net getName]: [llength $group] sinks moved to clock_leaf_repeater_$index at [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] um"
-        }
-    }
-    utl::info FLW 72 "clock leaves: $added repeaters, $moved_sinks sinks moved, [dict size $nets] leaf nets read"
-    return $added
-}
-
 # Registers on port paths: the endpoints of paths from data inputs and the
 # startpoints of paths to outputs
 proc port_registers {} {
@@ -223,10 +126,15 @@ proc lift_late_port_registers {clock corner late_ps} {
 # ---------------------------------------------------------------------------
 
 # Port registers are held within 40 ps of the mean here, inside sign-off's
-# 62.5 ps, since the repair and the route still move the mean a little
-set clock_repeaters [repair_clock_leaves 25 20 BUFx6f_ASAP7_75t_R]
-estimate_parasitics -placement
+# 62.5 ps, since the repair and the route still move the mean a little. The
+# clock leaves got their repeaters ahead of the register tree's trim, and
+# arrivals are read on global routes (partition_clock.tcl).
+set clock_repeaters $::clock_leaf_repeaters
+start_routed_arrivals
+update_arrivals
 set port_delays [delay_early_port_registers clk slow 40 BUFx2_ASAP7_75t_R]
+update_arrivals
 set port_lifts  [lift_late_port_registers clk slow 40]
+end_routed_arrivals
 estimate_parasitics -placement
 utl::info FLW 81 "clock tree: $clock_repeaters leaf repeaters, $port_delays port delay buffers, $port_lifts port registers lifted"

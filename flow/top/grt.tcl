@@ -3,7 +3,15 @@
 # ---------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/backend/setup.tcl
-read_stage cts
+
+# The clock tree is trimmed on a global route in a session of its own. In
+# this session, the repair after the trim stopped on EST-0104, with or
+# without a full route between them.
+if {[catch {exec openroad -threads $threads -no_init -no_splash -exit \
+        $::env(FLOW_DIR)/top/grt_trim.tcl >@ stdout 2>@ stderr} message]} {
+    utl::error FLW 37 "clock tree trim failed: $message"
+}
+read_stage grt_trim
 
 set max_layer    $::env(MAX_LAYER)
 set setup_margin $::env(SETUP_MARGIN)
@@ -41,13 +49,15 @@ set overflow [route_overflow $reports/grt_route.log]
 estimate_parasitics -global_routing
 report_stage grt_before_repair
 
-# Repair runs on the first route's parasitics, and the design is then routed
+# Repair runs on that route's parasitics, and the design is then routed
 # again in full. In incremental mode, repair_timing stopped twice on the top
-# with an edge usage of 65535 (GRT-0228, GRT-0229). Hold is left as the clock
-# tree stage repaired it: here its repair of 1,144 endpoints (129 ps at the
-# north port registers) had not ended after 50 minutes.
+# with an edge usage of 65535 (GRT-0228, GRT-0229). Hold is repaired here
+# too since S13, whose trimmed tree left 27 ps to repair at the fast corner.
+# Before the trim, with 129 ps at the north port registers, the repair of
+# 1,144 endpoints had not ended after 50 minutes.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 source $::env(FLOW_DIR)/top/legalize.tcl
 move_off_partitions
 detailed_placement
