@@ -1,3 +1,238 @@
+diff -ruN a/tb/ot_order_tb.sv b/tb/ot_order_tb.sv
+--- a/tb/ot_order_tb.sv
++++ b/tb/ot_order_tb.sv
+@@ -160,21 +160,26 @@
+     endfunction
+   endclass
+ 
++  // hold and skip have one value for each writeback in older. hold is 2
++  // where the search surely matched the writeback, 1 where it may have and 0
++  // where it surely did not. skip is 2 where the writeback is surely
++  // skipped, 1 where that depends on an older row that may hold it, and 0
++  // where it may not be skipped.
+   class lookup_record;
+     int       snp_id;
+     int       bank;
+     int       line;
+     int       state;
++    bit       snp_inv;
++    int       snp_sector;
+     wb_record own;
+     int       handshake = -1;
+     int       taken     = -1;
+     int       shown     = -1;
+     int       answered  = -1;
+-    bit       must_wait;
+-    bit       must_not_wait;
+-    int       must_sectors;
+-    int       may_sectors;
+     wb_record older[$];
++    int       hold[$];
++    int       skip[$];
+   endclass
+ 
+   class event_item;
+@@ -265,6 +270,7 @@
+   int           next_snp_id   = 0;
+   int           last_progress = 0;
+   int           lookups_done  = 0;
++  int           lookups_past  = 0;
+   int           notices_done  = 0;
+ 
+   function automatic int line_key(int bank, int line);
+@@ -428,13 +434,15 @@
+     end
+     if (item.kind == KIND_LOOKUP) begin
+       lookup_record l;
+-      l           = new();
+-      l.snp_id    = item.snp_id;
+-      l.bank      = bank;
+-      l.line      = item.line;
+-      l.state     = item.state;
+-      l.own       = item.wb;
+-      l.handshake = here;
++      l            = new();
++      l.snp_id     = item.snp_id;
++      l.bank       = bank;
++      l.line       = item.line;
++      l.state      = item.state;
++      l.snp_inv    = item.snp_inv;
++      l.snp_sector = item.snp_sector;
++      l.own        = item.wb;
++      l.handshake  = here;
+       foreach (line_wbs[key][i]) l.older.push_back(line_wbs[key][i]);
+       open_lookups[l.snp_id] = l;
+       line_lookups[key].push_back(l);
+@@ -444,19 +452,56 @@
+     if (item.with_wb) line_wbs[key].push_back(item.wb);
+   endfunction
+ 
++  // Row of lookup o holding writeback w in cycle t, as hold is coded
++  function automatic int row_holds(lookup_record o, wb_record w, int t);
++    int held;
++    held = o.own == w ? 2 : 0;
++    foreach (o.older[i]) if (o.older[i] == w) held = o.hold[i];
++
++    // The grant is seen only as the response, so a row shown in the last two
++    // cycles may still be in the blocked set
++    if (o.shown >= 0 && t >= o.shown + 2) return 0;
++    if (o.shown >= 0 && held == 2) return 1;
++    return held;
++  endfunction
++
++  // Skip of writeback w by lookup l in its take cycle t. A shared lookup
++  // skips an allocated writeback whose sector bits miss its sector, unless
++  // the row of an older lookup of the line holds that writeback.
++  function automatic int skip_state(lookup_record l, wb_record w, int t);
++    int done;
++    int held;
++    int key;
++    done = w.done_cycle();
++    if (l.snp_inv || w.sector[l.snp_sector]) return 0;
++    if (w.taken < 0 || t <= w.taken || (done >= 0 && t >= done)) return 0;
++
++    // Rows of older lookups of the line
++    key  = line_key(l.bank, l.line);
++    held = 0;
++    foreach (line_history[key][j]) begin
++      lookup_record other;
++      int           other_held;
++      other = line_history[key][j];
++      if (other != l && other.taken >= 0 && other.taken < t) begin
++        other_held = row_holds(other, w, t);
++        if (other_held > held) held = other_held;
++      end
++    end
++    return 2 - held;
++  endfunction
++
+   // Decision in the take cycle
+   function automatic void decide_lookup(lookup_record l, int t);
+-    bit all_free;
+     int key;
+-    key             = line_key(l.bank, l.line);
+-    l.taken         = t;
+-    l.must_wait     = l.own != null;
+-    l.must_sectors  = l.own != null ? l.own.sector : 0;
+-    l.may_sectors   = l.must_sectors;
+-    all_free        = l.own == null;
++    key     = line_key(l.bank, l.line);
++    l.taken = t;
++    l.hold.delete();
++    l.skip.delete();
+     foreach (l.older[i]) begin
+       wb_record w;
+       bit       free;
++      int       skip;
+       w    = l.older[i];
+       free = w.closed() && t >= w.done_cycle() + 3 + 2 && (!w.release_wb || t >= w.noticed + 3 + 2);
+       // Rows of older lookups of the line keep the entry until they are answered
+@@ -466,22 +511,23 @@
+         if (other != l && other.taken >= 0 && other.taken < t && other.taken >= w.taken &&
+             (other.shown < 0 || t < other.shown + 2)) free = 1'b0;
+       end
+-      if (w.surely_matched(t)) begin
+-        l.must_wait    = 1'b1;
+-        l.must_sectors = l.must_sectors | w.sector;
+-      end
+-      if (!free) begin
+-        l.may_sectors = l.may_sectors | w.sector;
+-        all_free      = 1'b0;
+-      end
++      skip = skip_state(l, w, t);
++      l.skip.push_back(skip);
++      if (free || skip == 2) l.hold.push_back(0);
++      else if (w.surely_matched(t) && skip == 0) l.hold.push_back(2);
++      else l.hold.push_back(1);
+     end
+-    l.must_not_wait = all_free;
+   endfunction
+ 
+   function automatic void check_response(logic [19:0] data, int first, int here);
+     lookup_record l;
+     int id;
+     int key;
++    bit must_wait;
++    bit may_wait;
++    bit past;
++    int must_sectors;
++    int may_sectors;
+     id = data[11:0];
+     if (!open_lookups.exists(id)) begin
+       fail($sformatf("response %h for no open lookup", data));
+@@ -503,24 +549,55 @@
+     if (l.own != null && (l.own.completed < 0 || l.own.completed >= first)) begin
+       fail($sformatf("response %h presented before its own writeback (id %0d) completed", data, l.own.id));
+     end
++
++    // A writeback still open when the response is shown was skipped, so its
++    // sectors may not be reported. One that completed before may have been
++    // matched, unless the skip was certain.
++    must_wait    = l.own != null;
++    must_sectors = l.own != null ? l.own.sector : 0;
++    may_wait     = must_wait;
++    may_sectors  = must_sectors;
++    past         = 1'b0;
+     foreach (l.older[i]) begin
+-      if (l.older[i].completed < 0 || l.older[i].completed >= first) begin
+-        fail($sformatf("response %h presented before writeback id %0d of its line completed", data, l.older[i].id));
++      wb_record w;
++      bit       open;
++      w    = l.older[i];
++      open = w.completed < 0 || w.completed >= first;
++      if (open && l.skip[i] == 0) begin
++        fail($sformatf("response %h presented before writeback id %0d of its line completed (%s)", data, w.id,
++                       skip_reason(l, w)));
++      end
++      if (l.hold[i] == 2) begin
++        must_wait    = 1'b1;
++        must_sectors = must_sectors | w.sector;
++      end
++      if (l.hold[i] > 0 && !(open && l.skip[i] > 0)) begin
++        may_wait    = 1'b1;
++        may_sectors = may_sectors | w.sector;
+       end
++      if (open && l.skip[i] > 0) past = 1'b1;
+     end
+     if (data[18]) begin
+-      if (l.must_not_wait) fail($sformatf("response %h waited with no writeback of its line in the table", data));
+-      if ((4'(l.must_sectors) & ~data[17:14]) != 0 || (data[17:14] & ~4'(l.may_sectors)) != 0) begin
++      if (!may_wait) fail($sformatf("response %h waited with no writeback of its line to wait for", data));
++      if ((4'(must_sectors) & ~data[17:14]) != 0 || (data[17:14] & ~4'(may_sectors)) != 0) begin
+         fail($sformatf("response %h sectors %b, expected at least %b and at most %b", data, data[17:14],
+-                       4'(l.must_sectors), 4'(l.may_sectors)));
++                       4'(must_sectors), 4'(may_sectors)));
+       end
+     end else begin
+-      if (l.must_wait) fail($sformatf("response %h did not wait for a writeback of its line", data));
++      if (must_wait) fail($sformatf("response %h did not wait for a writeback of its line", data));
+       if (data[17:14] != 0) fail($sformatf("response %h reports sectors without waiting", data));
+     end
++    if (past) lookups_past++;
+     lookups_done++;
+   endfunction
+ 
++  // Why lookup l may not skip an open writeback w
++  function automatic string skip_reason(lookup_record l, wb_record w);
++    if (l.snp_inv) return "invalidating snoop";
++    if (w.sector[l.snp_sector]) return $sformatf("sector %0d dirty in %b", l.snp_sector, 4'(w.sector));
++    return "an older row holds the writeback";
++  endfunction
++
+   function automatic void check_notice(int bank, logic [17:0] line, int here);
+     wb_record found;
+     found = null;
+@@ -1286,8 +1363,8 @@
+       default:   fail({"unknown test ", test_name});
+     endcase
+     wait_cycles(10);
+-    $display("ot_order %s: %0d lookups answered, %0d notices, %0d releases, %0d flushes, %0d strays, %0d cycles",
+-             test_name, lookups_done, notices_done, releases_done, flushes_done, strays_seen, cycle);
++    $display("ot_order %s: %0d lookups answered, %0d past an open writeback, %0d notices, %0d releases, %0d flushes, %0d strays, %0d cycles",
++             test_name, lookups_done, lookups_past, notices_done, releases_done, flushes_done, strays_seen, cycle);
+     if (fail_count == 0) $display("BENCH PASS");
+     else $display("BENCH FAIL: %0d errors", fail_count);
+     $finish;
 diff -ruN a/tb/ot_tb.sv b/tb/ot_tb.sv
 --- a/tb/ot_tb.sv
 +++ b/tb/ot_tb.sv

@@ -4,12 +4,15 @@
 
 # Run as: sta -no_init -no_splash -exit scripts/flat_timing.tcl, with
 # FLOW_HOME, BUILD (the build folder), MODE (func or shift), CORNER (slow,
-# typical or fast) and OUT (report folder) in the environment. The last line
-# is "flat timing MODE CORNER PASS" or "... FAIL". Any error before it ends
-# the run without that line, which the caller counts as a failure.
+# typical or fast) and OUT (report folder) in the environment, and ORDER_DIR
+# (the ordering partition's folder) for the ECO revision. The last line is
+# "flat timing MODE CORNER PASS" or "... FAIL". Any error before it ends the
+# run without that line, which the caller counts as a failure.
 
 set build  $::env(BUILD)
 set mode   $::env(MODE)
+set folders [dict create ot_bank $build/ot_bank ot_order $build/ot_order ot_top $build/ot_top]
+if {[info exists ::env(ORDER_DIR)]} { dict set folders ot_order $::env(ORDER_DIR) }
 set corner $::env(CORNER)
 set out    $::env(OUT)
 file mkdir $out
@@ -33,25 +36,25 @@ set partitions {
     u_order ot_order
 }
 
-foreach level {ot_bank ot_order ot_top} {
+dict for {level folder} $folders {
     foreach suffix {v spef} {
-        if {![file exists $build/$level/final.$suffix]} {
-            error "missing $build/$level/final.$suffix"
+        if {![file exists $folder/final.$suffix]} {
+            error "missing $folder/final.$suffix"
         }
     }
 }
-read_verilog $build/ot_bank/final.v
-read_verilog $build/ot_order/final.v
-read_verilog $build/ot_top/final.v
+dict for {level folder} $folders {
+    read_verilog $folder/final.v
+}
 link_design ot_top
 
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
 
-read_spef $build/ot_top/final.spef
+read_spef [dict get $folders ot_top]/final.spef
 foreach {instance level} $partitions {
-    read_spef -path $instance $build/$level/final.spef
+    read_spef -path $instance [dict get $folders $level]/final.spef
 }
 
 # ---------------------------------------------------------------------------

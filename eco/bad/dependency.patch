@@ -56,31 +56,32 @@ diff -ruN a/rtl/ot_order_pwt.sv b/rtl/ot_order_pwt.sv
  
    // Entry release
    input  logic [ENTRIES-1:0]   blocked,
-@@ -94,6 +95,7 @@
-       .search_need    (search_need),
-       .rows_blocked   (rows_blocked[e]),
-       .match          (match[e]),
-+      .pass           (pass[e]),
-       .blocked        (blocked[e]),
-       .notice_accept  (notice_accept[e]),
-       .is_free        (is_free[e]),
-diff -ruN a/rtl/ot_order_pwt_entry.sv b/rtl/ot_order_pwt_entry.sv
---- a/rtl/ot_order_pwt_entry.sv
-+++ b/rtl/ot_order_pwt_entry.sv
-@@ -31,6 +31,7 @@
-   input  logic [3:0]  search_need,
-   input  logic        rows_blocked,
-   output logic        match,
-+  output logic        pass,
+@@ -116,7 +117,8 @@
+     .rows_blocked  (rows_blocked),
+     .search_shared (search_shared),
+     .search_need   (search_need),
+-    .match         (match)
++    .match         (match),
++    .pass          (pass)
+   );
  
-   // Release of the entry
-   input  logic        blocked,
-@@ -136,6 +137,7 @@
-   // compare, so the match path is no longer. A reserved entry, such as the
-   // snoop's own writeback, never matches.
-   assign passed = is_allocated & search_shared & ~rows_blocked & ~|(sector & search_need);
--  assign match  = (is_allocated & ~passed | is_completed) & (bank == search_bank) & (line == search_line);
-+  assign match  = (is_allocated | is_completed) & (bank == search_bank) & (line == search_line);
-+  assign pass   = passed;
+ endmodule
+@@ -138,7 +140,8 @@
+   input  logic [ENTRIES-1:0]   rows_blocked,
+   input  logic                 search_shared,
+   input  logic [3:0]           search_need,
+-  output logic [ENTRIES-1:0]   match
++  output logic [ENTRIES-1:0]   match,
++  output logic [ENTRIES-1:0]   pass
+ );
+ 
+   logic [ENTRIES-1:0] passed;
+@@ -148,6 +151,7 @@
+                        ~|(entry_sector[4*e +: 4] & search_need);
+   end
+ 
+-  assign match = line_match & ~passed;
++  assign match = line_match;
++  assign pass  = passed;
  
  endmodule

@@ -1,12 +1,13 @@
-diff -ruN a/rtl/ot_order_pwt_entry.sv b/rtl/ot_order_pwt_entry.sv
---- a/rtl/ot_order_pwt_entry.sv
-+++ b/rtl/ot_order_pwt_entry.sv
-@@ -135,7 +135,7 @@
-   // finds no match here. The term joins the state term rather than the line
-   // compare, so the match path is no longer. A reserved entry, such as the
-   // snoop's own writeback, never matches.
--  assign passed = is_allocated & search_shared & ~rows_blocked & ~|(sector & search_need);
-+  assign passed = is_allocated & search_shared & ~rows_blocked;
-   assign match  = (is_allocated & ~passed | is_completed) & (bank == search_bank) & (line == search_line);
+diff -ruN a/rtl/ot_order_pwt.sv b/rtl/ot_order_pwt.sv
+--- a/rtl/ot_order_pwt.sv
++++ b/rtl/ot_order_pwt.sv
+@@ -144,8 +144,7 @@
+   logic [ENTRIES-1:0] passed;
  
- endmodule
+   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+-    assign passed[e] = ~is_completed[e] & search_shared & ~rows_blocked[e] &
+-                       ~|(entry_sector[4*e +: 4] & search_need);
++    assign passed[e] = ~is_completed[e] & search_shared & ~rows_blocked[e];
+   end
+ 
+   assign match = line_match & ~passed;
