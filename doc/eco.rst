@@ -22,11 +22,11 @@ below.
    * - Patch
      - Content
    * - ``eco/ot_order.patch``
-     - The skip term in ``ot_order_pwt_entry``, its inputs through ``ot_order_pwt``, and the
-       sector decode in ``ot_order``
+     - The skip term in a new module ``ot_order_pwt_skip`` after the entries' line compare in
+       ``ot_order_pwt``, its inputs, and the sector decode in ``ot_order``
    * - ``eco/tb.patch``
-     - The scoreboard rule for shared snoops, the ECO cases, two latency cases and the
-       ``passed_snoops`` figure
+     - The scoreboard rule for shared snoops in the top bench and in the ordering partition's
+       bench, the ECO cases, two latency cases and the ``passed_snoops`` figure
    * - ``eco/model.patch``
      - The ECO rule in the reference model, and the immediate answer of a lookup whose every
        match is skipped in both Murphi models
@@ -59,11 +59,17 @@ line holds at least one entry that the new lookup matches and cannot skip.
 3. Logic and Registers
 ======================
 
-The term is added to the state term of each entry's search, next to the line compare, so the
-lookup decision, the blocked set and the reported sectors follow from the changed match with no
-change of their own. The state term and the term's inputs come from registers and from the
-selected event, and are ready before the compare, so the match path is expected to keep its
-depth. Timing was not run for the revision.
+The term follows the line compare of each entry. It clears the match of a skipped entry, so
+the lookup decision, the blocked set and the reported sectors follow from the changed match with
+no change of their own. The term sits in a module of its own, ``ot_order_pwt_skip``, which
+synthesis keeps as a boundary like every ``ot_order`` module, so the entries and their compare
+are mapped as in the base and the ECO stage adds the term after the base's match gates. The
+line compare holds only for allocated and completed entries, so the term tests that the entry
+is not completed instead of testing that it is allocated.
+
+An earlier form of the patch folded the term into the state term of each entry's search. The
+entries were then mapped afresh, no net of the new match logic equalled a base net, and the
+copy of the changed cones needed 1,230 cells against the limit of 250.
 
 The registers that the term reads already exist in the base, which keeps the snoop type and
 sector for this purpose and reads the sector-dirty bits in every response to a blocked snoop.
@@ -82,7 +88,7 @@ They are listed below.
        ``sel_snp_sector``
    * - ``u_pwt.g_entry[e].u_entry.state``, ``sector``
      - ``ot_order_pwt_entry``
-     - State and sector-dirty bits of each entry
+     - Completed state and sector-dirty bits of each entry
    * - ``u_cq.blocked``
      - ``ot_order_cq``
      - Entries that a queued row holds
@@ -115,12 +121,12 @@ No register is added. The registers whose next value changes are listed below.
 4. Cells
 ========
 
-Each of the 48 entries needs an AND-OR select of its sector bit by the decoded sector, and an
-AND with the state, the snoop type and the blocked bit, folded into the state term of its
-match. That is about four cells an entry and a 2-to-4 decode in ``ot_order``, about 200 cells
-in all, with no flop. The plan's estimate of about 130 gates and two flops was made when 32
-entries were planned. No flop is needed, because the term reads the type and sector from the
-event input registers that the base keeps.
+Each of the 48 entries needs two AND-OR selects of its sector bits by the decoded sector, an OR
+with the completed state, the inverted snoop type and the blocked bit, and an AND with the line
+compare. That is four cells an entry and a 2-to-4 decode, about 200 cells in all, with no flop.
+The plan's estimate of about 130 gates and two flops was made when 32 entries were planned. No
+flop is needed, because the term reads the type and sector from the event input registers that
+the base keeps.
 
 The patched ``ot_order`` was synthesized with the project's synthesis script and settings, and
 compared with the base synthesized the same way (``make eco-synth``). The delta is given below.
@@ -133,10 +139,10 @@ compared with the base synthesized the same way (``make eco-synth``). The delta 
      - Base
      - ECO
      - Delta
-   * - ``ot_order_pwt_entry``, 48 instances
-     - 6,178
-     - 6,357
-     - +179
+   * - ``ot_order_pwt_skip``
+     - 0
+     - 198
+     - +198
    * - ``ot_order`` own cells
      - 420
      - 421
@@ -147,16 +153,16 @@ compared with the base synthesized the same way (``make eco-synth``). The delta 
      - -55
    * - ``ot_order`` in all
      - 19,891
-     - 20,016
-     - +125
+     - 20,035
+     - +144
    * - Flops
      - 4,249
      - 4,249
      - 0
 
 The RTL of ``ot_order_track`` and its inputs are unchanged, and its count differs only because
-synthesis mapped the same logic differently in the ECO run. The cells that the term adds are
-therefore the 179 of the entries and one in ``ot_order``. The base figures equal those of the
+synthesis mapped the same logic differently in the ECO run. The ECO stage matches such logic to
+the base by function and copies none of it (section 7). The base figures equal those of the
 base's own synthesis report.
 
 5. Differences at the Ports
@@ -429,11 +435,87 @@ below, and every variant seen is a case of the ECO bench.
      - Shared snoop behind a full-line recall, after a fill of C shared, and after a fill of C
        owned with a write of A behind it
 
-7. Running
+6.5 Partition Bench
+-------------------
+
+The ordering partition's bench at its own ports is patched too, and its four sign-off runs are
+part of the revision's sign-off. At the take cycle of each lookup it decides, for every older
+writeback of the line, whether the lookup must match it, may skip it or surely skips it, from
+the snoop's type and sector, the writeback's state and sector bits, and whether an older lookup
+of the line holds the writeback in a queued row. A response before an open writeback's
+completion fails unless the skip was allowed, and the message names the reason (invalidating
+snoop, dirty sector, or an older row). A skipped writeback's sectors may not be reported, and a
+response that waited when every writeback was skipped or freed fails. The results are below.
+
+.. list-table:: Patched partition bench
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Design
+     - Result of the runs random, notices, resets and order
+   * - ECO RTL
+     - All four pass. Random skips 47 open writebacks and resets 38.
+   * - Base RTL
+     - Notices and order pass. Random and resets fail, because the base matches writebacks that
+       the ECO rule must skip ("sectors 1101, expected at least 0101 and at most 0101").
+   * - ``blocked``, ``sector``, ``type``, ``dependency``
+     - Random and resets fail on each, with out of line order, a dirty sector answered early,
+       an invalidating snoop answered early, and sectors of a skipped writeback reported.
+
+In a soak of seeds 1 to 60 of random and resets on the ECO RTL, random seed 40 failed with
+"release not done". The unpatched bench on the base RTL fails the same way at random seed 99,
+so the failure does not come from the ECO. Its cause was not traced, and neither seed is a
+sign-off run.
+
+7. Physical ECO
+===============
+
+7.1 Stage
+---------
+
+The ECO is laid out by a scripted stage on the routed and repaired base database of
+``ot_order`` (``eco/ot_order_eco.mk``, ``flow/eco``). Its steps are listed below.
+
+1. The patched RTL is synthesized with the base's script and settings.
+2. ``flow/eco/patch.py`` compares every register, clock-gate, macro and port input of the
+   patched netlist with the base's, by the function of its cone back to registers and ports.
+   Nets whose logic kept its function under a new structure are found by simulation and proved
+   equal by ABC. Each changed input is then traced back to the first nets whose logic differs,
+   and the base net there gets a copy of the patched logic as its driver. A base gate whose net
+   is redriven keeps its logic on a net of its own, so that new logic which reads it (the term
+   after the line compare) does not copy it. Gates that drive nothing afterwards are removed.
+   The script fails unless every endpoint of the edited base equals the patched netlist.
+3. The edits are replayed on the base database. New nets are buffered and new cells sized with
+   every base cell held, new cells are placed beside their loads and legalized with every base
+   cell locked, and the changed nets are routed.
+4. Fill, GDS, timing views at each corner in a session of its own, and scan shift follow as for
+   the base.
+
+The stage adds no flop, so no clock cell and no scan chain changes. A new flop would join the
+nearest clock leaf buffer of its domain and the scan chain of its nearest neighbour.
+
+7.2 Sign-off Configuration
+--------------------------
+
+The revision has a sign-off configuration of its own (``signoff/ot_order_eco.toml``). It keeps
+the base's locked limits and adds the items below.
+
+* The netlist for equivalence is the patched RTL's synthesis.
+* The bench is the ECO bench, with the ordering partition's bench from the patched copy.
+* A frozen table started from the base's routed database keeps pins, outline, clock tree and
+  placement. No base cell moves and none is removed, so nothing is excepted.
+* A goal holds cells added plus cells moved to 250.
+
+The ECO top is the base's top database with the ECO partition's views and GDS
+(``signoff/ot_top_eco.toml``, ``eco/ot_top_eco.mk``). Its frozen table keeps the top's netlist,
+placement, clock tree, pins and outline, and flat timing and the layout check run on the ECO
+partition (``make own-checks-eco``).
+
+8. Running
 ==========
 
-The targets are in ``eco/eco.mk``, which the top ``Makefile`` includes after ``model/model.mk``
-with the line ``include eco/eco.mk``. Everything is built under ``build/eco``.
+The targets are in ``eco/eco.mk``, ``eco/ot_order_eco.mk`` and ``eco/ot_top_eco.mk``, which the
+top ``Makefile`` includes. Everything is built under ``build/eco``.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -456,3 +538,12 @@ with the line ``include eco/eco.mk``. Everything is built under ``build/eco``.
      - The ECO runs of the protocol model check on the patched models
    * - ``make eco-synth``
      - Synthesis of the base and the ECO ``ot_order`` and their cell delta
+   * - ``make eco-layout-ot_order``
+     - The physical ECO of section 7 on the base's routed database, to GDS, views and scan shift,
+       in ``build/eco/ot_order``
+   * - ``make eco-layout-ot_top``
+     - The ECO top's GDS, scan shift and bench design file, in ``build/eco/ot_top``
+   * - ``make signoff-eco-ot_order signoff-eco-ot_top``
+     - The sign-off runs of the revision, also run by ``make signoff``
+   * - ``make own-checks-eco``
+     - Flat timing with the ECO partition in both modes at every corner, and its layout check

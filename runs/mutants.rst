@@ -249,7 +249,8 @@ The verdict of every survivor is given below. Lines are those of the frozen RTL.
      - ``ot_order_event_select.sv:33``
      - Changes the order in which bank events are taken. At the top's ports that order only
        changes responses of different lines, which the port document leaves free.
-     - Caught by ``ot_order_tb`` on a changed copy, which the top's check cannot use
+     - Caught by ``ot_order_tb`` on a changed copy, which the top's check cannot use. No test
+       at the top's ports can fail it (section 4.1)
      - manual build
    * - ot_top
      - 90
@@ -270,6 +271,21 @@ The verdict of every survivor is given below. Lines are those of the frozen RTL.
      - Equivalent: bank 2's queue never holds a release walker operation.
      - ``formal-bank_invariants``
      - ci_ot_top
+
+4.1 Mutant 22 at the Top
+------------------------
+
+Mutant 22 changes ``after[2]`` of the event select to ``last[1] | ~last[0]``. With bank 0
+pending while banks 2 and 3 present events in turn every cycle, the design takes bank 3 and
+then bank 0, and the mutant takes 3, 2, 3, 2 and so on, so bank 0 waits until banks 2 and 3
+leave a gap. This is a starvation fault under sustained contention. Every accepted snoop is
+still answered once the load stops, so no run of finite length fails on a response that never
+comes. A test at the top's ports would need a latency bound under contention. The specification
+states the round-robin rule at the ordering input only (section 4.2), its latency limits and
+those of the port document (Ports, section 5.2) hold without contention, and the port document
+leaves the order of responses to different lines free (Ports, section 5.1). No such test was
+built, since its limit would not come from the specification. The mutant stays a survivor at
+the top and is caught by the ordering partition's bench at its own ports.
 
 5. Results
 ==========

@@ -414,3 +414,33 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 0
      - not read
      - closure_s12
+   * - S13
+     - ot_top
+     - global route, tree balanced on global routes, trimmed again and hold repaired at the global-route stage; 15,823 cells
+     - -21.8
+     - -55.6
+     - +1.5
+     - 0
+     - not run
+     - not read
+     - closure_s13
+   * - S13
+     - ot_top
+     - detailed route, 44 minutes at 12 threads; extracted before repair
+     - -33.3
+     - -33.3
+     - -3.2
+     - 0
+     - 0
+     - not read
+     - closure_s13
+   * - S13
+     - ot_top
+     - repair loop, two rounds (1,051 and 241 cells changed, no marker), fill, GDS, views, scan shift; sign-off with electrical open (10 slew pins)
+     - +11.9
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 2,563.6
+     - closure_s13

@@ -38,16 +38,16 @@ ot_top,bench_cycles,12000
 ot_top,bench_snoop_latency_cycles,9
 ot_top,bench_throughput_pct,112
 ot_top,bench_wb_per_100_cycles,17
-ot_top,cell_area_um2,2652.51
-ot_top,core_area_um2,69414.8
-ot_top,die_area_um2,70627.9
+ot_top,cell_area_um2,2563.59
+ot_top,core_area_um2,71850.2
+ot_top,die_area_um2,73084.3
 ot_top,excepted_endpoints,564
 ot_top,exceptions,9
-ot_top,hold_slack_ns,-0.011095
+ot_top,hold_slack_ns,0.008798
 ot_top,max_delays_ns,21.25
 ot_top,period_ns,1.25
-ot_top,power_mw,73.0656
-ot_top,setup_slack_ns,0.005418
-ot_top,synth_cells,8481
-ot_top,timed_endpoints,13686
-ot_top,wire_length_um,349777
+ot_top,power_mw,72.993
+ot_top,setup_slack_ns,0.011902
+ot_top,synth_cells,8401
+ot_top,timed_endpoints,13706
+ot_top,wire_length_um,322259
