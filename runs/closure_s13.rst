@@ -276,8 +276,10 @@ The electrical repair of the new nets added 9 buffers, so 215 cells were added a
 against the limit of 250. The partial reroute of the 3,284 nets around the patch stopped twice
 on DRT-1231, each time in the router's second pass, at a scan input of an untouched flop
 (``u_cq/g_row[17].u_row/dep[38]``, then ``u_cq/blocked[35]``), after about 75 minutes at 4
-threads each. The stage then routed every net again, as the base's repair of this partition
-does.
+threads each. The stage was then set to route every net again, as the base's repair of this
+partition does. That route ran beside the top's repair at 4 threads and had reached its eighth
+pass with 100 markers after two and a half hours, when the session's runs ended. The ECO
+revision therefore has no final database, timing, sign-off, views or ECO top in S13.
 
 6. Verdicts
 ===========
@@ -290,3 +292,21 @@ slew at TT (limit 60 ps). Static IR drop is 1.21% on VDD and 1.18% on VSS (limit
 
    SIGNOFF OPEN ot_top (not signed off): 28 passed; open: electrical; not applicable: frozen,
    antenna, rebuilt, faults, record
+
+7. What Failed or Went Unchecked
+================================
+
+* The top's electrical check is open on 10 slew pins at SS (worst ``wire7433/A``, 175.1 ps),
+  since the third repair round was not run. The pins were not traced one by one.
+* Flat timing misses hold at TT (-1.1 ps) and FF (-7.1 ps) on top input ports, for the cause in
+  section 4. No fix was tried.
+* The tree stage's trim still raises gated branches with delay buffers after their gate, which
+  makes clock-gate enable checks harder (section 2.3).
+* The SRAM clock arrival in the banks and the placement of the top's new buffers at legal sites
+  only (issue items 1 and 3) were not worked on. The partitions were not rebuilt.
+* The ECO layout did not finish (section 5), so ``make signoff`` was not run for either revision,
+  and ``make views`` and the release were not run.
+* The routed top was not run through ``make signoff`` from a clean checkout. The run was made
+  stage by stage in one build folder, with the partitions from S12.
+* CI (``.ci/run``) passed on a clean clone of the commit that records the top (about 27
+  minutes, with an empty HOME).

@@ -444,3 +444,13 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 0
      - 2,563.6
      - closure_s13
+   * - S13
+     - ot_order ECO
+     - cone copy of the reshaped patch (215 cells added, none moved); partial reroute stopped twice on DRT-1231, full reroute unfinished at the session's end
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - closure_s13

@@ -18,10 +18,12 @@ from run S12 and were not rebuilt. Flat timing passes in shift mode at every cor
 functional mode at the slow corner, and misses hold by 1.1 ps at the typical and 7.1 ps at the
 fast corner on the top's input ports, also open in `tb/pending`.
 
-The ECO revision of `ot_order` (doc/eco.rst) is laid out by a scripted stage on the S12 base:
-206 cells are copied from the patched synthesis and 9 buffers added, no base cell moves, and
-every net is routed again. Its sign-off and the ECO top's sign-off are described in the run
-record with whatever was reached.
+The ECO revision of `ot_order` (doc/eco.rst) has its bench, models and synthesis passing, and a
+scripted layout stage on the S12 base that copies 206 cells from the patched synthesis, adds 9
+buffers and moves no base cell (215 of the 250 allowed). In S13 its partial reroute stopped
+twice on DRT-1231 and its full reroute had not finished when the session's runs ended, so the
+ECO revision has no final database, sign-off or hand-off views yet. `make views` has not been
+run for either revision.
 
 The RTL is frozen at commit d5cef7a. Later RTL changes need a reason from a report, a review or a
 failing test, and coverage runs in CI. The ECO revision is a patch of a copy of the RTL and
