@@ -277,8 +277,8 @@ against the limit of 250. The partial reroute of the 3,284 nets around the patch
 on DRT-1231, each time in the router's second pass, at a scan input of an untouched flop
 (``u_cq/g_row[17].u_row/dep[38]``, then ``u_cq/blocked[35]``), after about 75 minutes at 4
 threads each. The stage was then set to route every net again, as the base's repair of this
-partition does. That route ran beside the top's repair at 4 threads and had reached its eighth
-pass with 100 markers after two and a half hours, when the session's runs ended. The ECO
+partition does. That route ran beside the top's runs at 4 threads and had reached its tenth
+pass with 21 markers after about two hours and forty minutes, when the session's runs ended. The ECO
 revision therefore has no final database, timing, sign-off, views or ECO top in S13.
 
 6. Verdicts
