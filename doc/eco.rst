@@ -494,7 +494,36 @@ The ECO is laid out by a scripted stage on the routed and repaired base database
 The stage adds no flop, so no clock cell and no scan chain changes. A new flop would join the
 nearest clock leaf buffer of its domain and the scan chain of its nearest neighbour.
 
-7.2 Sign-off Configuration
+7.2 Timing of the Laid-out Revision
+-----------------------------------
+
+Run S14 laid the revision out (runs/closure_s14.rst, section 5). Its final database misses setup
+at the slow corner by 240.9 ps, with a total of -32,144 ps, where the base meets it with
++11.3 ps. Hold is met (+0.1 ps at the fast corner). The worst path runs from
+``u_response/answer_room`` through the issue select, the new skip term and the lookup to
+``u_response/slot[0][12]``:
+
+* ``sel_snp_inv`` leaves the select at about 820 ps, and the new AND2x2 that makes
+  ``search_shared`` drives the skip term of all 48 entries (48 loads, 190 ps of slew, 127 ps).
+* Each entry's term (AO22x1, OR5x1) and the AND of the line match with it add about 150 ps
+  after the line match, ahead of the lookup's OR trees, which the base reaches directly.
+
+The new cells are those of the patched synthesis, which maps the term for the whole partition
+before placement and leaves buffering and sizing to the flow; the ECO stage buffers only nets
+over their slew limit. In a trial on the final database (outside the flow, not committed),
+``repair_timing`` allowed to size and swap only the new cells, with every base cell held,
+reached -130.8 ps (115 cells resized, 99 of them to a lower threshold). With buffering of the
+48-load net as well, and every gate of the term sized, the term would still add at least one
+gate after the line match on a path that the base meets by 11.3 ps.
+
+So the revision does not meet 800 MHz as a patch of this form. A form that may is one that
+moves the term off the line match: the skip decision of each entry depends only on registered
+entry state and on the selected snoop's type and sector, which the select produces with the
+line, so the term could gate the entry's compare enable instead of its result, or the snoop's
+type and sector could be registered with the lookup a cycle earlier. Either changes the cones
+that the copy must take, and neither was tried.
+
+7.3 Sign-off Configuration
 --------------------------
 
 The revision has a sign-off configuration of its own (``signoff/ot_order_eco.toml``). It keeps

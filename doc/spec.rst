@@ -337,7 +337,9 @@ Each partition builds its own tree from its ``clk`` pin, with every flop, clock 
 one register tree. The SRAM clock pins are taken off the net while the tree is built and then
 driven by a buffer beside each pin, fed from the tree net whose leaf lies nearest, so that the
 SRAMs are clocked with the registers rather than ahead of them. A partition's insertion delay is
-written into its timing views as the minimum and maximum clock tree path.
+written into its timing views as the minimum and maximum clock tree path, and the mean clock
+latency of its registers from the ``clk`` pin is written beside them for each corner
+(``LEVEL_CORNER_clock.txt``).
 
 The top builds its tree for its own flops and clock gates with the partition clock pins taken off
 the net. Each partition pin is then fed from the end of the clock trunk, where the top's tree
@@ -347,6 +349,17 @@ insertion delay taken as the middle of its minimum and maximum clock tree path i
 Delay buffers are added at the root of the top's tree while the latest partition is still late,
 and ahead of each pin buffer while a whole buffer still fits. The remaining error is written to
 the clock tree stage's report for each partition.
+
+The pins are hung again in each round of the top's repair after route, on the round's extracted
+arrivals, with each partition's register mean from the file above in place of the middle of its
+tree paths. Buffers go between the pin buffer and the pin while they lower the larger of the slow
+and fast corners' errors, chosen by trial among BUFx2 and BUFx4f cells of each threshold, since a
+buffer's delay grows from the fast to the slow corner by another factor than the top's tree does.
+In run S13 the final databases, read flat, clocked every partition's registers 14 to 38 ps before
+the top's registers at the slow corner and 20 to 32 ps before at the fast one: the global-route
+trim had raised the top's mean, the routes had shortened the feeds, and the middle of the bank's
+tree paths overstated its register mean by 7 ps. Flat timing, whose port reference is the mean over
+all registers, then missed hold at the top's inputs at the typical and fast corners.
 
 The top's tree is finished at the clock tree stage, before any timing repair, to the targets in
 the table below. A clock net whose registers or clock gates lie more than 25 um from its driver

@@ -12,8 +12,9 @@ ECO_BASE        = $(BUILD_DIR)/ot_order
 # The specification allows 250 cells added or moved in all
 ECO_CELL_LIMIT := 250
 
-# The base rebuilds beside the ECO, so the ECO keeps to a small share
-ECO_THREADS    := 4
+# Eight threads: the full reroute at four, beside the top's runs, took
+# over two and a half hours in S13 without ending
+ECO_THREADS    := 8
 ECO_OPENROAD    = openroad -threads $(ECO_THREADS) -no_init -no_splash -exit
 ECO_OPENROAD_PY = openroad -threads $(ECO_THREADS) -no_init -no_splash -exit -python
 

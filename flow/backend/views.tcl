@@ -30,4 +30,13 @@ if {$::env(VIEW) eq "lib"} {
     set corner [lindex $corners 0]
     read_parasitics $build/final.spef
     write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+
+    # The mean clock latency of the registers from the clk pin. The top hangs
+    # the partition's pin so that this mean meets the top registers' mean.
+    # The view's own clock tree paths serve it badly: in S13 the middle of the
+    # bank's minimum and maximum path was 259.6 ps at the slow corner and its
+    # registers' mean 252.4 ps from the pin, read by flat timing.
+    set file [open $views/${design}_${corner}_clock.txt w]
+    puts $file [format "register_mean_ps %.2f" [mean_clock_arrival clk]]
+    close $file
 }

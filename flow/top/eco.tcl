@@ -70,9 +70,153 @@ foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]
 }
 
+# ---------------------------------------------------------------------------
+# Partition clock pins
+# ---------------------------------------------------------------------------
+
+# Each partition's registers are to be clocked at the mean arrival of the
+# top's registers: the pin's arrival plus the partition's own register mean
+# from its clk pin (written with its views). The tree stage hangs the pins
+# on placement-stage figures. In S13 the global-route trim then raised the
+# top's mean, the routes shortened the feeds, and the view's clock tree
+# paths overstate the bank's register mean by 7 ps, so that flat timing of
+# the final databases found every partition's registers early, by 14 to
+# 38 ps at the slow corner and 20 to 32 ps at the fast one. Flat timing
+# takes its port reference from the mean over all registers, so the top's
+# input ports then missed hold there (-7.1 ps at the fast corner) while the
+# top's own timing met it. Buffers go between a partition's pin buffer and
+# its pin, where the nets are short, so that no long extracted net loses its
+# parasitics, while they lower the larger of the two corners' errors on the
+# round's extracted arrivals. Later rounds add to the chain only where that
+# still gains.
+proc partition_register_mean {master corner} {
+    foreach folder $::partition_views {
+        set path $folder/${master}_${corner}_clock.txt
+        if {![file exists $path]} continue
+        if {![regexp {register_mean_ps ([-0-9.]+)} [exec cat $path] -> value]} {
+            utl::error FLW 90 "no register mean in $path"
+        }
+        return $value
+    }
+    utl::error FLW 91 "no clock figures of $master at $corner in $::partition_views"
+}
+
+proc partition_clock_errors {inst} {
+    sta::worst_slack_cmd max
+    set name [$inst getName]
+    set pin [sta::find_pin $name/clk]
+    if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 92 "no pin $name/clk" }
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set errors {}
+    foreach corner [sta::scenes] {
+        if {![dict exists $times clk $corner]} { utl::error FLW 93 "no clk arrival at $name/clk ($corner)" }
+        set arrival [expr {[dict get $times clk $corner] * 1e12}]
+        set mean [partition_register_mean [[$inst getMaster] getName] $corner]
+        dict set errors $corner [expr {$arrival + $mean - [mean_clock_arrival clk $corner]}]
+    }
+    return $errors
+}
+
+proc worst_error {errors} {
+    set worst 0.0
+    dict for {corner error} $errors { set worst [expr {max($worst, abs($error))}] }
+    return $worst
+}
+
+# A chain of buffers between a partition's pin and its net, each on a net
+# of its own, placed at the pin buffer. A net never takes its driver's name,
+# since Verilog keeps both in one name space.
+proc insert_clock_chain {inst masters tag} {
+    set block [ord::get_db_block]
+    set term  [$inst findITerm clk]
+    lassign [[$block findInst [$inst getName]_clock_drive] getLocation] x y
+    set buffers {}
+    foreach master $masters {
+        set name [$inst getName]_clock_${tag}_[expr {[llength $buffers] + 1}]
+        set source [$term getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        $term disconnect
+        $term connect $output
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $output
+        lappend buffers $buffer
+    }
+    return $buffers
+}
+
+proc remove_clock_chain {inst buffers} {
+    if {![llength $buffers]} return
+    set term [$inst findITerm clk]
+    set source [[[lindex $buffers 0] findITerm A] getNet]
+    $term disconnect
+    foreach buffer $buffers {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+    $term connect $source
+}
+
+# The chain is chosen by trial ahead of the incremental global route, one
+# buffer at a time from a few sizes and thresholds, since a buffer's delay
+# grows from the fast to the slow corner by another factor than the top's
+# tree does: a BUFx2 (RVT) took 38 ps at the slow corner and 18 at the fast
+# one, while the top's mean is 1.74 times longer at the slow one.
+set partition_delay_masters {
+    BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
+    BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL
+}
+
+proc plan_partition_pins {} {
+    set plan {}
+    set start [clock seconds]
+    set report [open $::reports/${::stage}_partition_clocks.rpt w]
+    puts $report "partition clock pins: register mean of each partition against the top registers' mean, ps"
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni {ot_bank ot_order}} continue
+        set before [partition_clock_errors $inst]
+        set errors $before
+        set chosen {}
+        while {[llength $chosen] < 4} {
+            set best {}
+            foreach master $::partition_delay_masters {
+                set trial [concat $chosen $master]
+                set buffers [insert_clock_chain $inst $trial trial]
+                set trial_errors [partition_clock_errors $inst]
+                remove_clock_chain $inst $buffers
+                if {$best eq "" || [worst_error $trial_errors] < [worst_error [lindex $best 1]]} {
+                    set best [list $master $trial_errors]
+                }
+            }
+            if {[worst_error [lindex $best 1]] >= [worst_error $errors]} break
+            lappend chosen [lindex $best 0]
+            set errors [lindex $best 1]
+        }
+        dict set plan [$inst getName] $chosen
+        set line [format "%-8s %d added" [$inst getName] [llength $chosen]]
+        dict for {corner error} $before {
+            append line [format "  %s %6.1f to %6.1f" $corner $error [dict get $errors $corner]]
+        }
+        puts $report "$line  [join $chosen { }]"
+    }
+    puts $report "chosen in [expr {[clock seconds] - $start}] s"
+    close $report
+    puts [exec cat $::reports/${::stage}_partition_clocks.rpt]
+    return $plan
+}
+
+set partition_plan [plan_partition_pins]
+
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer 0.25
 global_route -start_incremental
+dict for {name masters} $partition_plan {
+    insert_clock_chain [$block findInst $name] $masters eco_r$round
+}
 
 # Slews over the limit on extracted wires: the first top sign-off found 213
 # pins over 150 ps at SS, partition inputs among them. A failed repair is
@@ -135,6 +279,10 @@ global_connect
 # Cells whose pins changed nets count too, so that a net merged by a
 # removed buffer is routed again
 set anchors [changed_cells $block before]
+# A partition whose pins changed nets has not moved, and the nets that
+# changed are on the new or reconnected cells beside it. As an anchor it
+# would add every net of its pins and of the cells along its outline.
+set anchors [lmap inst $anchors { if {[[$inst getMaster] isBlock]} continue; set inst }]
 set removed 0
 foreach name [array names before] {
     if {[$block findInst $name] eq "NULL"} { incr removed }
