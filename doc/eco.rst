@@ -536,9 +536,14 @@ the base's locked limits and adds the items below.
 * A goal holds cells added plus cells moved to 250.
 
 The ECO top is the base's top database with the ECO partition's views and GDS
-(``signoff/ot_top_eco.toml``, ``eco/ot_top_eco.mk``). Its frozen table keeps the top's netlist,
-placement, clock tree, pins and outline, and flat timing and the layout check run on the ECO
-partition (``make own-checks-eco``).
+(``signoff/ot_top_eco.toml``, ``eco/ot_top_eco.mk``). It keeps no frozen table, since its layout
+is the base's database itself: sign-off refuses a frozen table whose start is the judged layout,
+and in run S14 it refused a copy of that database too. Flat timing and the layout check run on
+the ECO partition (``make own-checks-eco``).
+
+The ECO top's bench has the base's twelve runs, the most that sign-off takes, and the ECO cases
+run at the end of its protocol run (section 6.1). Until run S14 its design file added
+``test=eco`` as a thirteenth run, which failed sign-off's design check.
 
 8. Running
 ==========

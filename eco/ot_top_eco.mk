@@ -24,7 +24,7 @@ $(ECO_TOP)/stamps/scan_shift: $(BASE_TOP)/final.odb $(ECO_ORDER)/final.odb $(BUI
 	    $(ECO_ORDER)/final.v $(ECO_ORDER)/reports/scan_chains.rpt
 
 $(ECO_TOP)/stamps/design: $(ECO_PATCHED) FORCE
-	@$(STAMP) $@ designs/ot_top.json eco/bench_design.py $(wildcard eco/*.patch) run="$(ECO_RUN)"
+	@$(STAMP) $@ designs/ot_top.json eco/bench_design.py $(wildcard eco/*.patch)
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -58,9 +58,12 @@ $(ECO_TOP)/scan_shift/pass: $(ECO_TOP)/stamps/scan_shift
 	@tail -n 1 $(ECO_TOP)/logs/scan_shift.log
 	@touch $@
 
+# The patched bench runs the ECO cases at the end of its protocol run, and
+# sign-off takes twelve runs at most, which the top's bench already has, so
+# no run of their own is added
 $(ECO_TOP)/design.json: $(ECO_TOP)/stamps/design
 	@$(PYTHON) eco/bench_design.py designs/ot_top.json $@ \
-	    --rtl $(ECO_RTL_DIR) --tb $(ECO_TB_DIR) --run "$(ECO_RUN)"
+	    --rtl $(ECO_RTL_DIR) --tb $(ECO_TB_DIR)
 
 eco_top_run = ( $(2) > $(ECO_TOP)/logs/$(1).log 2>&1 || \
                 ( tail -n 30 $(ECO_TOP)/logs/$(1).log; rm -f $@; exit 1 ) )

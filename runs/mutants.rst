@@ -287,6 +287,20 @@ leaves the order of responses to different lines free (Ports, section 5.1). No s
 built, since its limit would not come from the specification. The mutant stays a survivor at
 the top and is caught by the ordering partition's bench at its own ports.
 
+4.2 Mutant 26 of the ECO Top
+----------------------------
+
+In the ECO top's sign-off runs of S14 (``ot_top-eco``), mutant 26 survives: the skip term's
+sector test ``~|(entry_sector[4*e +: 4] & search_need)`` in ``ot_order_pwt.sv`` of the patched
+copy, stuck at 1, so that a shared snoop passes an uncompleted entry whatever its dirty sectors.
+The top's bench then runs the ECO cases at the end of its protocol run. The faulty variant
+``eco/bad/sector.patch``, which drops the same test in every entry, fails the ECO cases
+(``make eco-bench-bad``: "dirty sector behind an eviction: snoop answered before its writeback
+completed"), so the mutant is likely applied to one entry of the generate loop that the ECO
+cases never hold a writeback in. This was reasoned from the two results and not traced. The
+answer is a better test: the ECO cases need a dirty-sector wait held in every PWT entry. It was
+not written in S14, and the revision's top fails the mutants check (25 of 30, against 85%).
+
 5. Results
 ==========
 

@@ -454,3 +454,23 @@ Area is the standard-cell area without taps and macros. The record column names 
      - not run
      - not read
      - closure_s13
+   * - S14
+     - ot_top
+     - repair loop again from the S13 detailed route, partition clock pins hung in each round (three rounds, 1,058, 234 and 31 cells changed, no marker; round 2 kept), fill, GDS, views, scan shift; sign-off with electrical open (11 slew pins)
+     - +10.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 2,563.8
+     - closure_s14
+   * - S14
+     - ot_order ECO
+     - cone copy (215 cells added, none moved), full reroute at 8 threads (15 passes, no marker), fill, GDS, views, scan shift; sign-off FAIL on slack
+     - -240.9
+     - -32,144
+     - +0.1
+     - 0
+     - 0
+     - 3,313.7
+     - closure_s14

@@ -33,21 +33,59 @@ ot_order,setup_slack_ns,0.011348
 ot_order,synth_cells,19891
 ot_order,timed_endpoints,17442
 ot_order,wire_length_um,148065
+ot_order-eco,bench_blocked_latency_cycles,5
+ot_order-eco,bench_cycles,12000
+ot_order-eco,bench_passed_snoops,11
+ot_order-eco,bench_snoop_latency_cycles,9
+ot_order-eco,bench_throughput_pct,112
+ot_order-eco,bench_wb_per_100_cycles,17
+ot_order-eco,cell_area_um2,3313.68
+ot_order-eco,core_area_um2,6417.45
+ot_order-eco,die_area_um2,6768.18
+ot_order-eco,eco_cells,215
+ot_order-eco,excepted_endpoints,0
+ot_order-eco,exceptions,2
+ot_order-eco,hold_slack_ns,0.000138
+ot_order-eco,period_ns,1.25
+ot_order-eco,power_mw,3.83137
+ot_order-eco,setup_slack_ns,-0.240856
+ot_order-eco,synth_cells,20035
+ot_order-eco,timed_endpoints,17442
+ot_order-eco,wire_length_um,157732
 ot_top,bench_blocked_latency_cycles,5
 ot_top,bench_cycles,12000
 ot_top,bench_snoop_latency_cycles,9
 ot_top,bench_throughput_pct,112
 ot_top,bench_wb_per_100_cycles,17
-ot_top,cell_area_um2,2563.59
+ot_top,cell_area_um2,2563.81
 ot_top,core_area_um2,71850.2
 ot_top,die_area_um2,73084.3
 ot_top,excepted_endpoints,564
 ot_top,exceptions,9
-ot_top,hold_slack_ns,0.008798
+ot_top,hold_slack_ns,0.008074
 ot_top,max_delays_ns,21.25
 ot_top,period_ns,1.25
-ot_top,power_mw,72.993
-ot_top,setup_slack_ns,0.011902
+ot_top,power_mw,73.0073
+ot_top,setup_slack_ns,0.010239
 ot_top,synth_cells,8401
 ot_top,timed_endpoints,13706
-ot_top,wire_length_um,322259
+ot_top,wire_length_um,322502
+ot_top-eco,bench_blocked_latency_cycles,5
+ot_top-eco,bench_cycles,12000
+ot_top-eco,bench_passed_snoops,11
+ot_top-eco,bench_snoop_latency_cycles,9
+ot_top-eco,bench_throughput_pct,112
+ot_top-eco,bench_wb_per_100_cycles,17
+ot_top-eco,cell_area_um2,2563.81
+ot_top-eco,core_area_um2,71850.2
+ot_top-eco,die_area_um2,73084.3
+ot_top-eco,excepted_endpoints,564
+ot_top-eco,exceptions,9
+ot_top-eco,hold_slack_ns,0.008074
+ot_top-eco,max_delays_ns,21.25
+ot_top-eco,period_ns,1.25
+ot_top-eco,power_mw,69.2202
+ot_top-eco,setup_slack_ns,0.010239
+ot_top-eco,synth_cells,8401
+ot_top-eco,timed_endpoints,13706
+ot_top-eco,wire_length_um,322502

@@ -119,7 +119,7 @@ reason = "tied low inside ot_order, which never sets a response's error bit (a c
 # Frozen base
 # ---------------------------------------------------------------------------
 
-# The top itself is the base's final database, unchanged
-[frozen]
-start = "build/ot_top/final.odb"
-keep  = ["netlist", "placement", "clock_tree", "pins", "outline"]
+# The top is the base's final database itself, which [files] names, so no
+# frozen table is kept: sign-off refuses one whose start is the judged layout,
+# and in S14 it refused a copy of it as well. Only the ordering partition
+# changes, and its own configuration keeps the base's frozen table.

@@ -6,24 +6,28 @@ path, and answers each snoop only after every writeback of that line that was in
 snoop arrived. It is built in ASAP7 for 800 MHz at the slow corner, as four tracker banks
 (`ot_bank`, three SRAMs each), one ordering partition (`ot_order`) and the top (`ot_top`).
 
-![Final top level, run S13](runs/images/ot_top_final_s13.png)
+![Final top level, run S14](runs/images/ot_top_final_s14.png)
 
-The design is **not signed off**, and release 1.0 has not been made. In run S13
-(runs/closure_s13.rst) the top was rebuilt from its clock tree on the S12 partitions, with the
-tree balanced on global routes instead of placement estimates, and repaired after route in two
-rounds. Its sign-off run has every check passing except the electrical one, with 10 pins over the
-150 ps slew limit at the slow corner, which stays open in `tb/pending`. Timing, clocks (port skew
-and clock slew), LVS, DRC and IR drop pass at the top. `ot_bank` and `ot_order` are SIGNOFF PASS
-from run S12 and were not rebuilt. Flat timing passes in shift mode at every corner and in
-functional mode at the slow corner, and misses hold by 1.1 ps at the typical and 7.1 ps at the
-fast corner on the top's input ports, also open in `tb/pending`.
+The design is **not signed off**, and release 1.0 has not been made. In run S14
+(runs/closure_s14.rst) the top's repair after route was run again from its S13 detailed route,
+with each round first hanging the partitions' clock pins on its extracted arrivals, so that the
+partitions' registers are clocked with the top's. Its sign-off run (S14) has every check passing
+except the electrical one, with 11 pins over the 150 ps slew limit at the slow corner, open in
+`tb/pending`. Timing (setup +10.2 ps, hold +8.1 ps), clocks, LVS, DRC and IR drop pass at the
+top. `ot_bank` and `ot_order` are SIGNOFF PASS from run S12 and were not rebuilt. Flat timing now
+passes in shift mode at every corner and in functional mode at the typical and fast corners, and
+misses setup by 5.4 ps on one top input at the slow corner, open in `tb/pending`.
 
-The ECO revision of `ot_order` (doc/eco.rst) has its bench, models and synthesis passing, and a
-scripted layout stage on the S12 base that copies 206 cells from the patched synthesis, adds 9
-buffers and moves no base cell (215 of the 250 allowed). In S13 its partial reroute stopped
-twice on DRT-1231 and its full reroute had not finished when the session's runs ended, so the
-ECO revision has no final database, sign-off or hand-off views yet. `make views` has not been
-run for either revision.
+The ECO revision of `ot_order` (doc/eco.rst) was laid out in S14: 215 cells added and none moved
+(of 250 allowed), every net routed again to no marker. Its final database misses setup at the
+slow corner by 240.9 ps (TNS -32,144 ps). The new skip term sits on the path from the issue
+select through the lookup to the response registers, and its cells come from synthesis unsized
+(one AND2x2 drives 48 loads). Sizing only the new cells reached -130.8 ps in a trial, so the
+revision cannot meet 800 MHz as an in-place patch of this form. Its sign-off run (S14) is OPEN
+with only that slack miss open (`tb/pending`). The ECO top, which is the base top's database with
+the ECO partition's views and GDS, fails sign-off on mutants (mutant 26, the skip term's sector
+test, survives the top's bench) and on levels, with the base's slew pins open. Hand-off views were
+made for the base revision only (`make views-base-ot_bank views-base-ot_order views-base-ot_top`).
 
 The RTL is frozen at commit d5cef7a. Later RTL changes need a reason from a report, a review or a
 failing test, and coverage runs in CI. The ECO revision is a patch of a copy of the RTL and
@@ -36,22 +40,22 @@ typical view only, so every routed figure that includes them is an estimate.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, slow corner, sign-off | 800 MHz | ot_bank +4.9 ps setup, +8.1 ps hold (fast); ot_order +11.3 ps setup, +4.7 ps hold (fast); ot_top +11.9 ps setup, +8.8 ps hold | sign-off runs S12 (partitions) and S13 (top) |
-| Top clock, sign-off | port skew 62.5 ps, clock slew 60 ps | port skew 48.6 ps (SS), 36.8 ps (TT), 35.7 ps (FF); clock slew 29.1 ps (TT); register arrivals 494 to 572 ps at SS | sign-off run S13 (top) |
-| Flat timing across the hierarchy | met in both modes | shift met at every corner; func met at slow (+11.6 ps setup, +11.7 ps hold), missed hold at typical (-1.1 ps, 1 endpoint) and fast (-7.1 ps, 53 endpoints), all top input ports into port spare registers | `make flat-timing`, S13 |
+| Core clock, slow corner, sign-off | 800 MHz | ot_bank +4.9 ps setup, +8.1 ps hold (fast); ot_order +11.3 ps setup, +4.7 ps hold (fast); ot_top +10.2 ps setup, +8.1 ps hold | sign-off runs S12 (partitions) and S14 (top) |
+| Top clock, sign-off | port skew 62.5 ps, clock slew 60 ps | port skew 48.1 ps (SS), 35.9 ps (TT), 34.7 ps (FF); clock slew 27.3 ps (TT); register arrivals 493 to 570 ps at SS | sign-off run S14 (top) |
+| Flat timing across the hierarchy | met in both modes | shift met at every corner; func met at typical (hold +10.1 ps) and fast (hold +5.4 ps), missed setup at slow (-5.4 ps, 1 endpoint, `upd_attr[2]` into `u_decode.drop_update`) | `make flat-timing`, S14 |
 | Issue-select loop slack | positive | after detailed route: setup at SS +207.0 ps (clear), +289.8 ps (pick), +774.3 ps (entry free); hold at FF +122.7, +121.5, +66.7 ps. Final database: setup +206.8, +275.2, +774.1 ps; hold +124.4, +121.8, +67.4 ps. Sign-off parasitics: the same as on the final database | `make loop-slack`, ot_order S12 |
 | Throughput, updates plus snoops | at least 100% of one a cycle | 112% | bench run `test=workload,seed=1` |
 | Unblocked snoop latency | 10 cycles | 9 | bench run `test=latency,seed=2` |
 | Blocked snoop latency after completion | 7 cycles | 5 | bench run `test=latency,seed=2` |
 | Mutants caught, all modules | 26 of 30 | ot_bank 30, ot_order 29, ot_top 26; survivors 97 (ot_bank, proof undecided) and 22 (ot_top, a starvation fault for which the specification gives no bound at the top's ports) listed in runs/mutants.rst | sign-off mutant runs, S12 and S13 (top) |
 | Line and branch coverage | 90% | ot_bank 100%, 100%; passes at every level | sign-off runs |
-| SLVT share | at most 28% of cells | ot_bank 0.9%, ot_order 1.2%, ot_top 1.7% | `make layout-check`, S12 partitions, S13 top |
+| SLVT share | at most 28% of cells | ot_bank 0.9%, ot_order 1.2%, ot_top 1.8% | `make layout-check`, S12 partitions, S14 top |
 | Utilization | bank 54%, ordering 52%, one point | 53.8%, 51.7% | `make layout-check` on the S12 final databases |
-| Channels between partitions | at most 12 um | 11.02 um | `make layout-check`, S13 |
-| Cells, placed | about 81,000 (Sizes, corrected from 119,000) | about 79,000 (4 x 10,005 + 22,038 + 17,103) | S12 final reports (partitions), S13 (top) |
+| Channels between partitions | at most 12 um | 11.02 um | `make layout-check`, S14 |
+| Cells, placed | about 81,000 (Sizes, corrected from 119,000) | about 79,000 (4 x 10,005 + 22,038 + 17,104) | S12 final reports (partitions), S14 (top) |
 | Routing layers | partitions M6, top M7 | met at every level | `make layout-check` |
-| Static IR drop | 2.5% (0.5% per partition, 2.0% top) | ot_bank 0.31%, ot_order 0.20%, ot_top VDD 1.21%, VSS 1.18% | sign-off runs S1 and S5 (partitions), S13 (top) |
-| Scan shift, 50 MHz | all chains | every level shifts clean (top: 24 chains, 14,782 flops) | `make scan-shift-LEVEL`, S12 partitions, S13 top |
+| Static IR drop | 2.5% (0.5% per partition, 2.0% top) | ot_bank 0.31%, ot_order 0.20%, ot_top VDD 1.21%, VSS 1.18% | sign-off runs S1 and S5 (partitions), S14 (top) |
+| Scan shift, 50 MHz | all chains | every level shifts clean (top: 24 chains, 14,782 flops; ECO ordering partition: 4 chains, 4,249 flops) | `make scan-shift-LEVEL`, S12 partitions, S14 top and ECO partition |
 
 The planned size is corrected in the specification (Sizes) to the measured one. The banks map to
 about 10,000 placed cells against the first estimate of 22,000, and PWT_ENTRIES, already at its
@@ -86,7 +90,7 @@ with pytest, KLayout's Python module (`$PYTHON_EXE`), and the ASAP7 platform und
 | `make loop-slack` | The issue-select loop's slack after detailed route, on the final database and on the sign-off parasitics |
 | `make bench-order` | The ordering partition's own bench |
 | `make eco-rtl eco-bench eco-model eco-synth` | The ECO revision's patched RTL, bench, Murphi models and synthesis delta, in `build/eco` |
-| `make eco-layout-ot_order eco-layout-ot_top` | The ECO revision's layout stage on the base's routed database, and the ECO top's GDS and scan shift, in `build/eco` |
+| `make eco-layout-ot_order eco-layout-ot_top` | The ECO revision's layout stage on the base's routed database (8 threads; S14's full reroute took 2 h 30 min beside the top's loop), and the ECO top's GDS and scan shift, in `build/eco` |
 | `make signoff-eco-ot_order signoff-eco-ot_top` | The ECO revision's sign-off runs, which `make signoff` runs too |
 | `make own-checks-eco` | Flat timing and the layout check with the ECO ordering partition |
 | `make views RUN=NAME` | Builds both revisions' hand-off views into `build/handoff/REVISION/LEVEL`, with a manifest naming the run |
