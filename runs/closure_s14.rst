@@ -319,7 +319,7 @@ runs, S13's full reroute had not ended after two and a half hours.
   the router's time. No antenna violation and no unrouted net (``eco_checks.rpt``).
 - Final database: 22,253 cells, SLVT 1.2%, LVT 41.3%; setup **-240.9 ps** at SS (TNS
   -32,144.1 ps), hold +12.8 ps (SS) and +0.1 ps (FF); register clocks 265.6 to 319.8 ps at SS.
-- Scan shift passes: 4 chains, 4,249 flops. The layout check passes (utilization 51.7%).
+- Scan shift passes: 4 chains, 4,249 flops. The layout check passes (utilization 52.1%, the base 51.7%).
 
 The setup miss and its cause are in the ECO document (Carrizozo-OT Ownership Tracker: ECO
 Revision, section 7.2). In short, the skip term adds its gates after the entries' line match on
@@ -391,8 +391,11 @@ ot_top-eco, 26 passed; failed: mutants, levels; open: electrical**:
 
 Own checks: the layout check passes at every level and on the ECO partition. Flat timing
 misses setup by 5.4 ps at the slow corner on one endpoint (``tb/pending``). Flat timing of the
-ECO revision (``make own-checks-eco``) was started and stopped with the runs that rebuilt the
-bank (section 8), and was not run to its end.
+ECO revision (``make flat-timing-eco``, with the final databases held by ``make -o``, section 8)
+passes in shift mode at every corner and in functional mode at the typical (hold +10.1 ps) and
+fast (hold +0.1 ps) corners, and misses setup at the slow corner by 240.9 ps on 239 endpoints,
+the ECO partition's own miss. The layout check of the ECO partition passes (utilization
+52.1%).
 
 8. What Failed or Went Unchecked
 ================================
