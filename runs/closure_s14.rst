@@ -260,7 +260,7 @@ electrical.**
   (167.0 ps) and ``wire7443/A`` (158.7 ps), are wire buffers in the channel east of
   ``u_bank3`` whose BUFx12f drivers stand 70 um west, across the bank, where the top can route
   only on M7. ``_10679_/B`` and ``_10831_/B`` end 37 and 48 um nets from AO222x2 gates south of
-  the banks. The rest are within 2 ps of the limit. The row in ``tb/pending`` is updated.
+  the banks (158.3 and 156.9 ps). The other seven are within 2.1 ps of the limit. The row in ``tb/pending`` is updated.
 
 ``make flat-timing`` on the S14 databases:
 
