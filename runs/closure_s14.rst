@@ -358,12 +358,12 @@ cells; frozen passes: no base cell moved or removed). The ECO top's second run, 
 table, twelve bench runs and its slew pins listed in ``tb/pending``, is **SIGNOFF FAIL
 ot_top-eco, 26 passed; failed: mutants, levels; open: electrical**:
 
-- mutants: 25 of 30 caught again, with mutant 26 still alive. The ECO cases at the end of the
-  protocol run and every faulty variant of ``make eco-bench-bad`` (the ``sector`` variant removes
-  the same test in every entry) fail where the sector test is lost, so the mutant, which changes
-  the term in one place, is likely in an entry that the ECO cases never hold a writeback in. That
-  was not traced. The design is not changed for it; the ECO cases need a dirty-sector wait in
-  every entry.
+- mutants: 25 of 30 caught again, with mutant 26 still alive. The ``sector`` faulty variant of
+  ``make eco-bench-bad``, which removes the same test in every entry, fails the ECO cases, but
+  with the mutant on, sign-off's own mutant bench run by hand passes both ``test=protocol`` and
+  ``test=eco``. The mutant is likely one bit of the term in one entry, in which the ECO cases
+  never hold a dirty-sector writeback (runs/mutants.rst, section 4.2). The design is not changed
+  for it; the ECO cases need a dirty-sector wait in every entry.
 - levels: "no run of its own has judged this GDS" for ``ot_order``. The ECO partition's run
   judged ``build/eco/ot_order/final.gds``; the patched RTL copies were written again by
   ``make eco-rtl`` while that run was going (same content), which may be why the check did not

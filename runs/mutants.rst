@@ -296,8 +296,11 @@ copy, stuck at 1, so that a shared snoop passes an uncompleted entry whatever it
 The top's bench then runs the ECO cases at the end of its protocol run. The faulty variant
 ``eco/bad/sector.patch``, which drops the same test in every entry, fails the ECO cases
 (``make eco-bench-bad``: "dirty sector behind an eviction: snoop answered before its writeback
-completed"), so the mutant is likely applied to one entry of the generate loop that the ECO
-cases never hold a writeback in. This was reasoned from the two results and not traced. The
+completed"). With the mutant on, sign-off's own mutant bench of the ECO top, run by hand
+(``mutants/runs/26.log.cmd`` with ``+test=protocol`` and with ``+test=eco``), passes both runs.
+The mutant is therefore likely one bit of the term in one entry of the generate loop, an entry
+in which the ECO cases never hold a dirty-sector writeback; where the mutation lies in the
+flattened netlist was not traced. The
 answer is a better test: the ECO cases need a dirty-sector wait held in every PWT entry. It was
 not written in S14, and the revision's top fails the mutants check (25 of 30, against 85%).
 
