@@ -57,19 +57,19 @@ ot_top,bench_cycles,12000
 ot_top,bench_snoop_latency_cycles,9
 ot_top,bench_throughput_pct,112
 ot_top,bench_wb_per_100_cycles,17
-ot_top,cell_area_um2,2563.81
+ot_top,cell_area_um2,2564.62
 ot_top,core_area_um2,71850.2
 ot_top,die_area_um2,73084.3
 ot_top,excepted_endpoints,564
 ot_top,exceptions,9
-ot_top,hold_slack_ns,0.008074
+ot_top,hold_slack_ns,0.008331
 ot_top,max_delays_ns,21.25
 ot_top,period_ns,1.25
-ot_top,power_mw,73.0073
-ot_top,setup_slack_ns,0.010239
+ot_top,power_mw,73.0089
+ot_top,setup_slack_ns,0.010491
 ot_top,synth_cells,8401
 ot_top,timed_endpoints,13706
-ot_top,wire_length_um,322502
+ot_top,wire_length_um,322527
 ot_top-eco,bench_blocked_latency_cycles,5
 ot_top-eco,bench_cycles,12000
 ot_top-eco,bench_passed_snoops,11

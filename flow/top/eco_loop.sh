@@ -10,6 +10,20 @@ rounds=${ECO_ROUNDS:-3}
 input=$build/route.odb
 spef=$build/route.spef
 
+# A round is taken again from its last run when its input, scripts,
+# constraints, partition views and settings are unchanged, since a round of
+# the top takes about 50 minutes at 12 threads
+round_stamp() {
+    for file in $input $spef $FLOW_DIR/top/eco.tcl $FLOW_DIR/top/legalize.tcl $FLOW_DIR/top/settings.tcl \
+            $FLOW_DIR/backend/setup.tcl $FLOW_DIR/backend/reroute.tcl $FLOW_DIR/common/kit.tcl \
+            $FLOW_DIR/common/timing.tcl $SDC /opt/signoff/sdc.tcl $(for folder in $PARTITION_VIEWS; do \
+            ls $folder/*.lib $folder/*_clock.txt; done); do
+        printf '%s ' "$file"
+        sha256sum < "$file"
+    done
+    echo "round=$1 measure=$2 threads=$THREADS layer=$MAX_LAYER setup=$ECO_SETUP_MARGIN hold=$ECO_HOLD_MARGIN"
+}
+
 # Each round opens a session of its own, since the constraints must be read
 # after the round's parasitics. Its first step measures its input, which is
 # the last round's result. The loop stops when that is clean, when it is no
@@ -23,14 +37,25 @@ round=1
 while :; do
     measure=0
     if [ $round -gt $rounds ]; then measure=1; fi
-    if ! ECO_ROUND=$round ECO_INPUT=$input ECO_INPUT_SPEF=$spef ECO_MEASURE_ONLY=$measure \
-            openroad -threads $THREADS -no_init -no_splash -exit $FLOW_DIR/top/eco.tcl \
-            > $build/logs/eco_round$round.log 2>&1; then
-        tail -n 30 $build/logs/eco_round$round.log
-        echo "eco_loop: round $round failed"
-        exit 1
-    fi
+    stamp=$(round_stamp $round $measure | sha256sum | cut -d' ' -f1)
     figures=$reports/eco_round${round}_figures.txt
+    outputs="$figures"
+    if [ $measure -eq 0 ]; then outputs="$outputs $build/eco_round$round.odb $build/eco_round$round.spef"; fi
+    reuse=1
+    for file in $build/stamps/eco_round$round $outputs; do [ -s $file ] || reuse=0; done
+    if [ $reuse -eq 1 ] && [ "$(cat $build/stamps/eco_round$round)" = "$stamp" ]; then
+        echo "eco_loop: round $round unchanged, taken from its last run"
+    else
+        rm -f $build/stamps/eco_round$round
+        if ! ECO_ROUND=$round ECO_INPUT=$input ECO_INPUT_SPEF=$spef ECO_MEASURE_ONLY=$measure \
+                openroad -threads $THREADS -no_init -no_splash -exit $FLOW_DIR/top/eco.tcl \
+                > $build/logs/eco_round$round.log 2>&1; then
+            tail -n 30 $build/logs/eco_round$round.log
+            echo "eco_loop: round $round failed"
+            exit 1
+        fi
+        echo $stamp > $build/stamps/eco_round$round
+    fi
     if [ ! -s $figures ]; then
         echo "eco_loop: round $round wrote no figures"
         exit 1
@@ -47,6 +72,7 @@ while :; do
 
     if [ -z "$best_score" ] || awk "BEGIN { exit !($score > $best_score) }"; then
         best=$input
+        best_spef=$spef
         best_score=$score
     fi
     if awk "BEGIN { exit !($score >= 0) }"; then
@@ -68,4 +94,48 @@ while :; do
 done
 
 echo "kept: $best (score $best_score)" | tee -a $reports/eco_checks.rpt
-cp $best $build/eco.odb
+
+# Nets still over the slew limit get a buffer each, at a legal site, and the
+# result is kept only when it has fewer such pins and no new timing miss.
+# The step is taken again from its last run when its input and script are
+# unchanged. Should it fail, the kept round stands and the failure is
+# reported.
+input=$best
+spef=$best_spef
+stamp=$( (round_stamp slew 0; printf '%s ' $FLOW_DIR/top/slew.tcl; sha256sum < $FLOW_DIR/top/slew.tcl) \
+         | sha256sum | cut -d' ' -f1)
+slew_outputs="$reports/eco_slew.rpt $build/eco_slew_routed.odb $build/eco_slew.spef"
+reuse=1
+for file in $build/stamps/eco_slew $slew_outputs; do [ -s $file ] || reuse=0; done
+if [ $reuse -eq 1 ] && [ "$(cat $build/stamps/eco_slew)" = "$stamp" ]; then
+    echo "eco_loop: slew step unchanged, taken from its last run"
+    slew_ok=1
+else
+    rm -f $build/stamps/eco_slew
+    if ECO_INPUT=$input ECO_INPUT_SPEF=$spef openroad -threads $THREADS -no_init -no_splash -exit \
+            $FLOW_DIR/top/slew.tcl > $build/logs/eco_slew.log 2>&1; then
+        echo $stamp > $build/stamps/eco_slew
+        slew_ok=1
+    else
+        tail -n 30 $build/logs/eco_slew.log
+        slew_ok=0
+    fi
+fi
+if [ $slew_ok -eq 1 ]; then
+    sed 's/^/slew  /' $reports/eco_slew.rpt | tee -a $reports/eco_checks.rpt
+    if grep -q '^kept: output' $reports/eco_slew.rpt; then
+        input=$build/eco_slew_routed.odb
+        spef=$build/eco_slew.spef
+    fi
+else
+    echo "slew: step failed, kept $best" | tee -a $reports/eco_checks.rpt
+fi
+
+# Drivers of nets still over the limit take a lower threshold
+if ! ECO_INPUT=$input ECO_INPUT_SPEF=$spef openroad -threads $THREADS -no_init -no_splash -exit \
+        $FLOW_DIR/top/swap.tcl > $build/logs/eco_swap.log 2>&1; then
+    tail -n 30 $build/logs/eco_swap.log
+    echo "eco_loop: threshold swaps failed"
+    exit 1
+fi
+sed 's/^/swap  /' $reports/eco_swap.rpt | tee -a $reports/eco_checks.rpt

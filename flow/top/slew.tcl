@@ -1,0 +1,247 @@
+# ---------------------------------------------------------------------------
+# slew.tcl    Top: buffers on the nets left over the slew limit
+# ---------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/backend/setup.tcl
+
+set max_layer $::env(MAX_LAYER)
+set stage     eco_slew
+set buffer_master BUFx4f_ASAP7_75t_R
+
+# ---------------------------------------------------------------------------
+# Extracted timing
+# ---------------------------------------------------------------------------
+
+# Parasitics ahead of the constraints, as in a repair round
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+read_parasitics $::env(ECO_INPUT_SPEF)
+source $::env(FLOW_DIR)/common/timing.tcl
+free_scan_enable
+clock_wire_estimate
+report_stage ${stage}_before
+
+proc violating_pins {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators -no_line_splits
+    set text [utl::redirectStringEnd]
+    set pins {}
+    set lines 0
+    foreach line [split $text "\n"] {
+        if {![regexp {\(VIOLATED\)\s*$} $line]} continue
+        incr lines
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    if {[llength $pins] != $lines} { utl::error FLW 90 "unparsed line in the slew report" }
+    return [lsort -unique $pins]
+}
+
+# The timer prints hierarchical names plain, the database keeps the
+# brackets of flattened names escaped
+proc find_pin {block pin} {
+    set term [$block findITerm $pin]
+    if {$term ne "NULL"} { return $term }
+    set split [string last / $pin]
+    set inst  [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$split - 1}]]]
+    return [$block findITerm $inst[string range $pin $split end]]
+}
+
+proc figures {tag} {
+    set setup Inf
+    set hold  Inf
+    foreach name [sta::scenes] {
+        set scene [sta::find_scene $name]
+        set setup [expr {min($setup, [sta::time_sta_ui [sta::worst_slack_scene $scene max]])}]
+        set hold  [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_scene $scene min]])}]
+    }
+    set pins [violating_pins]
+    set line [format "%-8s setup_wns %.1f hold_wns %.1f slew_pins %d" $tag $setup $hold [llength $pins]]
+    puts $::summary $line
+    flush $::summary
+    puts $line
+    return [list $setup $hold $pins]
+}
+
+set summary [open $reports/${stage}.rpt w]
+lassign [figures input] setup_in hold_in pins_in
+
+# ---------------------------------------------------------------------------
+# Buffers
+# ---------------------------------------------------------------------------
+
+# The repair rounds buffer a long net on the straight line between its ends.
+# Where that line crosses a partition the legalizer moves the buffer off it,
+# and the net is then routed round the partition on M2 to M4: in S14 two
+# nets from BUFx12f drivers in the channel west of u_bank3 ran 136 um round
+# its south edge (4.3 kohm, 167 ps at SS at their load). Each net with a
+# pin over the limit gets one buffer for its far loads, set at the middle
+# between its driver and them and moved off the partitions before
+# legalization, so that each half is buffered for the length it is routed.
+proc term_point {term} {
+    if {[[[$term getInst] getMaster] isBlock]} {
+        set box [$term getBBox]
+    } else {
+        set box [[$term getInst] getBBox]
+    }
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set nets [dict create]
+foreach pin $pins_in {
+    set term [find_pin $block $pin]
+    if {$term eq "NULL"} { utl::error FLW 91 "no pin $pin" }
+    set net [$term getNet]
+    dict set nets [$net getName] $net
+}
+
+source $::env(FLOW_DIR)/backend/reroute.tcl
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [pin_nets $inst]]
+}
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2-$max_layer 0.25
+global_route -start_incremental
+
+set master [[ord::get_db] findMaster $buffer_master]
+set added {}
+dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set driver $term } elseif {[$term isInputSignal]} { lappend loads $term }
+    }
+    if {$driver eq "" || [$net getBTerms] ne ""} {
+        utl::warn FLW 92 "slew: net $name has no cell driver or has a port, left as it is"
+        continue
+    }
+    set origin [term_point $driver]
+    set reach 0
+    foreach term $loads { set reach [expr {max($reach, [distance $origin [term_point $term]])}] }
+    set far [lmap term $loads {
+        if {[distance $origin [term_point $term]] <= $reach / 2} continue
+        set term
+    }]
+    set x 0
+    set y 0
+    foreach term $far {
+        lassign [term_point $term] lx ly
+        set x [expr {$x + $lx}]
+        set y [expr {$y + $ly}]
+    }
+    set x [expr {([lindex $origin 0] + $x / [llength $far]) / 2}]
+    set y [expr {([lindex $origin 1] + $y / [llength $far]) / 2}]
+
+    set index  [expr {[llength $added] + 1}]
+    set buffer [odb::dbInst_create $block $master slew_buffer_$index]
+    set output [odb::dbNet_create $block slew_buffer_${index}_net]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach term $far {
+        $term disconnect
+        $term connect $output
+    }
+    lappend added $buffer
+    puts $summary [format "net %-24s loads %d far %d reach %.1f um buffer at %.1f %.1f" $name \
+        [llength $loads] [llength $far] [expr {$reach / double($dbu)}] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
+# ---------------------------------------------------------------------------
+# Legalization of the new buffers
+# ---------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+source $::env(FLOW_DIR)/top/legalize.tcl
+move_off_partitions
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+foreach buffer $added {
+    lassign [$buffer getLocation] x y
+    puts $summary [format "%-16s placed at %.1f %.1f" [$buffer getName] [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}]]
+}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# The changed nets and those on cells within 1 um, as in a repair round
+set anchors [changed_cells $block before]
+set anchors [lmap inst $anchors { if {[[$inst getMaster] isBlock]} continue; set inst }]
+set touched [neighbour_nets $block $anchors 1.0]
+utl::info FLW 93 "slew: [llength $added] buffers, [dict size $touched] nets to reroute"
+
+utl::redirectStringBegin
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt \
+    -allow_congestion -verbose
+set text [utl::redirectStringEnd]
+puts $text
+if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $text -> overflow]} {
+    utl::error FLW 94 "no overflow total in the global route"
+}
+if {$overflow} { utl::error FLW 95 "global route overflow $overflow" }
+
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1
+write_db $build/${stage}_routed.odb
+
+if {![file exists $reports/${stage}_drc.rpt]} { utl::error FLW 96 "no router report" }
+set markers [regexp -all -line {^\s*violation type:} [exec cat $reports/${stage}_drc.rpt]]
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+set antennas [check_antennas -report_file $reports/${stage}_antennas.rpt]
+puts $summary [format "%-20s %d" buffers_added [llength $added]]
+puts $summary [format "%-20s %d" nets_rerouted [dict size $touched]]
+puts $summary [format "%-20s %d" router_markers $markers]
+puts $summary [format "%-20s %d" antenna_violations $antennas]
+puts $summary [format "%-20s %d" unrouted_nets $unrouted]
+if {$markers || $unrouted} {
+    close $summary
+    utl::error FLW 97 "slew: $markers markers, $unrouted unrouted nets"
+}
+
+# ---------------------------------------------------------------------------
+# Result
+# ---------------------------------------------------------------------------
+
+# The buffered database is kept only when it has fewer pins over the limit
+# and no new setup or hold miss
+read_extracted $build/${stage}.spef
+report_stage $stage
+lassign [figures output] setup_out hold_out pins_out
+set kept input
+if {[llength $pins_out] < [llength $pins_in] && $setup_out >= min(0.0, $setup_in)
+    && $hold_out >= min(0.0, $hold_in)} {
+    set kept output
+}
+puts $summary "kept: $kept"
+close $summary
+if {$kept eq "output"} {
+    file copy -force $build/${stage}_routed.odb $build/eco.odb
+} else {
+    file copy -force $::env(ECO_INPUT) $build/eco.odb
+}
