@@ -18,6 +18,11 @@ ECO_THREADS    := 8
 ECO_OPENROAD    = openroad -threads $(ECO_THREADS) -no_init -no_splash -exit
 ECO_OPENROAD_PY = openroad -threads $(ECO_THREADS) -no_init -no_splash -exit -python
 
+# Setup margins: the new cells are sized on placement parasitics ahead of
+# routing, and thresholds are swapped on the routed database's extraction
+ECO_SETUP_MARGIN_PS := 40
+ECO_SWAP_MARGIN_PS  := 15
+
 # Every net is routed again, as in the base's repair of this partition. In
 # S13 the partial reroute of the 3,284 nets around the patch stopped on
 # DRT-1231 in the router's second pass twice, each time at a scan input of
@@ -41,11 +46,12 @@ ECO_BACKEND     = $(BACKEND_DIR)/setup.tcl $(FLOW_DIR)/common/kit.tcl $(FLOW_DIR
 # Stamps
 # ---------------------------------------------------------------------------
 
-# The patched copy is made by eco/eco.mk, so its sources and patches stand
-# in for the copy, which does not exist when make reads this file
+# The patched copy is made by eco/eco.mk, so its sources and the RTL patch
+# stand in for the copy, which does not exist when make reads this file. The
+# bench and model patches change no netlist.
 $(ECO_ORDER)/stamps/synth: $(ECO_PATCHED) FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/synth/synth.tcl $(FLOW_DIR)/common/kit.tcl $(RTL_ot_order) \
-	    $(wildcard eco/*.patch) keep=$(SYNTH_KEEP_ot_order) period=$(SYNTH_PERIOD_PS)
+	    eco/ot_order.patch keep=$(SYNTH_KEEP_ot_order) period=$(SYNTH_PERIOD_PS)
 
 $(ECO_ORDER)/stamps/netlist: $(ECO_ORDER)/1_synth.v FORCE
 	@$(STAMP) $@ $< $(ECO_FLOW)/netlist.tcl $(FLOW_DIR)/common/setup.tcl $(FLOW_DIR)/common/kit.tcl
@@ -59,7 +65,11 @@ $(ECO_ORDER)/stamps/patch: $(ECO_ORDER)/patched.odb $(ECO_ORDER)/base.odb FORCE
 
 $(ECO_ORDER)/stamps/eco: $(ECO_ORDER)/patch.tcl FORCE
 	@$(STAMP) $@ $< $(ECO_ORDER)/base.odb $(ECO_FLOW)/eco.tcl $(BACKEND_DIR)/reroute.tcl $(ECO_BACKEND) \
-	    layer=$(MAX_LAYER_ot_order) limit=$(ECO_CELL_LIMIT) reroute=$(ECO_ORDER_REROUTE)
+	    layer=$(MAX_LAYER_ot_order) limit=$(ECO_CELL_LIMIT) reroute=$(ECO_ORDER_REROUTE) \
+	    margin=$(ECO_SETUP_MARGIN_PS)
+
+$(ECO_ORDER)/stamps/timing: $(ECO_ORDER)/routed.odb FORCE
+	@$(STAMP) $@ $< $(ECO_FLOW)/timing.tcl $(ECO_BACKEND) margin=$(ECO_SWAP_MARGIN_PS)
 
 $(ECO_ORDER)/stamps/final: $(ECO_ORDER)/eco.odb FORCE
 	@$(STAMP) $@ $< $(BACKEND_DIR)/final.tcl $(BACKEND_DIR)/keepout.py $(ECO_BACKEND)
@@ -106,10 +116,15 @@ $(ECO_ORDER)/patch.tcl: $(ECO_ORDER)/stamps/patch
 	    ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) $(ECO_OPENROAD_PY) $(ECO_FLOW)/patch.py)
 	@tail -n 4 $(ECO_ORDER)/logs/patch.log
 
-$(ECO_ORDER)/eco.odb: $(ECO_ORDER)/stamps/eco
+$(ECO_ORDER)/routed.odb: $(ECO_ORDER)/stamps/eco
 	@echo "eco placement and reroute ot_order"
-	@$(call eco_run,eco,$(eco_env) $(ECO_OPENROAD) $(ECO_FLOW)/eco.tcl)
+	@$(call eco_run,eco,$(eco_env) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) $(ECO_OPENROAD) $(ECO_FLOW)/eco.tcl)
 	@cat $(ECO_ORDER)/reports/eco_checks.rpt
+
+$(ECO_ORDER)/eco.odb: $(ECO_ORDER)/stamps/timing
+	@echo "eco threshold swaps ot_order"
+	@$(call eco_run,timing,$(eco_env) ECO_SETUP_MARGIN_PS=$(ECO_SWAP_MARGIN_PS) $(ECO_OPENROAD) $(ECO_FLOW)/timing.tcl)
+	@cat $(ECO_ORDER)/reports/eco_timing.rpt
 
 $(ECO_ORDER)/final.odb: $(ECO_ORDER)/stamps/final
 	@echo "eco fill and final database ot_order"
@@ -158,9 +173,9 @@ $(ECO_ORDER)/design.json: $(ECO_ORDER)/stamps/design
 	@$(PYTHON) eco/bench_design.py designs/ot_order.json $@ \
 	    --rtl $(ECO_RTL_DIR) --tb $(ECO_TB_DIR) --run "$(ECO_RUN)"
 
-.SECONDARY: $(addprefix $(ECO_ORDER)/, 1_synth.v patched.odb base.odb patch.tcl eco.odb final.odb \
+.SECONDARY: $(addprefix $(ECO_ORDER)/, 1_synth.v patched.odb base.odb patch.tcl routed.odb eco.odb final.odb \
     final.gds views/final scan_shift/pass design.json \
-    $(addprefix stamps/,synth netlist base patch eco final gds final_views scan_shift design))
+    $(addprefix stamps/,synth netlist base patch eco timing final gds final_views scan_shift design))
 
 # ---------------------------------------------------------------------------
 # Targets

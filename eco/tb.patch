@@ -222,7 +222,116 @@ diff -ruN a/tb/ot_order_tb.sv b/tb/ot_order_tb.sv
    function automatic void check_notice(int bank, logic [17:0] line, int here);
      wb_record found;
      found = null;
-@@ -1286,8 +1363,8 @@
+@@ -1267,6 +1344,108 @@
+       wait_quiet();
+     end
+     check_quiet("after early completions");
++
++    eco_every_entry();
++    check_quiet("after the table sweep");
++  endtask
++
++  // ==========================================================================
++  // ECO table sweep
++  // ==========================================================================
++  // Sector of a writeback whose dirty bit equals value, from a start that
++  // turns with the entry
++  function automatic int sweep_sector(int dirty, int entry, bit value);
++    for (int step = 0; step < 4; step++) begin
++      if (dirty[(entry + step) % 4] == value) return (entry + step) % 4;
++    end
++    return entry % 4;
++  endfunction
++
++  // Ports idle apart from open lookups and parked writebacks
++  task automatic wait_events(int extra, int limit = 5000);
++    int waited;
++    int calm;
++    waited = 0;
++    calm   = 0;
++    while (calm < extra) begin
++      bit idle;
++      @(posedge clk);
++      waited++;
++      idle = !cpl_cur_valid && rsp_valid !== 1'b1;
++      for (int b = 0; b < BANKS; b++) begin
++        if (presented[b] != null || bank_q[b].size() > 0 || in_register[b] != null) idle = 1'b0;
++      end
++      foreach (cpl_q[i]) if (!cpl_q[i].parked) idle = 1'b0;
++      calm = idle ? calm + 1 : 0;
++      if (waited > limit) begin
++        fail($sformatf("events still open after %0d cycles", limit));
++        show_open();
++        return;
++      end
++    end
++  endtask
++
++  // A parked writeback in every entry, then a shared lookup of a clean and
++  // of a dirty sector of each, half the table at a time, so that the
++  // waiting lookups fit in the queue rows
++  task automatic eco_every_entry();
++    event_item allocs[ENTRIES];
++    event_item waits[ENTRIES];
++    wb_record  held[ENTRIES];
++
++    // Writebacks of every sector pattern but 0000
++    for (int i = 0; i < ENTRIES; i++) begin
++      wait_reserved(i % BANKS);
++      queue_alloc(i % BANKS, 2048 + 4 * i + i % BANKS, 1'b0, 1'b1);
++      allocs[i]        = bank_q[i % BANKS][$];
++      allocs[i].sector = i % 15 + 1;
++      while (presented[i % BANKS] != null || bank_q[i % BANKS].size() > 0) @(posedge clk);
++    end
++    wait_quiet(1'b1);
++    check_quiet("with every entry parked");
++
++    // Entry of each writeback, by its granted identifier
++    foreach (held[e]) held[e] = null;
++    foreach (allocs[i]) if (allocs[i].wb != null) held[allocs[i].wb.id] = allocs[i].wb;
++    foreach (held[e]) if (held[e] == null) fail($sformatf("table sweep: entry %0d held no writeback", e));
++
++    for (int half = 0; half < 2; half++) begin
++      int first;
++      int last;
++      first = half * ENTRIES / 2;
++      last  = first + ENTRIES / 2 - 1;
++
++      // A clean and a dirty sector of each line. The clean one goes first,
++      // because behind the dirty one's row it would wait as well.
++      for (int e = first; e <= last; e++) begin
++        wb_record w;
++        w        = held[e];
++        waits[e] = null;
++        if (w == null) continue;
++        if (w.sector != 15) begin
++          queue_lookup(w.bank, w.line, 1'b0);
++          bank_q[w.bank][$].snp_inv    = 1'b0;
++          bank_q[w.bank][$].snp_sector = sweep_sector(w.sector, e, 1'b0);
++        end
++        queue_lookup(w.bank, w.line, 1'b0);
++        waits[e]            = bank_q[w.bank][$];
++        waits[e].snp_inv    = 1'b0;
++        waits[e].snp_sector = sweep_sector(w.sector, e, 1'b1);
++      end
++      wait_events(40);
++      for (int e = first; e <= last; e++) begin
++        if (waits[e] == null) continue;
++        if (waits[e].lookup == null || waits[e].lookup.taken < 0) begin
++          fail($sformatf("table sweep: lookup of a dirty sector in entry %0d not taken", e));
++        end else if (waits[e].lookup.shown >= 0) begin
++          fail($sformatf("table sweep: lookup of dirty sector %0d in entry %0d (%b) answered at cycle %0d while parked",
++                         waits[e].snp_sector, e, 4'(held[e].sector), waits[e].lookup.shown));
++        end
++        unpark_id(e);
++      end
++      wait_quiet(1'b1);
++    end
++    wait_quiet();
+   endtask
+ 
+   // ==========================================================================
+@@ -1286,8 +1465,8 @@
        default:   fail({"unknown test ", test_name});
      endcase
      wait_cycles(10);
@@ -330,7 +439,7 @@ diff -ruN a/tb/ot_tb.sv b/tb/ot_tb.sv
        end
      end
      measure_latency = 1'b0;
-@@ -2891,6 +2927,369 @@
+@@ -2891,6 +2927,468 @@
      murphi_upgrade_race();
      clear_case_lines();
      check_registers("after protocol cases");
@@ -680,6 +789,104 @@ diff -ruN a/tb/ot_tb.sv b/tb/ot_tb.sv
 +    end
 +  endtask
 +
++  // Sector of line i whose dirty bit equals value, from a start that turns
++  // with i
++  function automatic logic [1:0] sweep_sector(logic [3:0] dirty, int i, bit value);
++    for (int step = 0; step < 4; step++) begin
++      if (dirty[(i + step) % 4] == value) return 2'((i + step) % 4);
++    end
++    return 2'(i % 4);
++  endfunction
++
++  // A dirty-sector wait in every PWT entry. Entries are granted lowest free
++  // first, and a bank takes a snoop only while it holds a granted entry, so
++  // a full table takes no snoop. The first 44 evictions are parked, which
++  // leaves the top four entries granted to the banks, and lines 0 to 23 are
++  // snooped. Once those complete, the last four evictions take the top
++  // entries and lines 24 to 47 are snooped. A waiting snoop holds a queue
++  // row and a full queue stops every lookup, so half the table is snooped
++  // at a time.
++  task automatic eco_every_entry(logic [13:0] base);
++    logic [33:0]  lines[TABLE_ENTRIES];
++    logic [3:0]   dirty[TABLE_ENTRIES];
++    int           entry[TABLE_ENTRIES];
++    int           serial[TABLE_ENTRIES];
++    int           owner[TABLE_ENTRIES];
++    int           passing[TABLE_ENTRIES];
++    int           waiting[TABLE_ENTRIES];
++    logic [127:0] mask;
++
++    // Dirty lines, every sector pattern but 0000
++    for (int i = 0; i < TABLE_ENTRIES; i++) begin
++      lines[i] = make_addr(base, 9'h0F2, 112 + i / 4, i % 4);
++      dirty[i] = 4'(i % 15 + 1);
++      mask     = '0;
++      for (int s = 0; s < 4; s++) if (dirty[i][s]) mask[32*s +: 32] = 32'hFFFF_FFFF;
++      send_update(lines[i], OP_FILL_OWNED);
++      send_update(lines[i], OP_WRITE, mask);
++    end
++    wait_quiet();
++    foreach (lines[i]) entry[i] = -1;
++    foreach (owner[e]) owner[e] = -1;
++
++    for (int half = 0; half < 2; half++) begin
++      int first;
++      int last;
++      int evict_first;
++      int evict_last;
++      first       = half * TABLE_ENTRIES / 2;
++      last        = first + TABLE_ENTRIES / 2 - 1;
++      evict_first = half ? TABLE_ENTRIES - 4 : 0;
++      evict_last  = half ? TABLE_ENTRIES - 1 : TABLE_ENTRIES - 5;
++
++      // Evictions parked
++      cpl_park_new = 1'b1;
++      for (int i = evict_first; i <= evict_last; i++) send_update(lines[i], OP_EVICT);
++      wait_settled();
++      cpl_park_new = 1'b0;
++
++      // Entry of each eviction, by its wb_id
++      for (int i = evict_first; i <= evict_last; i++) begin
++        foreach (id_open[id]) begin
++          if (id < TABLE_ENTRIES && id_open[id] >= 0 && obs_addr[id_open[id]] == lines[i]) begin
++            entry[i]  = id;
++            serial[i] = id_open[id];
++            owner[id] = i;
++          end
++        end
++        if (entry[i] < 0) fail($sformatf("table sweep: no writeback open for line %h", lines[i]));
++      end
++      if (half == 0) expect_in_use(TABLE_ENTRIES - 4, 0, "with 44 evictions parked");
++
++      // A clean and a dirty sector of each line. The clean one goes first,
++      // because behind the dirty one's row it would wait as well.
++      for (int i = first; i <= last; i++) begin
++        passing[i] = -1;
++        if (dirty[i] != 4'hF) passing[i] = eco_snoop(lines[i], 2'd0, sweep_sector(dirty[i], i, 1'b0));
++        waiting[i] = eco_snoop(lines[i], 2'd0, sweep_sector(dirty[i], i, 1'b1));
++      end
++      wait_settled(ECO_SETTLE);
++      for (int i = first; i <= last; i++) begin
++        if (passing[i] >= 0) expect_passed(passing[i], $sformatf("clean sector in entry %0d", entry[i]));
++        expect_held(waiting[i], $sformatf("dirty sector in entry %0d", entry[i]));
++      end
++
++      // Completions of this half, in the order they fall due
++      for (int i = first; i <= last; i++) if (entry[i] >= 0) cpl_parked[entry[i]] = 1'b0;
++      wait_settled(ECO_SETTLE);
++      for (int i = first; i <= last; i++) begin
++        expect_waited(waiting[i], dirty[i], $sformatf("dirty sector in entry %0d", entry[i]));
++        if (entry[i] >= 0 && rsp_seen.exists(waiting[i]) &&
++            (obs_cpl_cycle[serial[i]] < 0 || rsp_seen[waiting[i]] <= obs_cpl_cycle[serial[i]])) begin
++          fail($sformatf("dirty sector in entry %0d: snoop %h answered at cycle %0d, its completion at cycle %0d",
++                         entry[i], waiting[i], rsp_seen[waiting[i]], obs_cpl_cycle[serial[i]]));
++        end
++      end
++    end
++    foreach (owner[e]) if (owner[e] < 0) fail($sformatf("table sweep: entry %0d held no eviction", e));
++    wait_quiet();
++  endtask
++
 +  // test_protocol ends with these cases, with its window still in force,
 +  // because WINDOW can't be written while tracking is enabled.
 +  task automatic test_eco();
@@ -695,12 +902,13 @@ diff -ruN a/tb/ot_tb.sv b/tb/ot_tb.sv
 +    eco_two_writebacks(base);
 +    eco_own_writeback(base);
 +    eco_model_cases(base);
++    eco_every_entry(base);
 +    check_registers("after ECO cases");
 +    $display("FIGURE passed_snoops %0d", passed_count);
    endtask
  
    // ==========================================================================
-@@ -3086,6 +3485,7 @@
+@@ -3086,6 +3584,7 @@
      $display("bench: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
      start_design();
      case (test_name)

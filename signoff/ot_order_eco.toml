@@ -67,7 +67,8 @@ plusargs = ["+test=random +seed=1", "+test=notices +seed=2", "+test=resets +seed
 # ---------------------------------------------------------------------------
 
 # The base's routed and repaired database, before fill. The ECO adds its
-# cells beside the base's, which stay in place, and it adds no flop.
+# cells beside the base's, which stay in place, and it adds no flop. Base
+# cells on the term's paths take a lower threshold in place.
 [frozen]
 start = "build/ot_order/eco.odb"
 keep  = ["pins", "outline", "clock_tree", "placement"]

@@ -34,11 +34,14 @@ lef  = "build/ot_bank/views/ot_bank.lef"
 gds  = "build/ot_bank/final.gds"
 lib  = { slow = "build/ot_bank/views/ot_bank_slow.lib", typical = "build/ot_bank/views/ot_bank_typical.lib", fast = "build/ot_bank/views/ot_bank_fast.lib" }
 
+# The revision's partition is judged by a sign-off run of its own, under
+# another name than the base partition's
 [[macro]]
-name = "ot_order"
-lef  = "build/eco/ot_order/views/ot_order.lef"
-gds  = "build/eco/ot_order/final.gds"
-lib  = { slow = "build/eco/ot_order/views/ot_order_slow.lib", typical = "build/eco/ot_order/views/ot_order_typical.lib", fast = "build/eco/ot_order/views/ot_order_fast.lib" }
+name   = "ot_order"
+report = "build/signoff/ot_order_eco/report.json"
+lef    = "build/eco/ot_order/views/ot_order.lef"
+gds    = "build/eco/ot_order/final.gds"
+lib    = { slow = "build/eco/ot_order/views/ot_order_slow.lib", typical = "build/eco/ot_order/views/ot_order_typical.lib", fast = "build/eco/ot_order/views/ot_order_fast.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -90,6 +90,15 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 repair_design
+
+# The term lies on the path from the issue select through the lookup to the
+# response registers, which the base meets by 11.3 ps. Unsized, its cells
+# missed that path by 240.9 ps (S14). They are sized here, with the base
+# still held; buffering is left out, since each buffer counts against the
+# cell limit, and the routed stage then swaps thresholds on extracted wires.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_pin_swap \
+    -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+report_stage eco_sized
 foreach inst [$block getInsts] {
     if {[info exists before([$inst getName])]} { $inst setDoNotTouch 0 }
 }
@@ -248,6 +257,6 @@ puts $summary [format "%-20s %d" unrouted_nets $unrouted]
 close $summary
 puts [exec cat $reports/eco_checks.rpt]
 
-write_db $build/eco.odb
+write_db $build/routed.odb
 if {$unrouted} { utl::error FLW 316 "$unrouted nets have no wire" }
 if {$markers} { utl::error FLW 317 "$markers router markers remain" }
