@@ -245,10 +245,23 @@ ports, in every bank.
    * - Protocol model counterexamples, every variant of section 6.4
      - The shared snoop is not answered while the recall is held, then answered after it and
        after the older snoop
+   * - Every PWT entry: an eviction held in each of the 48 entries, with shared snoops of a
+       clean and of a dirty sector of its line
+     - The clean sector is answered at once. The dirty sector is not answered while the eviction
+       is held, then after its completion with that eviction's sectors. The case fails unless
+       the evictions' ``wb_id`` values cover all 48 entries
+
+The PWT grants the lowest free entry, and each bank holds one reserved entry until it uses it.
+A bank takes a snoop only while it holds one, so a full table takes no snoop. The every-entry
+case therefore parks 44 evictions, which leaves each bank one of the top four entries, snoops
+the lines of the first 24 entries, releases them, and then fills and snoops the rest. A waiting
+snoop holds one of the 24 queue rows, which is why the table is snooped in halves. The
+partition bench, which stands in for the banks, runs the same sweep at the end of its run
+``test=order`` with all 48 entries parked at once.
 
 The latency run adds, in every bank and phase, a shared snoop of a clean and of a dirty sector
-behind an eviction. The results of ``make eco-bench`` are given below. The workload's port trace
-also passes the patched reference model.
+behind an eviction. The results of ``make eco-bench`` in run S15 are given below. The workload's
+port trace also passes the patched reference model.
 
 .. list-table:: ECO bench runs
    :header-rows: 1
@@ -266,7 +279,8 @@ also passes the patched reference model.
      - 9 cycles unblocked (limit 10), 5 cycles after the last completion (limit 7)
    * - ``test=protocol,seed=9``
      - pass
-     - 36 snoops answered while a writeback of their line was open, all in the ECO cases
+     - 81 snoops answered while a writeback of their line was open, all in the ECO cases (36
+       before the every-entry case)
    * - The other nine runs
      - pass
      -
@@ -485,10 +499,16 @@ The ECO is laid out by a scripted stage on the routed and repaired base database
    is redriven keeps its logic on a net of its own, so that new logic which reads it (the term
    after the line compare) does not copy it. Gates that drive nothing afterwards are removed.
    The script fails unless every endpoint of the edited base equals the patched netlist.
-3. The edits are replayed on the base database. New nets are buffered and new cells sized with
-   every base cell held, new cells are placed beside their loads and legalized with every base
-   cell locked, and the changed nets are routed.
-4. Fill, GDS, timing views at each corner in a session of its own, and scan shift follow as for
+3. The edits are replayed on the base database. New nets are buffered for slew, and new cells
+   sized for setup to a margin of 40 ps on placement parasitics, with every base cell held. New
+   cells are placed beside their loads and legalized with every base cell locked, and the nets
+   are routed.
+4. ``flow/eco/timing.tcl`` extracts the routed database and swaps thresholds, pass by pass: every
+   logic cell on a path below a setup margin of 15 ps at the slow corner takes the next lower
+   threshold (RVT to LVT, LVT to SLVT). A swap keeps the cell's footprint, pins and wires, so no
+   cell moves and nothing is routed again. Flops and clock cells keep RVT (Power, in the
+   specification). A miss that is left is reported, and sign-off judges it.
+5. Fill, GDS, timing views at each corner in a session of its own, and scan shift follow as for
    the base.
 
 The stage adds no flop, so no clock cell and no scan chain changes. A new flop would join the
@@ -516,12 +536,50 @@ reached -130.8 ps (115 cells resized, 99 of them to a lower threshold). With buf
 48-load net as well, and every gate of the term sized, the term would still add at least one
 gate after the line match on a path that the base meets by 11.3 ps.
 
-So the revision does not meet 800 MHz as a patch of this form. A form that may is one that
-moves the term off the line match: the skip decision of each entry depends only on registered
-entry state and on the selected snoop's type and sector, which the select produces with the
-line, so the term could gate the entry's compare enable instead of its result, or the snoop's
-type and sector could be registered with the lookup a cycle earlier. Either changes the cones
-that the copy must take, and neither was tried.
+Run S15 (runs/closure_s15.rst, section 5) laid the revision out again with the stage of section
+7.1, which sizes the new cells before routing and swaps thresholds on the routed database:
+
+.. list-table:: Setup of the revision at SS, S14 and S15
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Step
+     - WNS, ps
+     - TNS, ps
+     - Source
+   * - S14 final database, new cells unsized
+     - -240.9
+     - -32,144
+     - S14 final report
+   * - S15 after sizing, placement parasitics (136 cells resized, 16 of them up)
+     - -75.4
+     - -1,847
+     - ``eco_sized_timing.rpt``
+   * - S15 routed, extracted
+     - -123.1
+     - -7,575
+     - ``eco_routed_timing.rpt``
+   * - S15 after 320 threshold swaps in five passes
+     - -3.5
+     - -3.5
+     - ``eco_timing.rpt``, final report
+
+The last path, from ``g_bank[3].u_input/out_data[0]`` to ``u_response/slot[0][12]``, has every
+logic cell at SLVT, so swaps can take it no further. From the select's output to the lookup, the
+term's seven cells (two of them buffers of the 48-load net) take 247 ps at SLVT. On the base's
+worst path the line compare took 238 ps from its own select output, and that
+output left the select 21 ps sooner (S12 final report). The revision therefore misses 800 MHz by
+3.5 ps on one endpoint.
+
+What can close it changes cells' footprints, so the partition must then be routed again (3 h 7
+min at 8 threads in S15):
+
+* larger base cells on the path, such as ``u_select/_274_``, an AO221x1 that now drives 11.7 fF
+  at 101 ps of slew;
+* a form of the patch with the term off the line match. The skip decision of each entry depends
+  only on registered entry state and on the selected snoop's type and sector, which the select
+  produces with the line, so the term could gate the entry's compare enable instead of its
+  result. This changes the cones that the copy must take and was not tried.
 
 7.3 Sign-off Configuration
 --------------------------
@@ -532,7 +590,8 @@ the base's locked limits and adds the items below.
 * The netlist for equivalence is the patched RTL's synthesis.
 * The bench is the ECO bench, with the ordering partition's bench from the patched copy.
 * A frozen table started from the base's routed database keeps pins, outline, clock tree and
-  placement. No base cell moves and none is removed, so nothing is excepted.
+  placement. No base cell moves and none is removed, so nothing is excepted. Base cells on the
+  term's paths change threshold in place (section 7.1), which the table allows.
 * A goal holds cells added plus cells moved to 250.
 
 The ECO top is the base's top database with the ECO partition's views and GDS
@@ -540,6 +599,12 @@ The ECO top is the base's top database with the ECO partition's views and GDS
 is the base's database itself: sign-off refuses a frozen table whose start is the judged layout,
 and in run S14 it refused a copy of that database too. Flat timing and the layout check run on
 the ECO partition (``make own-checks-eco``).
+
+The ECO top's ``[[macro]]`` of ``ot_order`` names the ECO partition's own sign-off report, so
+that the levels check reads the revision's run and not the base partition's. The ECO top keeps
+the base top's database, which was built on the base partition's abstract. Since run S15 the
+revision's abstract differs from it in the implant obstructions of cells whose threshold was
+swapped, and sign-off's macros check fails on that (runs/closure_s15.rst, section 5.4).
 
 The ECO top's bench has the base's twelve runs, the most that sign-off takes, and the ECO cases
 run at the end of its protocol run (section 6.1). Until run S14 its design file added

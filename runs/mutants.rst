@@ -304,6 +304,19 @@ flattened netlist was not traced. The
 answer is a better test: the ECO cases need a dirty-sector wait held in every PWT entry. It was
 not written in S14, and the revision's top fails the mutants check (25 of 30, against 85%).
 
+In S15 the mutant's select line was traced in sign-off's mutated netlist
+(``mutants/mutated.v``): it forces the term of entry 41 alone. The ECO cases never placed an
+eviction above the lowest entries, since the PWT grants the lowest free one. The new ECO case
+"every PWT entry" (ECO Revision, section 6.1) parks an eviction in each of the 48 entries and
+checks a clean and a dirty sector of each line. It was run on copies of the ECO RTL with the
+same fault in entry 0, 41 and 47: with entry 41 or 47, ``test=eco`` and ``test=protocol`` both fail
+with "dirty sector in entry N: snoop ... answered ... before its writeback completed". With
+entry 0 the older ECO case "dirty sector behind an eviction" fails first, and a bench copy that
+ran the new case alone failed on entry 0 too. The partition bench's ``test=order`` run has the
+same sweep and fails on all three. The mirror fault (the term stuck at 0 in one entry) was not
+run. In the ECO top's sign-off run of S15 mutant 26 is caught, and 26 of 30 mutants are caught
+(86.7%), with the base top's survivors left.
+
 5. Results
 ==========
 

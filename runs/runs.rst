@@ -474,3 +474,23 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 0
      - 3,313.7
      - closure_s14
+   * - S15
+     - ot_top
+     - S14's repair rounds taken again by their stamps (round 2 kept), then 7 slew buffers at legal sites (907 nets rerouted, 12 passes, no marker) and one driver's threshold lowered; fill, GDS, views, scan shift; SIGNOFF PASS
+     - +10.5
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 2,564.6
+     - closure_s15
+   * - S15
+     - ot_order ECO
+     - cone copy (215 cells added, none moved), new cells sized (136), full reroute at 8 threads (15 passes, no marker, 3 h 7 min), 320 threshold swaps on the routed database, fill, GDS, views, scan shift; sign-off FAIL on one clock pin (60.5 ps at TT), slack open
+     - -3.5
+     - -3.5
+     - +1.1
+     - 0
+     - 0
+     - 3,314.3
+     - closure_s15

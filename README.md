@@ -6,28 +6,29 @@ path, and answers each snoop only after every writeback of that line that was in
 snoop arrived. It is built in ASAP7 for 800 MHz at the slow corner, as four tracker banks
 (`ot_bank`, three SRAMs each), one ordering partition (`ot_order`) and the top (`ot_top`).
 
-![Final top level, run S14](runs/images/ot_top_final_s14.png)
+![Final top level, run S15](runs/images/ot_top_final_s15.png)
 
-The design is **not signed off**, and release 1.0 has not been made. In run S14
-(runs/closure_s14.rst) the top's repair after route was run again from its S13 detailed route,
-with each round first hanging the partitions' clock pins on its extracted arrivals, so that the
-partitions' registers are clocked with the top's. Its sign-off run (S14) has every check passing
-except the electrical one, with 11 pins over the 150 ps slew limit at the slow corner, open in
-`tb/pending`. Timing (setup +10.2 ps, hold +8.1 ps), clocks, LVS, DRC and IR drop pass at the
-top. `ot_bank` and `ot_order` are SIGNOFF PASS from run S12 and were not rebuilt. Flat timing now
-passes in shift mode at every corner and in functional mode at the typical and fast corners, and
-misses setup by 5.4 ps on one top input at the slow corner, open in `tb/pending`.
+The design is **not signed off** as a whole, and release 1.0 has not been made. In run S15
+(runs/closure_s15.rst) the top's repair after route gained a step that buffers each net still
+over the slew limit at a legal site, and a step that gives the driver of a net left over it a
+lower threshold. The top is **SIGNOFF PASS** (sign-off run S15, 29 passed): setup +10.5 ps, hold
++8.3 ps, no pin over the slew limit, and clocks, LVS, DRC and IR drop pass. `ot_bank` and
+`ot_order` are SIGNOFF PASS from run S12 and were not rebuilt. Flat timing passes in shift mode at
+every corner and in functional mode at the typical and fast corners, and misses setup by 8.3 ps
+on one top input at the slow corner, open in `tb/pending`.
 
-The ECO revision of `ot_order` (doc/eco.rst) was laid out in S14: 215 cells added and none moved
-(of 250 allowed), every net routed again to no marker. Its final database misses setup at the
-slow corner by 240.9 ps (TNS -32,144 ps). The new skip term sits on the path from the issue
-select through the lookup to the response registers, and its cells come from synthesis unsized
-(one AND2x2 drives 48 loads). Sizing only the new cells reached -130.8 ps in a trial, so the
-revision cannot meet 800 MHz as an in-place patch of this form. Its sign-off run (S14) is OPEN
-with only that slack miss open (`tb/pending`). The ECO top, which is the base top's database with
-the ECO partition's views and GDS, fails sign-off on mutants (mutant 26, the skip term's sector
-test, survives the top's bench) and on levels, with the base's slew pins open. Hand-off views were
-made for the base revision only (`make views-base-ot_bank views-base-ot_order views-base-ot_top`).
+The ECO revision of `ot_order` (doc/eco.rst) was laid out again in S15: 215 cells added and
+none moved (of 250 allowed), the new cells sized before the full reroute, and 320 cells on the
+failing paths taken to a lower threshold on the routed database. Setup at the slow corner went
+from -240.9 ps (S14) to -3.5 ps on one endpoint, where every logic cell is now SLVT; closing it
+needs another route of the partition (doc/eco.rst, section 7.2). Its sign-off run (S15) fails on
+one register clock pin at 60.5 ps against 60 ps at the typical corner, after the full reroute,
+with the slack miss open; both are listed in `tb/pending`. A new ECO bench case holds a
+dirty-sector wait in every PWT entry, and catches the entry-41 fault that survived S14's
+mutation test. The ECO top's sign-off run (S15) now passes mutants, and fails on levels (the ECO
+partition's run) and on macros, since the ECO partition's abstract differs from the base's in
+the implant shapes of the swapped cells. Hand-off views were made for the base revision only (`make views-base-ot_bank
+views-base-ot_order views-base-ot_top`).
 
 The RTL is frozen at commit d5cef7a. Later RTL changes need a reason from a report, a review or a
 failing test, and coverage runs in CI. The ECO revision is a patch of a copy of the RTL and
@@ -40,22 +41,22 @@ typical view only, so every routed figure that includes them is an estimate.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, slow corner, sign-off | 800 MHz | ot_bank +4.9 ps setup, +8.1 ps hold (fast); ot_order +11.3 ps setup, +4.7 ps hold (fast); ot_top +10.2 ps setup, +8.1 ps hold | sign-off runs S12 (partitions) and S14 (top) |
-| Top clock, sign-off | port skew 62.5 ps, clock slew 60 ps | port skew 48.1 ps (SS), 35.9 ps (TT), 34.7 ps (FF); clock slew 27.3 ps (TT); register arrivals 493 to 570 ps at SS | sign-off run S14 (top) |
-| Flat timing across the hierarchy | met in both modes | shift met at every corner; func met at typical (hold +10.1 ps) and fast (hold +5.4 ps), missed setup at slow (-5.4 ps, 1 endpoint, `upd_attr[2]` into `u_decode.drop_update`) | `make flat-timing`, S14 |
+| Core clock, slow corner, sign-off | 800 MHz | ot_bank +4.9 ps setup, +8.1 ps hold (fast); ot_order +11.3 ps setup, +4.7 ps hold (fast); ot_top +10.5 ps setup, +8.3 ps hold | sign-off runs S12 (partitions) and S15 (top) |
+| Top clock, sign-off | port skew 62.5 ps, clock slew 60 ps | port skew 48.1 ps (SS), 35.8 ps (TT), 34.5 ps (FF); clock slew 27.3 ps (TT); register mean 541.6 ps at SS | sign-off run S15 (top) |
+| Flat timing across the hierarchy | met in both modes | shift met at every corner; func met at typical (hold +10.2 ps) and fast (hold +5.4 ps), missed setup at slow (-8.3 ps, 1 endpoint, `upd_attr[2]` into `u_decode.drop_update`) | `make flat-timing` commands, S15 |
 | Issue-select loop slack | positive | after detailed route: setup at SS +207.0 ps (clear), +289.8 ps (pick), +774.3 ps (entry free); hold at FF +122.7, +121.5, +66.7 ps. Final database: setup +206.8, +275.2, +774.1 ps; hold +124.4, +121.8, +67.4 ps. Sign-off parasitics: the same as on the final database | `make loop-slack`, ot_order S12 |
 | Throughput, updates plus snoops | at least 100% of one a cycle | 112% | bench run `test=workload,seed=1` |
 | Unblocked snoop latency | 10 cycles | 9 | bench run `test=latency,seed=2` |
 | Blocked snoop latency after completion | 7 cycles | 5 | bench run `test=latency,seed=2` |
 | Mutants caught, all modules | 26 of 30 | ot_bank 30, ot_order 29, ot_top 26; survivors 97 (ot_bank, proof undecided) and 22 (ot_top, a starvation fault for which the specification gives no bound at the top's ports) listed in runs/mutants.rst | sign-off mutant runs, S12 and S13 (top) |
 | Line and branch coverage | 90% | ot_bank 100%, 100%; passes at every level | sign-off runs |
-| SLVT share | at most 28% of cells | ot_bank 0.9%, ot_order 1.2%, ot_top 1.8% | `make layout-check`, S12 partitions, S14 top |
+| SLVT share | at most 28% of cells | ot_bank 0.9%, ot_order 1.2%, ot_top 1.8% | `make layout-check`, S12 partitions, S15 top |
 | Utilization | bank 54%, ordering 52%, one point | 53.8%, 51.7% | `make layout-check` on the S12 final databases |
-| Channels between partitions | at most 12 um | 11.02 um | `make layout-check`, S14 |
-| Cells, placed | about 81,000 (Sizes, corrected from 119,000) | about 79,000 (4 x 10,005 + 22,038 + 17,104) | S12 final reports (partitions), S14 (top) |
+| Channels between partitions | at most 12 um | 11.02 um | `make layout-check`, S15 |
+| Cells, placed | about 81,000 (Sizes, corrected from 119,000) | about 79,000 (4 x 10,005 + 22,038 + 17,111) | S12 final reports (partitions), S15 (top) |
 | Routing layers | partitions M6, top M7 | met at every level | `make layout-check` |
-| Static IR drop | 2.5% (0.5% per partition, 2.0% top) | ot_bank 0.31%, ot_order 0.20%, ot_top VDD 1.21%, VSS 1.18% | sign-off runs S1 and S5 (partitions), S14 (top) |
-| Scan shift, 50 MHz | all chains | every level shifts clean (top: 24 chains, 14,782 flops; ECO ordering partition: 4 chains, 4,249 flops) | `make scan-shift-LEVEL`, S12 partitions, S14 top and ECO partition |
+| Static IR drop | 2.5% (0.5% per partition, 2.0% top) | ot_bank 0.31%, ot_order 0.20%, ot_top VDD 1.21%, VSS 1.03% at the feed points of the present grid | sign-off runs S1 and S5 (partitions), S15 (top) |
+| Scan shift, 50 MHz | all chains | every level shifts clean (top: 24 chains, 14,782 flops; ECO ordering partition: 4 chains, 4,249 flops) | `make scan-shift-LEVEL`, S12 partitions, S15 top and ECO partition |
 
 The planned size is corrected in the specification (Sizes) to the measured one. The banks map to
 about 10,000 placed cells against the first estimate of 22,000, and PWT_ENTRIES, already at its
@@ -90,7 +91,7 @@ with pytest, KLayout's Python module (`$PYTHON_EXE`), and the ASAP7 platform und
 | `make loop-slack` | The issue-select loop's slack after detailed route, on the final database and on the sign-off parasitics |
 | `make bench-order` | The ordering partition's own bench |
 | `make eco-rtl eco-bench eco-model eco-synth` | The ECO revision's patched RTL, bench, Murphi models and synthesis delta, in `build/eco` |
-| `make eco-layout-ot_order eco-layout-ot_top` | The ECO revision's layout stage on the base's routed database (8 threads; S14's full reroute took 2 h 30 min beside the top's loop), and the ECO top's GDS and scan shift, in `build/eco` |
+| `make eco-layout-ot_order eco-layout-ot_top` | The ECO revision's layout stage on the base's routed database (8 threads; S15's full reroute took 3 h 7 min beside the top's runs), and the ECO top's GDS and scan shift, in `build/eco` |
 | `make signoff-eco-ot_order signoff-eco-ot_top` | The ECO revision's sign-off runs, which `make signoff` runs too |
 | `make own-checks-eco` | Flat timing and the layout check with the ECO ordering partition |
 | `make views RUN=NAME` | Builds both revisions' hand-off views into `build/handoff/REVISION/LEVEL`, with a manifest naming the run |
