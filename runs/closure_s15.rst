@@ -91,9 +91,9 @@ the limit the next lower threshold, which keeps its footprint and wires.
 The seven buffers stand in the south strip, the two for ``u_bank3``'s nets at (246, 33) under
 the bank. Their route took 12 passes (markers 3,294 to 0) and 43 minutes at 12 threads beside
 the ECO route. The pin left after the buffers, ``_10813_/B`` at 153.9 ps, ends another 49 um
-net from an AO222x2 that the reroute had lengthened; it was not over the limit in S14. Read at a
-tighter limit on the buffered database, 84 pins lie between 140 and 150 ps at SS, most at the
-ends of such nets, so the margin to the limit is thin at the top.
+net from an AO222x2; it was not over the limit in S14. Read at a tighter limit on the buffered
+database, 84 pins lie between 140 and 150 ps at SS, so the margin to the limit is thin at the
+top.
 
 3. Top Feed Points
 ==================

@@ -72,10 +72,9 @@ lassign [figures input] setup_in hold_in pins_in
 # Swaps
 # ---------------------------------------------------------------------------
 
-# About 80 pins of the S15 top lie within 10 ps of the limit, most at the
-# ends of 40 to 50 um nets from AO222x2 gates south of the banks, so a
-# reroute nearby can push one over. The driver of each net still over the
-# limit takes the next lower threshold, which drives harder with the same
+# About 80 pins of the S15 top lie within 10 ps of the limit, so a reroute
+# nearby can push one over. The driver of each net still over the limit
+# takes the next lower threshold, which drives harder with the same
 # footprint and pins, so no wire changes. Logic may be LVT or SLVT.
 set swapped {}
 set pins $pins_in
