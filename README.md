@@ -27,8 +27,8 @@ with the slack miss open; both are listed in `tb/pending`. A new ECO bench case 
 dirty-sector wait in every PWT entry, and catches the entry-41 fault that survived S14's
 mutation test. The ECO top's sign-off run (S15) now passes mutants, and fails on levels (the ECO
 partition's run) and on macros, since the ECO partition's abstract differs from the base's in
-the implant shapes of the swapped cells. Hand-off views were made for the base revision only (`make views-base-ot_bank
-views-base-ot_order views-base-ot_top`).
+the implant shapes of the swapped cells. Hand-off views were made for the base revision only
+(`make views-base-ot_bank views-base-ot_order views-base-ot_top`).
 
 The RTL is frozen at commit d5cef7a. Later RTL changes need a reason from a report, a review or a
 failing test, and coverage runs in CI. The ECO revision is a patch of a copy of the RTL and
