@@ -104,8 +104,8 @@ wrote anything). The feed points written from the new grid by ``flow/top/bumps.p
 written from the S14 final database, so the grid is the one the layout has. They differ from the
 committed ``flow/top/power_sources.toml``, which was written before S10 and matched S10's grid.
 The outlines were reduced in S12 and the file was not written again, so the sign-off runs of
-S12 to S14 read the supplies at points of the older grid. The file is now written again from the present
-grid (448 VDD and 377 VSS points under 32 and 28 bumps).
+S12 to S14 read the supplies at points of the older grid. The file is now written again from the
+present grid (448 VDD and 377 VSS points under 32 and 28 bumps).
 
 4. Top Sign-off and Flat Timing
 ===============================
@@ -120,8 +120,8 @@ Each stage's stamp was written by its own command, as ``make`` writes it.
 A first sign-off run on the buffered database, before the threshold step existed, was **SIGNOFF
 OPEN ot_top, 28 passed, open: electrical**, with one pin over (``_10813_/B``, 153.9 ps at SS).
 A second run, after the threshold step, was stopped by hand once electrical had failed on its
-pending row alone ("nothing fails under the pending row ot_top:electrical: remove the row"). With the row
-removed, the third run (``signoff run signoff/ot_top.toml -j 8 --record``) is **SIGNOFF PASS
+pending row alone ("nothing fails under the pending row ot_top:electrical: remove the row").
+With the row removed, the third run (``signoff run signoff/ot_top.toml -j 8 --record``) is **SIGNOFF PASS
 ot_top: 29 passed**.
 
 .. list-table:: Top sign-off figures, S14 and S15
