@@ -500,9 +500,13 @@ The ECO is laid out by a scripted stage on the routed and repaired base database
    after the line compare) does not copy it. Gates that drive nothing afterwards are removed.
    The script fails unless every endpoint of the edited base equals the patched netlist.
 3. The edits are replayed on the base database. New nets are buffered for slew, and new cells
-   sized for setup to a margin of 40 ps on placement parasitics, with every base cell held. New
-   cells are placed beside their loads and legalized with every base cell locked, and the nets
-   are routed.
+   sized for setup to a margin of 60 ps on placement parasitics, with every base cell held. Then
+   the base cells on paths through new cells below that margin are sized as well, with the rest
+   of the base still held. New and resized cells are legalized with every other base cell
+   locked; a resized base cell that no longer fits its place moves to the nearest free one, and
+   counts with the added cells against the limit of 250. Every signal net is then routed again.
+   The clock nets keep the base's wires, since the stage changes no clock cell and no clock
+   sink.
 4. ``flow/eco/timing.tcl`` extracts the routed database and swaps thresholds, pass by pass: every
    logic cell on a path below a setup margin of 15 ps at the slow corner takes the next lower
    threshold (RVT to LVT, LVT to SLVT). A swap keeps the cell's footprint, pins and wires, so no
@@ -590,21 +594,29 @@ the base's locked limits and adds the items below.
 * The netlist for equivalence is the patched RTL's synthesis.
 * The bench is the ECO bench, with the ordering partition's bench from the patched copy.
 * A frozen table started from the base's routed database keeps pins, outline, clock tree and
-  placement. No base cell moves and none is removed, so nothing is excepted. Base cells on the
-  term's paths change threshold in place (section 7.1), which the table allows.
+  placement. Base cells on the term's paths are sized or change threshold (section 7.1), which
+  the table allows where a cell keeps its place. The base cells that legalization moved after
+  sizing are listed under ``except``, with the reason; the stage's cell report
+  (``reports/eco_cells.rpt``) names them, and the stage is repeatable at its fixed thread count.
+  No base cell is removed.
 * A goal holds cells added plus cells moved to 250.
 
-The ECO top is the base's top database with the ECO partition's views and GDS
-(``signoff/ot_top_eco.toml``, ``eco/ot_top_eco.mk``). It keeps no frozen table, since its layout
-is the base's database itself: sign-off refuses a frozen table whose start is the judged layout,
-and in run S14 it refused a copy of that database too. Flat timing and the layout check run on
-the ECO partition (``make own-checks-eco``).
+The ECO top is the base's top layout with the ECO partition's views and GDS
+(``signoff/ot_top_eco.toml``, ``eco/ot_top_eco.mk``). Its database is read again from the base
+top's DEF with the ECO partition's abstract in place of the base's (``flow/eco/top_db.tcl``), so
+that the layout is made with the abstract that sign-off's macros check compares; no top cell,
+pin or wire changes. A frozen table started from the base top's final database keeps pins,
+outline, clock tree and placement. Flat timing and the layout check run on the ECO partition
+(``make own-checks-eco``).
+
+Until run S15 the ECO top was judged on the base top's database itself. Sign-off refused a
+frozen table whose start was that judged layout (and, in run S14, a copy of it), and its macros
+check failed in S15, since the base database holds the base partition's abstract, and the
+revision's abstract has its obstructions 0.072 um taller on all twelve layers (to 81.401 um
+against 81.329 um; the cause was not traced). A trial of the new database (``--only macros,frozen``, S16) passed both.
 
 The ECO top's ``[[macro]]`` of ``ot_order`` names the ECO partition's own sign-off report, so
-that the levels check reads the revision's run and not the base partition's. The ECO top keeps
-the base top's database, which was built on the base partition's abstract. Since run S15 the
-revision's abstract differs from it in the implant obstructions of cells whose threshold was
-swapped, and sign-off's macros check fails on that (runs/closure_s15.rst, section 5.4).
+that the levels check reads the revision's run and not the base partition's.
 
 The ECO top's bench has the base's twelve runs, the most that sign-off takes, and the ECO cases
 run at the end of its protocol run (section 6.1). Until run S14 its design file added
@@ -641,7 +653,7 @@ top ``Makefile`` includes. Everything is built under ``build/eco``.
      - The physical ECO of section 7 on the base's routed database, to GDS, views and scan shift,
        in ``build/eco/ot_order``
    * - ``make eco-layout-ot_top``
-     - The ECO top's GDS, scan shift and bench design file, in ``build/eco/ot_top``
+     - The ECO top's database, GDS, scan shift and bench design file, in ``build/eco/ot_top``
    * - ``make signoff-eco-ot_order signoff-eco-ot_top``
      - The sign-off runs of the revision, also run by ``make signoff``
    * - ``make own-checks-eco``

@@ -20,7 +20,7 @@ ECO_OPENROAD_PY = openroad -threads $(ECO_THREADS) -no_init -no_splash -exit -py
 
 # Setup margins: the new cells are sized on placement parasitics ahead of
 # routing, and thresholds are swapped on the routed database's extraction
-ECO_SETUP_MARGIN_PS := 40
+ECO_SETUP_MARGIN_PS := 60
 ECO_SWAP_MARGIN_PS  := 15
 
 # Every net is routed again, as in the base's repair of this partition. In
@@ -29,9 +29,15 @@ ECO_SWAP_MARGIN_PS  := 15
 # an untouched flop and after about 75 minutes at 4 threads.
 ECO_ORDER_REROUTE := full
 
+# The clock tree is frozen, and so are its wires: the full reroute keeps
+# every clock net's base wiring. In S15 the clock nets were routed again too,
+# and one register clock pin came out at 60.5 ps at TT against 57.8 ps in the
+# base, with its leaf net's length unchanged (124 um).
+ECO_KEEP_CLOCK_WIRES := 1
+
 eco_env = FLOW_DIR=$(FLOW_DIR) DESIGN=ot_order BUILD=$(ECO_ORDER) SDC=constraints/ot_order_func.sdc \
           MAX_LAYER=$(MAX_LAYER_ot_order) THREADS=$(ECO_THREADS) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
-          ECO_REROUTE=$(ECO_ORDER_REROUTE)
+          ECO_REROUTE=$(ECO_ORDER_REROUTE) ECO_KEEP_CLOCK_WIRES=$(ECO_KEEP_CLOCK_WIRES)
 
 # A stage's log is kept, and its tail is shown when it fails
 eco_run = mkdir -p $(ECO_ORDER)/logs && \
@@ -66,7 +72,7 @@ $(ECO_ORDER)/stamps/patch: $(ECO_ORDER)/patched.odb $(ECO_ORDER)/base.odb FORCE
 $(ECO_ORDER)/stamps/eco: $(ECO_ORDER)/patch.tcl FORCE
 	@$(STAMP) $@ $< $(ECO_ORDER)/base.odb $(ECO_FLOW)/eco.tcl $(BACKEND_DIR)/reroute.tcl $(ECO_BACKEND) \
 	    layer=$(MAX_LAYER_ot_order) limit=$(ECO_CELL_LIMIT) reroute=$(ECO_ORDER_REROUTE) \
-	    margin=$(ECO_SETUP_MARGIN_PS)
+	    margin=$(ECO_SETUP_MARGIN_PS) keep_clock=$(ECO_KEEP_CLOCK_WIRES)
 
 $(ECO_ORDER)/stamps/timing: $(ECO_ORDER)/routed.odb FORCE
 	@$(STAMP) $@ $< $(ECO_FLOW)/timing.tcl $(ECO_BACKEND) margin=$(ECO_SWAP_MARGIN_PS)

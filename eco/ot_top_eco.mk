@@ -5,8 +5,9 @@
 ECO_TOP  = $(BUILD_DIR)/eco/ot_top
 BASE_TOP = $(BUILD_DIR)/ot_top
 
-# The top is the base's final database. Only its GDS and its checks change,
-# since they read the ECO ordering partition.
+# The top is the base's final layout. Its database is read again from the
+# base's DEF with the ECO partition's abstract, and its GDS is merged with
+# the ECO partition's layout; no top cell, pin or wire changes.
 ECO_TOP_LEF = $(BUILD_DIR)/ot_bank/views/ot_bank.lef $(ECO_ORDER)/views/ot_order.lef
 ECO_TOP_GDS = $(BUILD_DIR)/ot_bank/final.gds $(ECO_ORDER)/final.gds
 
@@ -17,6 +18,9 @@ ECO_TOP_GDS = $(BUILD_DIR)/ot_bank/final.gds $(ECO_ORDER)/final.gds
 $(ECO_TOP)/stamps/gds: $(BASE_TOP)/final.odb $(ECO_ORDER)/final.gds $(ECO_ORDER)/views/final \
                        $(BUILD_DIR)/ot_bank/final.gds FORCE
 	@$(STAMP) $@ $(BASE_TOP)/final.def $(BACKEND_DIR)/gds.py $(ECO_TOP_GDS) $(ECO_TOP_LEF)
+
+$(ECO_TOP)/stamps/odb: $(BASE_TOP)/final.odb $(ECO_ORDER)/views/final FORCE
+	@$(STAMP) $@ $(BASE_TOP)/final.def $(ECO_FLOW)/top_db.tcl $(FLOW_DIR)/common/kit.tcl $(ECO_TOP_LEF)
 
 $(ECO_TOP)/stamps/scan_shift: $(BASE_TOP)/final.odb $(ECO_ORDER)/final.odb $(BUILD_DIR)/ot_bank/final.odb FORCE
 	@$(STAMP) $@ $(BASE_TOP)/final.v $(BASE_TOP)/reports/scan_chains.rpt scripts/scan_shift.py \
@@ -29,6 +33,13 @@ $(ECO_TOP)/stamps/design: $(ECO_PATCHED) FORCE
 # ---------------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------------
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/stamps/odb
+	@echo "eco database ot_top"
+	@mkdir -p $(ECO_TOP)/logs
+	@$(call eco_top_run,odb,FLOW_DIR=$(FLOW_DIR) PARTITION_LEFS="$(ECO_TOP_LEF)" \
+	    BASE_DEF=$(BASE_TOP)/final.def OUT=$@ openroad -threads 1 -no_init -no_splash -exit $(ECO_FLOW)/top_db.tcl)
+	@tail -n 1 $(ECO_TOP)/logs/odb.log
 
 $(ECO_TOP)/final.gds: $(ECO_TOP)/stamps/gds
 	@echo "eco gds ot_top"
@@ -68,8 +79,8 @@ $(ECO_TOP)/design.json: $(ECO_TOP)/stamps/design
 eco_top_run = ( $(2) > $(ECO_TOP)/logs/$(1).log 2>&1 || \
                 ( tail -n 30 $(ECO_TOP)/logs/$(1).log; rm -f $@; exit 1 ) )
 
-.SECONDARY: $(addprefix $(ECO_TOP)/, final.gds scan_shift/pass design.json \
-    $(addprefix stamps/,gds scan_shift design))
+.SECONDARY: $(addprefix $(ECO_TOP)/, final.odb final.gds scan_shift/pass design.json \
+    $(addprefix stamps/,odb gds scan_shift design))
 
 # ---------------------------------------------------------------------------
 # Own checks of the revision
@@ -106,7 +117,7 @@ own-checks-eco: layout-check-eco flat-timing-eco
 # Targets
 # ---------------------------------------------------------------------------
 
-eco-layout-ot_top: $(ECO_TOP)/final.gds $(ECO_TOP)/scan_shift/pass $(ECO_TOP)/design.json
+eco-layout-ot_top: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(ECO_TOP)/scan_shift/pass $(ECO_TOP)/design.json
 
 signoff-eco-ot_top: eco-layout-ot_top eco-layout-ot_order
 	@mkdir -p build/signoff

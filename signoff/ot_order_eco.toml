@@ -67,11 +67,16 @@ plusargs = ["+test=random +seed=1", "+test=notices +seed=2", "+test=resets +seed
 # ---------------------------------------------------------------------------
 
 # The base's routed and repaired database, before fill. The ECO adds its
-# cells beside the base's, which stay in place, and it adds no flop. Base
-# cells on the term's paths take a lower threshold in place.
+# cells beside the base's and it adds no flop. Base cells on the term's
+# paths are sized or take a lower threshold; the six listed under except
+# no longer fit their places once sized and were legalized to the nearest
+# free ones (the ECO stage's cell report lists them, run S16). They count
+# against the 250-cell limit with the added cells.
 [frozen]
-start = "build/ot_order/eco.odb"
-keep  = ["pins", "outline", "clock_tree", "placement"]
+start  = "build/ot_order/eco.odb"
+keep   = ["pins", "outline", "clock_tree", "placement"]
+except = ["u_lookup/_457_", "u_lookup/_462_", "u_cq/place1013", "u_cq/place1014", "u_response/_0756_", "u_response/place1004"]
+reason = "base cells on the paths through the new term, sized up by the ECO stage's timing repair; each larger cell was moved to the nearest free place by legalization with every other base cell locked"
 
 # ---------------------------------------------------------------------------
 # ECO size

@@ -5,11 +5,11 @@ include = ["signoff/ot_top.limits.toml", "flow/top/power_sources.toml"]
 name    = "ot_top-eco"
 design  = "build/eco/ot_top/design.json"
 
-# The base top's database and netlist, with the ECO ordering partition's
-# views, and a GDS merged with that partition's layout
+# The base top's layout, read again with the ECO ordering partition's
+# abstract, its netlist, and a GDS merged with that partition's layout
 [files]
 synth = "build/ot_top/1_synth.v"
-odb   = "build/ot_top/final.odb"
+odb   = "build/eco/ot_top/final.odb"
 gds   = "build/eco/ot_top/final.gds"
 
 [[mode]]
@@ -122,7 +122,10 @@ reason = "tied low inside ot_order, which never sets a response's error bit (a c
 # Frozen base
 # ---------------------------------------------------------------------------
 
-# The top is the base's final database itself, which [files] names, so no
-# frozen table is kept: sign-off refuses one whose start is the judged layout,
-# and in S14 it refused a copy of it as well. Only the ordering partition
-# changes, and its own configuration keeps the base's frozen table.
+# The base top's final database. The revision's database is read from its
+# DEF with the ECO partition's abstract, so every top cell, pin and clock
+# cell stays where it is. (Until S15 the revision was judged on the base's
+# database itself, which sign-off refused as a frozen start.)
+[frozen]
+start = "build/ot_top/final.odb"
+keep  = ["pins", "outline", "clock_tree", "placement"]

@@ -99,6 +99,38 @@ repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_pin_swap \
     -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
 report_stage eco_sized
+
+# Sized alone, the patch still missed by 75.4 ps at placement, and after
+# routing and threshold swaps by 3.5 ps (S15), on a path whose base select
+# gate (u_select/_274_, AO221x1) drives the new term at a 100 ps slew. The
+# base cells on paths through new cells below the margin are now sized too,
+# with the rest of the base still held. Resized base cells that legalization
+# moves are counted with the added cells against the limit.
+set margin_sta [sta::time_ui_sta $::env(ECO_SETUP_MARGIN_PS)]
+set free_base [dict create]
+foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                 -slack_max $margin_sta] {
+    set cells {}
+    set through 0
+    foreach pin [[$end path] pins] {
+        set term [sta::sta_to_db_pin $pin]
+        if {$term eq "NULL"} continue
+        set inst [$term getInst]
+        if {![info exists before([$inst getName])]} { set through 1; continue }
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential]} continue
+        if {[regexp {^(ICG|TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        if {[regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} continue
+        if {[[$term getNet] getSigType] eq "CLOCK"} continue
+        lappend cells $inst
+    }
+    if {$through} { foreach inst $cells { dict set free_base [$inst getName] $inst } }
+}
+utl::info FLW 319 "eco: [dict size $free_base] base cells on paths through the patch below the margin"
+dict for {name inst} $free_base { $inst setDoNotTouch 0 }
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_pin_swap \
+    -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+report_stage eco_base_sized
 foreach inst [$block getInsts] {
     if {[info exists before([$inst getName])]} { $inst setDoNotTouch 0 }
 }
@@ -107,16 +139,25 @@ foreach inst [$block getInsts] {
 # Legalization of new cells
 # ---------------------------------------------------------------------------
 
-# Every cell of the base is locked, so that only the new cells move
+# Every cell of the base is locked but the resized ones, so that only new
+# and resized cells move. A resized base cell that no longer fits its place
+# moves to the nearest free one and counts against the cell limit; taking
+# such cells back to their base size (a trial of this stage) left the
+# placement estimate at -36.8 ps against +4.3 ps with them, since the select
+# gates that drive the term were among them.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[info exists before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+estimate_parasitics -placement
+report_stage eco_legal
 check_placement -verbose
 global_connect
 
@@ -226,6 +267,7 @@ if {$failed} {
     set rerouted 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {$::env(ECO_KEEP_CLOCK_WIRES) && [$net getSigType] eq "CLOCK"} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
         odb::dbWire_destroy $wire
