@@ -585,6 +585,12 @@ min at 8 threads in S15):
   produces with the line, so the term could gate the entry's compare enable instead of its
   result. This changes the cones that the copy must take and was not tried.
 
+Run S16 (runs/closure_s16.rst) sized the base cells on the term's paths as well (section 7.1):
+the placement estimate went from -75.2 to +4.3 ps, and to -9.9 ps after legalization, which
+moved six of them. Its full reroute had not ended when the session's runs stopped, with one to
+four markers left at an M3 spacing to the VDD strap, so S16 gave no routed figure and the S15
+miss stands.
+
 7.3 Sign-off Configuration
 --------------------------
 

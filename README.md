@@ -17,6 +17,16 @@ lower threshold. The top is **SIGNOFF PASS** (sign-off run S15, 29 passed): setu
 every corner and in functional mode at the typical and fast corners, and misses setup by 8.3 ps
 on one top input at the slow corner, open in `tb/pending`.
 
+In run S16 (runs/closure_s16.rst) the ECO stage also sizes the base cells on the new term's
+paths before its full reroute, which took the placement estimate from -75.2 ps to -9.9 ps, and
+keeps the clock nets' base wires. That route had not ended when the session's runs stopped (one
+to four router markers left), so S16 has no final database, and the S15 figures below stand. The
+ECO top's database is now read from the base top's DEF with the ECO partition's abstract, and
+keeps a frozen table from the base top; a trial of sign-off's macros and frozen checks on it
+passed. The cause of the flat timing miss was measured: the partitions' views give their register
+latency at an ideal clock transition, about 20 to 27 ps short of what the top's tree gives them,
+and the top's tree placed the partition pins from 25 ps early to 12.5 ps late.
+
 The ECO revision of `ot_order` (doc/eco.rst) was laid out again in S15: 215 cells added and
 none moved (of 250 allowed), the new cells sized before the full reroute, and 320 cells on the
 failing paths taken to a lower threshold on the routed database. Setup at the slow corner went
@@ -25,9 +35,9 @@ needs another route of the partition (doc/eco.rst, section 7.2). Its sign-off ru
 one register clock pin at 60.5 ps against 60 ps at the typical corner, after the full reroute,
 with the slack miss open; both are listed in `tb/pending`. A new ECO bench case holds a
 dirty-sector wait in every PWT entry, and catches the entry-41 fault that survived S14's
-mutation test. The ECO top's sign-off run (S15) now passes mutants, and fails on levels (the ECO
-partition's run) and on macros, since the ECO partition's abstract differs from the base's in
-the implant shapes of the swapped cells. Hand-off views were made for the base revision only
+mutation test. The ECO top's sign-off run (S15) passes mutants, and fails on levels (the ECO partition's run)
+and on macros, since it was judged on the base top's database, built on the base partition's
+abstract (fixed in S16 as above, not yet in a full run). Hand-off views were made for the base revision only
 (`make views-base-ot_bank views-base-ot_order views-base-ot_top`).
 
 The RTL is frozen at commit d5cef7a. Later RTL changes need a reason from a report, a review or a
@@ -91,7 +101,7 @@ with pytest, KLayout's Python module (`$PYTHON_EXE`), and the ASAP7 platform und
 | `make loop-slack` | The issue-select loop's slack after detailed route, on the final database and on the sign-off parasitics |
 | `make bench-order` | The ordering partition's own bench |
 | `make eco-rtl eco-bench eco-model eco-synth` | The ECO revision's patched RTL, bench, Murphi models and synthesis delta, in `build/eco` |
-| `make eco-layout-ot_order eco-layout-ot_top` | The ECO revision's layout stage on the base's routed database (8 threads; S15's full reroute took 3 h 7 min beside the top's runs), and the ECO top's GDS and scan shift, in `build/eco` |
+| `make eco-layout-ot_order eco-layout-ot_top` | The ECO revision's layout stage on the base's routed database (8 threads; S15's full reroute took 3 h 7 min beside the top's runs, and S16's had not ended after about four and a half hours), and the ECO top's database, GDS and scan shift, in `build/eco` |
 | `make signoff-eco-ot_order signoff-eco-ot_top` | The ECO revision's sign-off runs, which `make signoff` runs too |
 | `make own-checks-eco` | Flat timing and the layout check with the ECO ordering partition |
 | `make views RUN=NAME` | Builds both revisions' hand-off views into `build/handoff/REVISION/LEVEL`, with a manifest naming the run |
