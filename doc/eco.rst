@@ -587,9 +587,12 @@ min at 8 threads in S15):
 
 Run S16 (runs/closure_s16.rst) sized the base cells on the term's paths as well (section 7.1):
 the placement estimate went from -75.2 to +4.3 ps, and to -9.9 ps after legalization, which
-moved six of them. Its full reroute had not ended when the session's runs stopped, with one to
-four markers left at an M3 spacing to the VDD strap, so S16 gave no routed figure and the S15
-miss stands.
+moved six of them. The stage's full reroute, with the clock wires kept, had not ended when the
+session's runs stopped, with one to four markers left at an M3 spacing to the VDD strap. A trial
+copy with the clock nets routed again (6 threads, outside the build tree) ended with no marker;
+its routed slack of -57.9 ps became +0.6 ps after 111 threshold swaps, with hold at FF +0.1 ps
+and the worst clock pin at 57.5 ps at TT, by the flow's own reports. No sign-off run has read
+it, so the S15 sign-off miss stands.
 
 7.3 Sign-off Configuration
 --------------------------

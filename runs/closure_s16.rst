@@ -5,7 +5,7 @@ Run Record: S16, ECO Base Sizing and the ECO Top Layout
 1. Setting
 ==========
 
-Run S16 tries to lay the ECO revision of the ordering partition out again, with the base cells
+Run S16 lays the ECO revision of the ordering partition out again, with the base cells
 on the new term's paths sized before the full reroute, and rebuilds the ECO top's database on the ECO
 partition's abstract. The base partitions (S12) and the base top (S15) were not rebuilt. The ECO
 stage runs at its pinned 8 threads. A second copy of the stage ran beside it at 6 threads, in a
@@ -71,8 +71,9 @@ base wires (``ECO_KEEP_CLOCK_WIRES``); 619 nets are clock nets.
 ---------
 
 The stage (``make eco-layout-ot_order``, 8 threads) and the trial copy (6 threads, clock nets
-routed again) started at 20:59 and were still routing at 01:32 when this record was written,
-neither having ended; they end with the session's runs:
+routed again) started at 20:59. The trial's route ended at 02:04, after 4 h 58 min of detailed
+routing, with no marker, no antenna violation and no unrouted net (21,335 nets). The stage was
+still routing at 02:09 when this record was written, and it ends with the session's runs:
 
 .. list-table:: Router markers by pass (``logs/eco.log`` of each)
    :header-rows: 1
@@ -81,26 +82,51 @@ neither having ended; they end with the session's runs:
    * - Run
      - Markers after each pass
    * - Stage, clock wires kept
-     - 10,430, 1,738, 1,188, 351, 315, 263, 181, 175, 149, 130, 54, 17, then 3 to 4 for each
-       later pass; still routing at pass 19
+     - 10,430, 1,738, 1,188, 351, 315, 263, 181, 175, 149, 130, 54, 17, then 1 to 4 for each
+       later pass; not ended
    * - Trial, clock nets rerouted
      - 9,855, 2,047, 1,855, 516, 256, 177, 152, 135, 129, 128, 19, 15, 3, 2, then 1 for each
-       later pass; still routing at pass 21
+       later pass, then 0
    * - S15 for comparison
      - no marker after 15 passes, 3 h 7 min
 
-Both runs were left with a marker at the same place: M3 metal spacing at (34.02, 28.33) um,
-between the VDD strap and ``eco_net_21`` in the trial (pass-20 report), and between VDD and
-``u_pwt/g_entry[9].u_entry/_024_`` in the stage (pass-15 report). The late passes ran on one or
-two cores (load average 2). Since ``detailed_route`` writes nothing before it returns, the S16
-revision has no routed database, no final database and no sign-off run; the S15 revision's
-files stay in ``build/eco/ot_order`` and its figures stand (runs/closure_s15.rst, section 5).
-Whether the kept clock wires came through the route unchanged was therefore not read.
+The late passes of both worked on a marker at the same place, an M3 spacing to the VDD strap at
+(34.02, 28.33) um beside a new net (``eco_net_21`` in the trial's pass-20 report), and ran on one
+or two cores (load average 2). Whether the kept clock wires came through the stage's route
+unchanged was not read.
 
-The marker lies at a new net beside a supply strap, where S15 had none. The cell that drives
-``eco_net_21`` and its place after legalization were not read, since the stage's database is
-written only after routing. The next attempt should write the legalized database before the
-route, read the cells under that strap, and keep the new cells off it.
+The trial's routed database then went through ``flow/eco/timing.tcl`` and
+``flow/backend/final.tcl`` in its own folder (6 threads), and the clock-pin report of section
+2.2 read its final database with its own extraction, which gave the S15 pin exactly sign-off's
+60.52 ps:
+
+.. list-table:: Trial revision after route, SS unless named (``eco_timing.rpt``, final report)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Setup WNS, ps
+     - TNS, ps
+   * - Routed, extracted
+     - -57.9
+     - -1,048.4
+   * - After 111 threshold swaps in four passes (final database)
+     - +0.6
+     - 0
+   * - Hold at FF, final database
+     - +0.1
+     -
+   * - Worst register clock pin at TT (``g_entry[32]...release_flag``)
+     - 57.5 ps
+     -
+
+So with the base cells sized, the routed revision meets setup with 111 swaps where S15 missed
+by 3.5 ps after 320, and the clock pin is back under the limit with the clock nets routed again.
+Hold at FF is left with 0.1 ps. These are the flow's own figures on a trial outside the build
+tree; no sign-off run read them, since its GDS, views and the sign-off run would not have ended
+before this stop. To make the trial the revision, the stage's settings become the trial's (clock
+nets routed again, 6 threads) and its files are installed as the stage's outputs, or the stage
+is run again with those settings.
 
 3. ECO Top
 ==========
@@ -194,9 +220,10 @@ macros passed in the S16 trial on the new ECO top database.
 6. What Failed or Went Unchecked
 ================================
 
-* The ECO route of S16 did not end within the session (section 2.3): the ECO setup miss
-  (-3.5 ps, S15) and the clock pin (60.5 ps at TT, S15) stay open, and neither the base sizing
-  nor the kept clock wires has a routed result.
+* The stage's own route (clock wires kept, 8 threads) did not end within the session. The
+  trial (clock nets routed again, 6 threads) met setup (+0.6 ps) and the clock pin (57.5 ps at
+  TT) by the flow's own reports, with hold at FF +0.1 ps, but no sign-off run read it; the
+  sign-off rows for the ECO slack and clock pin stay open on the S15 run.
 * The six moved base cells listed in ``signoff/ot_order_eco.toml`` come from the S16 stage's
   placement; no sign-off run has read that list yet.
 * The ECO top's new database was tried with ``--only macros,frozen`` on the S15 ECO partition

@@ -496,7 +496,7 @@ Area is the standard-cell area without taps and macros. The record column names 
      - closure_s15
    * - S16
      - ot_order ECO
-     - cone copy (215 cells added), new cells and then 120 base cells on the term's paths sized (6 base cells moved), placement estimate -9.9 ps; full reroute with the clock nets' base wires kept, at 8 threads: 3 to 4 markers from pass 13 on, not ended at pass 19 after about four and a half hours of routing; no final database
+     - cone copy (215 cells added), new cells and then 120 base cells on the term's paths sized (6 base cells moved), placement estimate -9.9 ps; full reroute with the clock nets' base wires kept, at 8 threads: 1 to 4 markers from pass 13 on, not ended after about five hours of routing; no final database
      - -9.9
      - -10.9
      - +8.6
@@ -506,11 +506,11 @@ Area is the standard-cell area without taps and macros. The record column names 
      - closure_s16
    * - S16
      - ot_order ECO (trial)
-     - as the S16 stage, with the clock nets routed again, at 6 threads outside the build tree: 1 marker from pass 15 on (M3 spacing to the VDD strap), not ended at pass 21; no final database
-     - -9.9
-     - -10.9
-     - +8.6
+     - as the S16 stage, with the clock nets routed again, at 6 threads outside the build tree: full reroute ended with no marker (4 h 58 min), 111 threshold swaps, fill and final database; clock pin 57.5 ps at TT by the flow's extraction; no GDS, views or sign-off
+     - +0.6
      - 0
-     - 1
+     - +0.1
+     - 0
+     - 0
      - n/a
      - closure_s16

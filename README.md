@@ -20,7 +20,11 @@ on one top input at the slow corner, open in `tb/pending`.
 In run S16 (runs/closure_s16.rst) the ECO stage also sizes the base cells on the new term's
 paths before its full reroute, which took the placement estimate from -75.2 ps to -9.9 ps, and
 keeps the clock nets' base wires. That route had not ended when the session's runs stopped (one
-to four router markers left), so S16 has no final database, and the S15 figures below stand. The
+to four router markers left). A trial copy of the stage outside the build tree, with the clock
+nets routed again at 6 threads, ended its route with no marker, and after 111 threshold swaps
+its final database meets setup at SS by 0.6 ps, holds the worst clock pin to 57.5 ps at TT and
+meets hold at FF by 0.1 ps, by the flow's own reports; no sign-off run read it. The sign-off
+figures below are still S15's. The
 ECO top's database is now read from the base top's DEF with the ECO partition's abstract, and
 keeps a frozen table from the base top; a trial of sign-off's macros and frozen checks on it
 passed. The cause of the flat timing miss was measured: the partitions' views give their register
@@ -101,7 +105,7 @@ with pytest, KLayout's Python module (`$PYTHON_EXE`), and the ASAP7 platform und
 | `make loop-slack` | The issue-select loop's slack after detailed route, on the final database and on the sign-off parasitics |
 | `make bench-order` | The ordering partition's own bench |
 | `make eco-rtl eco-bench eco-model eco-synth` | The ECO revision's patched RTL, bench, Murphi models and synthesis delta, in `build/eco` |
-| `make eco-layout-ot_order eco-layout-ot_top` | The ECO revision's layout stage on the base's routed database (8 threads; S15's full reroute took 3 h 7 min beside the top's runs, and S16's had not ended after about four and a half hours), and the ECO top's database, GDS and scan shift, in `build/eco` |
+| `make eco-layout-ot_order eco-layout-ot_top` | The ECO revision's layout stage on the base's routed database (8 threads; S15's full reroute took 3 h 7 min beside the top's runs, and S16's had not ended after about five hours), and the ECO top's database, GDS and scan shift, in `build/eco` |
 | `make signoff-eco-ot_order signoff-eco-ot_top` | The ECO revision's sign-off runs, which `make signoff` runs too |
 | `make own-checks-eco` | Flat timing and the layout check with the ECO ordering partition |
 | `make views RUN=NAME` | Builds both revisions' hand-off views into `build/handoff/REVISION/LEVEL`, with a manifest naming the run |
