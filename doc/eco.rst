@@ -504,9 +504,10 @@ The ECO is laid out by a scripted stage on the routed and repaired base database
    the base cells on paths through new cells below that margin are sized as well, with the rest
    of the base still held. New and resized cells are legalized with every other base cell
    locked; a resized base cell that no longer fits its place moves to the nearest free one, and
-   counts with the added cells against the limit of 250. Every signal net is then routed again.
-   The clock nets keep the base's wires, since the stage changes no clock cell and no clock
-   sink.
+   counts with the added cells against the limit of 250. Every net is then routed again, the
+   clock nets too, at 6 threads. No clock cell or clock sink changes. A setting keeps the clock
+   nets' base wires instead (``ECO_KEEP_CLOCK_WIRES``), but with it the S16 route stayed at one
+   to four markers for hours and did not end.
 4. ``flow/eco/timing.tcl`` extracts the routed database and swaps thresholds, pass by pass: every
    logic cell on a path below a setup margin of 15 ps at the slow corner takes the next lower
    threshold (RVT to LVT, LVT to SLVT). A swap keeps the cell's footprint, pins and wires, so no

@@ -449,8 +449,9 @@ The targets below rebuild the views. Each builds what its views need, the ECO da
        views`` writes.
    * - ``make final-views-LEVEL``, ``make gds-LEVEL``
      - The base level's LEF, Liberty and GDS
-   * - ``make eco-ot_order``, ``make eco-ot_top``
-     - The ECO partition's database and views, and the ECO top's GDS and scan shift
+   * - ``make eco-layout-ot_order``, ``make eco-layout-ot_top``
+     - The ECO partition's database, GDS, views and scan shift, and the ECO top's database, GDS
+       and scan shift
    * - ``make build/ot_top/views_handoff/final``, ``make build/eco/ot_top/views/final``
      - The top's Liberty views of each revision
 
@@ -459,9 +460,11 @@ corner, mode, size in bytes, sha256 and the run that made it, after notes on the
 views. Its script stops on a missing or empty file, on a folder that lacks a view at some corner
 or mode, and on SPEF files of one folder that differ.
 
-``make views`` has not yet run on a complete build. The top's Liberty session was run on the S11
-top database with the S12 partition views, and the manifest script on a folder of the S12
-partitions' and the S11 top's views.
+In run S17 the recipe commands of ``make views RUN=S17`` (as ``make -n`` lists them) were run on
+the S12 partitions, the S15 top and the S17 ECO partition: 61 files in the five folders, listed in
+the manifest. The base top's Liberty views were kept from their S15 session, since their stamp was
+unchanged, and the ECO top's were written in S17. ``make views`` itself, from an empty build
+folder, has not run.
 
 7. Revisions
 ============

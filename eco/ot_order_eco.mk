@@ -12,9 +12,11 @@ ECO_BASE        = $(BUILD_DIR)/ot_order
 # The specification allows 250 cells added or moved in all
 ECO_CELL_LIMIT := 250
 
-# Eight threads: the full reroute at four, beside the top's runs, took
-# over two and a half hours in S13 without ending
-ECO_THREADS    := 8
+# Six threads. The full reroute at four, beside the top's runs, took over
+# two and a half hours in S13 without ending. In S16 the route at six threads
+# (clock nets routed again) ended clean in 4 h 58 min, and the route at eight
+# threads with the clock wires kept had not ended after 5 h.
+ECO_THREADS    := 6
 ECO_OPENROAD    = openroad -threads $(ECO_THREADS) -no_init -no_splash -exit
 ECO_OPENROAD_PY = openroad -threads $(ECO_THREADS) -no_init -no_splash -exit -python
 
@@ -29,11 +31,13 @@ ECO_SWAP_MARGIN_PS  := 15
 # an untouched flop and after about 75 minutes at 4 threads.
 ECO_ORDER_REROUTE := full
 
-# The clock tree is frozen, and so are its wires: the full reroute keeps
-# every clock net's base wiring. In S15 the clock nets were routed again too,
-# and one register clock pin came out at 60.5 ps at TT against 57.8 ps in the
-# base, with its leaf net's length unchanged (124 um).
-ECO_KEEP_CLOCK_WIRES := 1
+# The clock tree's cells and sinks are frozen; its wires are routed again with
+# every other net (0). With 1 the full reroute keeps every clock net's base
+# wiring: in S16 that route stayed at 1 to 4 markers (M3 spacing to a VDD
+# strap beside a new net) for hours and did not end. With the clock nets
+# routed again, S15's worst register clock pin was 60.5 ps at TT (base
+# 57.8 ps, leaf net length unchanged) and S16's 57.5 ps.
+ECO_KEEP_CLOCK_WIRES := 0
 
 eco_env = FLOW_DIR=$(FLOW_DIR) DESIGN=ot_order BUILD=$(ECO_ORDER) SDC=constraints/ot_order_func.sdc \
           MAX_LAYER=$(MAX_LAYER_ot_order) THREADS=$(ECO_THREADS) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \
@@ -173,6 +177,15 @@ $(ECO_ORDER)/scan_shift/pass: $(ECO_ORDER)/stamps/scan_shift
 	@tail -n 1 $(ECO_ORDER)/logs/scan_shift.log
 	@touch $@
 
+# Picture of the final layout, with added, moved and resized cells apart from
+# the base's
+$(ECO_ORDER)/picture/reports/placed.png: $(ECO_ORDER)/final.odb $(ECO_ORDER)/base.odb \
+                                         $(ECO_FLOW)/boxes.py $(FLOW_DIR)/common/picture.py
+	@echo "eco picture ot_order"
+	@$(call eco_run,boxes,BUILD=$(ECO_ORDER) OUT=$(ECO_ORDER)/picture $(ECO_OPENROAD_PY) $(ECO_FLOW)/boxes.py)
+	@$(call eco_run,picture,BUILD=$(ECO_ORDER)/picture DESIGN=ot_order $(PYTHON_EXE) $(FLOW_DIR)/common/picture.py)
+	@tail -n 1 $(ECO_ORDER)/logs/picture.log
+
 # Design file of the revision's sign-off: patched RTL and bench, with the
 # ECO run added to the base's runs
 $(ECO_ORDER)/design.json: $(ECO_ORDER)/stamps/design
@@ -187,7 +200,9 @@ $(ECO_ORDER)/design.json: $(ECO_ORDER)/stamps/design
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: eco-layout-ot_order signoff-eco-ot_order
+.PHONY: eco-layout-ot_order eco-picture-ot_order signoff-eco-ot_order
+
+eco-picture-ot_order: $(ECO_ORDER)/picture/reports/placed.png
 
 eco-layout-ot_order: $(ECO_ORDER)/final.gds $(ECO_ORDER)/views/final $(ECO_ORDER)/scan_shift/pass \
                      $(ECO_ORDER)/design.json
@@ -197,3 +212,35 @@ signoff-eco-ot_order: eco-layout-ot_order
 	@rm -f build/signoff/ot_order_eco.rc
 	@$(SIGNOFF) run signoff/ot_order_eco.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/ot_order_eco; \
 	echo $$? > build/signoff/ot_order_eco.rc
+
+# ---------------------------------------------------------------------------
+# Issue-select loop of the revision
+# ---------------------------------------------------------------------------
+
+# As make loop-slack, on the final database and on the parasitics that the
+# revision's sign-off run leaves
+ECO_LOOP_DIR        := $(ECO_ORDER)/loop
+ECO_LOOP_PARASITICS := build/signoff/ot_order_eco/parasitics
+ECO_LOOP_INPUT      := scripts/loop_slack.tcl $(FLOW_DIR)/partition/ot_order_paths.tcl constraints/common.sdc \
+                       constraints/ot_order_func.sdc constraints/ot_order_shift.sdc constraints/ot_order_ports.sdc
+
+eco_loop_slack = mkdir -p $(ECO_LOOP_DIR) && rm -f $@ && \
+    FLOW_DIR=$(FLOW_DIR) NETLIST=$(3) SPEF=$(4) CHECK=$(word 1,$(subst _, ,$(2))) \
+    CORNER=$(word 2,$(subst _, ,$(2))) OUT=$(ECO_LOOP_DIR)/$(1)_$(2).rpt \
+    sta -no_init -no_splash -exit scripts/loop_slack.tcl > $(ECO_LOOP_DIR)/$(1)_$(2).log 2>&1; \
+    tail -n 6 $(ECO_LOOP_DIR)/$(1)_$(2).log; \
+    tail -n 1 $(ECO_LOOP_DIR)/$(1)_$(2).log | grep -q ' PASS$$' && touch $@
+
+.PHONY: loop-slack-eco
+
+loop-slack-eco: $(addprefix $(ECO_LOOP_DIR)/,final_setup_slow.pass final_hold_fast.pass \
+                    signoff_setup_slow.pass signoff_hold_fast.pass)
+
+$(ECO_LOOP_DIR)/final_%.pass: $(ECO_ORDER)/final.v $(ECO_ORDER)/final.spef $(ECO_LOOP_INPUT)
+	@$(call eco_loop_slack,final,$*,$(word 1,$^),$(word 2,$^))
+
+$(ECO_LOOP_DIR)/signoff_setup_slow.pass: $(ECO_ORDER)/final.v $(ECO_LOOP_PARASITICS)/SS.spef $(ECO_LOOP_INPUT)
+	@$(call eco_loop_slack,signoff,setup_slow,$(word 1,$^),$(word 2,$^))
+
+$(ECO_LOOP_DIR)/signoff_hold_fast.pass: $(ECO_ORDER)/final.v $(ECO_LOOP_PARASITICS)/FF.spef $(ECO_LOOP_INPUT)
+	@$(call eco_loop_slack,signoff,hold_fast,$(word 1,$^),$(word 2,$^))
