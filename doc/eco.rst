@@ -592,8 +592,12 @@ moved six of them. The stage's full reroute, with the clock wires kept, had not 
 session's runs stopped, with one to four markers left at an M3 spacing to the VDD strap. A trial
 copy with the clock nets routed again (6 threads, outside the build tree) ended with no marker;
 its routed slack of -57.9 ps became +0.6 ps after 111 threshold swaps, with hold at FF +0.1 ps
-and the worst clock pin at 57.5 ps at TT, by the flow's own reports. No sign-off run has read
-it, so the S15 sign-off miss stands.
+and the worst clock pin at 57.5 ps at TT, by the flow's own reports.
+
+Run S17 (runs/closure_s17.rst, section 2) made that trial the stage's output, with the stage's
+settings changed to the trial's. The revision is SIGNOFF PASS: setup +0.6 ps at SS, hold
++0.1 ps at FF, and the worst clock pin 57.5 ps at TT, with 215 cells added and 6 moved. Hold at
+FF has no margin left, on a scan input inside the PWT.
 
 7.3 Sign-off Configuration
 --------------------------

@@ -515,6 +515,14 @@ budgets are given in the table below.
 Flat timing of the routed hierarchy checks both minimum budgets against the top's launching and
 capturing registers.
 
+The top's own timing counts its port budgets from the mean of the top's registers, and flat
+timing from the mean of every register, the partitions' included. At SS the partitions' registers
+come later than the top's (19.5 ps on the mean in run S15), so an input path of the top needs
+that much more setup slack than the top's own timing shows. The top's last repair step keeps
+25 ps on its input paths: hold buffers on an input path below that margin take the next lower
+threshold, as long as every path through them keeps the hold margin of 15 ps. The partitions'
+late arrival itself is the clock trees' error (section 7.3) and is not removed by this step.
+
 12. Power
 =========
 

@@ -66,7 +66,7 @@ ot_top,hold_slack_ns,0.008331
 ot_top,max_delays_ns,21.25
 ot_top,period_ns,1.25
 ot_top,power_mw,73.0089
-ot_top,setup_slack_ns,0.010491
+ot_top,setup_slack_ns,0.016659
 ot_top,synth_cells,8401
 ot_top,timed_endpoints,13706
 ot_top,wire_length_um,322527
@@ -85,7 +85,7 @@ ot_top-eco,hold_slack_ns,0.008331
 ot_top-eco,max_delays_ns,21.25
 ot_top-eco,period_ns,1.25
 ot_top-eco,power_mw,73.0683
-ot_top-eco,setup_slack_ns,0.010491
+ot_top-eco,setup_slack_ns,0.016659
 ot_top-eco,synth_cells,8401
 ot_top-eco,timed_endpoints,13706
 ot_top-eco,wire_length_um,322527

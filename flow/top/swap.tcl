@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# swap.tcl    Top: lower thresholds on drivers still over the slew limit
+# swap.tcl    Top: threshold swaps for slew and input paths
 # ---------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/backend/setup.tcl
@@ -102,12 +102,77 @@ for {set pass 1} {$pass <= 2 && [llength $pins]} {incr pass} {
 }
 
 # ---------------------------------------------------------------------------
+# Input paths
+# ---------------------------------------------------------------------------
+
+# Flat timing counts the port budgets from the mean clock arrival over every
+# register, and at SS the partitions' registers come after the top's (by
+# 19.5 ps on the mean in S15), so an input path that the top meets by less
+# than that misses there. In S15 upd_attr[2] to u_decode.drop_update met by
+# 10.5 ps here and missed flat by 8.3 ps, through nine hold buffers with
+# 64.9 ps of hold left at FF. Hold buffers on input paths below the margin
+# take the next lower threshold while every path through them keeps the
+# hold margin.
+set input_margin 25.0
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+
+proc input_path_buffers {margin} {
+    set buffers {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $margin] {
+        set start [get_property $path startpoint]
+        if {![llength [get_ports -quiet [get_full_name $start]]]} continue
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            if {[string match hold* [get_full_name $cell]]} {
+                lappend buffers [get_full_name $cell]
+            }
+        }
+    }
+    return [lsort -unique $buffers]
+}
+
+proc hold_through {cell} {
+    set worst Inf
+    foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == output"] {
+        set worst [expr {min($worst, [sta::time_sta_ui [get_property $pin slack_min]])}]
+    }
+    return $worst
+}
+
+set input_swaps {}
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set changed 0
+    foreach name [input_path_buffers $input_margin] {
+        set master [get_property [get_cells $name] ref_name]
+        set next [lower_threshold $master]
+        if {$next eq ""} continue
+        replace_cell $name $next
+        if {[hold_through $name] < $hold_margin} {
+            replace_cell $name $master
+            continue
+        }
+        lappend input_swaps $name
+        lappend swapped $name
+        incr changed
+        puts $summary "input pass $pass: $name to $next"
+    }
+    lassign [figures "input $pass"] setup hold pins
+    if {!$changed} break
+}
+puts $summary [format "%-20s %d" input_swaps [llength $input_swaps]]
+
+# ---------------------------------------------------------------------------
 # Result
 # ---------------------------------------------------------------------------
 
 lassign [figures output] setup_out hold_out pins_out
 set kept input
-if {[llength $swapped] && [llength $pins_out] < [llength $pins_in]
+set fewer_pins  [expr {[llength $pins_out] < [llength $pins_in]}]
+set input_gain  [expr {[llength $input_swaps] && [llength $pins_out] <= [llength $pins_in]}]
+if {($fewer_pins || $input_gain)
     && $setup_out >= min(0.0, $setup_in) && $hold_out >= min(0.0, $hold_in)} {
     set kept output
 }
