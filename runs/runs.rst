@@ -514,3 +514,33 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 0
      - n/a
      - closure_s16
+   * - S17
+     - ot_order ECO
+     - the S16 trial's route, swaps and final database installed as the stage's outputs at its new settings (clock nets routed again, 6 threads); GDS, views, scan shift; SIGNOFF PASS (221 of 250 cells, clock pin 57.5 ps at TT)
+     - +0.6
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 3,314.9
+     - closure_s17
+   * - S17
+     - ot_top
+     - repair rounds and slew step taken from their last runs; swap step with the new input-path swaps (10 hold buffers to LVT); final, GDS, views, scan shift; SIGNOFF PASS; flat timing passes in both modes at every corner, base and ECO
+     - +16.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 2,564.6
+     - closure_s17
+   * - S17
+     - ot_top ECO
+     - base top's DEF with the ECO abstract, merged GDS, scan shift; SIGNOFF PASS on the S15 top and again on the S17 top
+     - +16.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 2,564.6
+     - closure_s17
