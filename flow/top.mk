@@ -49,15 +49,29 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_BOX_RTL) $(TOP_SCRIPTS)/synth.tcl flow/
 # on whatever views there are (placement views serve until routed ones exist).
 TOP_PARTITIONS ?= build/ot_bank/views/final build/ot_order/views/final
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_COMMON) $(TOP_PARTITIONS)
+# A stage is redone when its inputs' content changes. The view markers are
+# empty files, so the views themselves (in TOP_COMMON, expanded when the
+# recipe runs) stand for them in the stamp.
+$(TOP_BUILD)/stamps/floorplan: $(TOP_NETLIST) $(TOP_PARTITIONS) FORCE
+	@$(STAMP) $@ $(TOP_NETLIST) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/stamps/pdn: $(TOP_BUILD)/floorplan.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SCRIPTS)/pdn.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/stamps/placed: $(TOP_BUILD)/pdn.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/legalize.tcl $(TOP_COMMON)
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/stamps/floorplan
 	mkdir -p $(TOP_BUILD)/logs
 	$(call top_run,floorplan)
 
-$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/floorplan.odb $(TOP_SCRIPTS)/pdn.tcl $(TOP_COMMON)
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/stamps/pdn
 	$(call top_run,pdn)
 
-$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/pdn.odb $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/legalize.tcl $(TOP_COMMON)
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/stamps/placed
 	$(call top_run,place)
+
+.SECONDARY: $(addprefix $(TOP_BUILD)/stamps/,floorplan pdn placed)
 
 # Placed timing at the slow corner for setup and the fast corner for hold,
 # each in a session of its own with that corner's partition views

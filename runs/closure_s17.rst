@@ -299,5 +299,71 @@ one corner a session on its revision's partition views. The manifest script wrot
      - 11
      - S17 top, ECO partition's views and GDS
 
-``make views`` itself did not run, since make would have rebuilt the top's floorplan (section
+``make views`` itself did not run, since make could then have rebuilt the top's floorplan (section
 7); the recipe's commands are the same.
+
+6. Verdicts and Release Runs
+============================
+
+Each level has a sign-off run of its own, and each was also run with ``--release`` (the release
+bars, with nothing open) on the same databases, each with its own output folder
+(``build/signoff/release_NAME``). The verdicts are given below.
+
+.. list-table:: Sign-off verdicts, S17
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Level
+     - Database
+     - Sign-off run
+     - Release run (S17)
+   * - ``ot_bank``
+     - S12
+     - SIGNOFF PASS (S12)
+     - SIGNOFF PASS, 29 passed
+   * - ``ot_order``
+     - S12
+     - SIGNOFF PASS (S12)
+     - SIGNOFF PASS, 28 passed
+   * - ``ot_top``
+     - S17
+     - SIGNOFF PASS (S17), 29 passed
+     - SIGNOFF PASS, 30 passed
+   * - ``ot_order-eco``
+     - S16 route, S17 outputs
+     - SIGNOFF PASS (S17), 28 passed
+     - SIGNOFF PASS, 29 passed
+   * - ``ot_top-eco``
+     - S17
+     - SIGNOFF PASS (S17), 30 passed
+     - RELEASE_TOP_ECO
+
+``tb/pending`` is empty. Sign-off's figures of both tops and of the ECO partition were written to
+``runs/signoff.csv`` (``--record``).
+
+7. What Failed or Went Unchecked
+================================
+
+* No level was built and judged by one ``make signoff`` from a clean checkout. The partitions
+  are S12's, the ECO partition's route is S16's, and the top's repair rounds and slew step were
+  taken from their last runs (S14 and S15) by their stamps. Release 1.0 was therefore not made,
+  and no tag was set.
+* The ECO stage did not run in the build tree at its new settings. Its outputs are the S16 trial's,
+  made by the committed scripts at those settings in a folder of their own (section 2.1).
+* Hold at FF on the ECO partition is met by 0.127 ps, and flat timing of the ECO revision meets
+  it by 0.1 ps, on a scan input inside the PWT.
+* The partitions' registers are still clocked later than the top's at SS (section 4 of the S16
+  record). The swap step gives the top's input paths the margin that this costs, and does not
+  remove the cause. The views' register mean at the pin's transition and a rebuilt top tree were
+  not run.
+* Item 1 of the closure (the SRAM clock arrival in the banks) was not worked on.
+* The top's floorplan, grid and placement rules were dated, not stamped, and depended on the
+  partitions' view markers, so a real run redid them whenever those markers were touched, as
+  happened in S15. ``make -n`` cannot show this, since it takes each stamp's recipe as a change.
+  The top's later stages, the ECO top and the views of this run were therefore run as the recipe
+  commands that ``make -n`` lists, from the repair onwards; their stamps, recomputed afterwards
+  into a scratch folder, equal the build's. At the end of S17 those three rules got stamps like
+  every other stage (``flow/top.mk``). With the stamps written for the present databases, a real
+  ``make build/ot_top/route.odb`` and ``make`` of the top's GDS, views and scan shift ran no stage.
+* ``scripts/compare_traces.sh`` gives a false match on a tree older than ed8b46f (runs/
+  rtl_changes.rst, section 6). Its results there were discarded.
