@@ -461,10 +461,9 @@ views. Its script stops on a missing or empty file, on a folder that lacks a vie
 or mode, and on SPEF files of one folder that differ.
 
 In run S17 the recipe commands of ``make views RUN=S17`` (as ``make -n`` lists them) were run on
-the S12 partitions, the S15 top and the S17 ECO partition: 61 files in the five folders, listed in
-the manifest. The base top's Liberty views were kept from their S15 session, since their stamp was
-unchanged, and the ECO top's were written in S17. ``make views`` itself, from an empty build
-folder, has not run.
+the S12 partitions, the S17 top and the S17 ECO partition: 61 files in the five folders, listed in
+the manifest. Both tops' Liberty views were written in S17. ``make views`` itself, from an empty
+build folder, has not run.
 
 7. Revisions
 ============

@@ -230,5 +230,5 @@ macros passed in the S16 trial on the new ECO top database.
   only; no full ECO top run was made.
 * Flat timing slow stays at -8.3 ps (S15); its cause was measured (section 4), and the fix
   needs the top's tree rebuilt.
-* Item 1 of the closure (SRAM clock arrival in the banks), the one-run ``make signoff`` from a
+* The SRAM clock arrival in the banks, the one-run ``make signoff`` from a
   clean checkout, the ECO views and the release were not run.

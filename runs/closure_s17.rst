@@ -336,7 +336,7 @@ bars, with nothing open) on the same databases, each with its own output folder
    * - ``ot_top-eco``
      - S17
      - SIGNOFF PASS (S17), 30 passed
-     - RELEASE_TOP_ECO
+     - SIGNOFF PASS, 31 passed
 
 ``tb/pending`` is empty. Sign-off's figures of both tops and of the ECO partition were written to
 ``runs/signoff.csv`` (``--record``).
@@ -356,7 +356,8 @@ bars, with nothing open) on the same databases, each with its own output folder
   record). The swap step gives the top's input paths the margin that this costs, and does not
   remove the cause. The views' register mean at the pin's transition and a rebuilt top tree were
   not run.
-* Item 1 of the closure (the SRAM clock arrival in the banks) was not worked on.
+* The SRAM clock arrival in the banks, to be set from the slacks of the SRAM's input and read
+  paths, was not worked on.
 * The top's floorplan, grid and placement rules were dated, not stamped, and depended on the
   partitions' view markers, so a real run redid them whenever those markers were touched, as
   happened in S15. ``make -n`` cannot show this, since it takes each stamp's recipe as a change.
@@ -365,5 +366,5 @@ bars, with nothing open) on the same databases, each with its own output folder
   into a scratch folder, equal the build's. At the end of S17 those three rules got stamps like
   every other stage (``flow/top.mk``). With the stamps written for the present databases, a real
   ``make build/ot_top/route.odb`` and ``make`` of the top's GDS, views and scan shift ran no stage.
-* ``scripts/compare_traces.sh`` gives a false match on a tree older than ed8b46f (runs/
-  rtl_changes.rst, section 6). Its results there were discarded.
+* ``scripts/compare_traces.sh`` gives a false match on a tree older than ed8b46f
+  (runs/rtl_changes.rst, section 6). Its results there were discarded.

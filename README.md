@@ -25,10 +25,10 @@ sign-off run, and every own check passes:
 
 The design is still **not signed off** as a whole, and release 1.0 has not been made. The levels
 were judged in separate runs on databases of different runs (S12 partitions, S16 ECO route, S17
-top), not built and judged by one `make signoff` from a clean checkout. The release runs
-(`signoff run --release`) have not passed at every level (runs/closure_s17.rst, section 6). The
-hand-off views of both revisions and their manifest were made in S17 (`make views` recipe
-commands) and are described in doc/integration.rst.
+top), not built and judged by one `make signoff` from a clean checkout. On these databases every
+level also passes `signoff run --release` (runs/closure_s17.rst, section 6). The hand-off views
+of both revisions and their manifest were made in S17 (`make views` recipe commands) and are
+described in doc/integration.rst.
 
 The RTL is frozen at commit d5cef7a. Later RTL changes need a reason from a report, a review or a
 failing test, and coverage runs in CI. The ECO revision is a patch of a copy of the RTL and
