@@ -30,7 +30,8 @@ the scan shift::
     PASS scan_shift ot_order: 4 chains, 4249 flops, each shifted 200 bits through with its inversions
 
 The stage was not run again in the build tree at the new settings; that would take about five
-hours of routing.
+hours of routing. At the end of S17 a real ``make eco-layout-ot_order eco-layout-ot_top`` ran no
+stage, so the installed outputs stand under the committed settings' stamps.
 
 2.2 Sign-off
 ------------
