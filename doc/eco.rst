@@ -502,9 +502,12 @@ The ECO is laid out by a scripted stage on the routed and repaired base database
 3. The edits are replayed on the base database. New nets are buffered for slew, and new cells
    sized for setup to a margin of 60 ps on placement parasitics, with every base cell held. Then
    the base cells on paths through new cells below that margin are sized as well, with the rest
-   of the base still held. New and resized cells are legalized with every other base cell
-   locked; a resized base cell that no longer fits its place moves to the nearest free one, and
-   counts with the added cells against the limit of 250. Every net is then routed again, the
+   of the base still held. Each new cell starts at the mean of its loads, or of its drivers,
+   and then goes to the nearest bin of 2.16 um (eight rows) whose signal pins and cell area
+   stay, with the cell, within the 95th percentile of the base's bins (``patch.py``; the
+   caps and every move are in ``reports/eco_patch.rpt``). New and resized cells are legalized
+   with every other base cell locked; a resized base cell that legalization moves counts with
+   the added cells against the limit of 250. Every net is then routed again, the
    clock nets too, at 6 threads. No clock cell or clock sink changes. A setting keeps the clock
    nets' base wires instead (``ECO_KEEP_CLOCK_WIRES``), but with it the S16 route stayed at one
    to four markers for hours and did not end.
@@ -598,6 +601,18 @@ Run S17 (runs/closure_s17.rst, section 2) made that trial the stage's output, wi
 settings changed to the trial's. The revision is SIGNOFF PASS: setup +0.6 ps at SS, hold
 +0.1 ps at FF, and the worst clock pin 57.5 ps at TT, with 215 cells added and 6 moved. Hold at
 FF has no margin left, on a scan input inside the PWT.
+
+Up to run S17 the new cells were legalized at the means of their loads. Since the new terms
+share their select and entry nets, those means lie close together, and legalization packed the
+cells into one region: a 4 um square of the S17 revision holds 91% cell area and 388 signal
+pins, where the base has 59% and 223. The full reroute spent 4 h 58 min there, most of it in
+passes that ran on one or two cores, while the base's own full reroute of the same partition
+takes 34 min. Run S18 (runs/closure_s18.rst) spreads the cells by the bin caps of section 7.1
+(75 signal pins and 71% cell area in a 2.16 um bin on this base): 187 of the 206 copied cells
+moved, by 3.8 um on average and at most 8.4 um. The route then took 1 h 36 min (markers 9,196,
+1,892, 1,269, 13, 4, 4, 0), beside the clean build's partitions. The revision is SIGNOFF PASS
+again: setup +1.2 ps at SS, hold +3.0 ps at SS and +3.9 ps at FF, the worst clock pin 58.5 ps
+at TT, with 219 cells added and 7 moved.
 
 7.3 Sign-off Configuration
 --------------------------

@@ -462,8 +462,10 @@ or mode, and on SPEF files of one folder that differ.
 
 In run S17 the recipe commands of ``make views RUN=S17`` (as ``make -n`` lists them) were run on
 the S12 partitions, the S17 top and the S17 ECO partition: 61 files in the five folders, listed in
-the manifest. Both tops' Liberty views were written in S17. ``make views`` itself, from an empty
-build folder, has not run.
+the manifest. Both tops' Liberty views were written in S17. In run S18 ``make views RUN=S18``
+itself ran on the S12 partitions, the S17 top and the S18 ECO partition; only the ECO top's
+Liberty views were written again, and the manifest lists 61 files. ``make views`` from an empty
+build folder has not run.
 
 7. Revisions
 ============

@@ -15,7 +15,10 @@ ECO_CELL_LIMIT := 250
 # Six threads. The full reroute at four, beside the top's runs, took over
 # two and a half hours in S13 without ending. In S16 the route at six threads
 # (clock nets routed again) ended clean in 4 h 58 min, and the route at eight
-# threads with the clock wires kept had not ended after 5 h.
+# threads with the clock wires kept had not ended after 5 h; both worked for
+# hours on the region where legalization had packed the new cells. With the
+# new cells spread by flow/eco/patch.py, the S18 route at six threads ended
+# clean in 1 h 36 min.
 ECO_THREADS    := 6
 ECO_OPENROAD    = openroad -threads $(ECO_THREADS) -no_init -no_splash -exit
 ECO_OPENROAD_PY = openroad -threads $(ECO_THREADS) -no_init -no_splash -exit -python

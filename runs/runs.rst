@@ -544,3 +544,43 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 0
      - 2,564.6
      - closure_s17
+   * - S18
+     - ot_order ECO
+     - new cells spread by local density before legalization (95th percentile of the base's 2.16 um bins); full reroute ended with no marker in 1 h 36 min (S16: 4 h 58 min); threshold swaps; GDS, views, scan shift; SIGNOFF PASS (226 of 250 cells, clock pin 58.5 ps at TT)
+     - +1.2
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 3,315.6
+     - closure_s18
+   * - S18
+     - ot_top ECO
+     - base top's DEF (S17) with the S18 ECO abstract, merged GDS, scan shift; SIGNOFF PASS; flat timing of the ECO top passes in both modes at every corner
+     - +16.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 2,564.6
+     - closure_s18
+   * - S18
+     - ot_bank, ot_order (clean build)
+     - from an empty build folder on a clean clone of 3dcf7e0: final DEF and netlist equal to the S12 partitions' (sha256); no sign-off run yet
+     - as S12
+     - 0
+     - as S12
+     - 0
+     - 0
+     - as S12
+     - closure_s18
+   * - S18
+     - ot_top (clean build)
+     - clock tree differs from the build tree's in 15 cells' orientation (``optimize_mirroring``), so the global route differs (-49.7 ps setup, -6.8 ps hold at FF); detailed route with no marker in 47 min; figures extracted before the first repair round; repair not ended in S18
+     - +6.4
+     - 0
+     - -3.4 (fast)
+     - 0
+     - 0
+     - not read
+     - closure_s18

@@ -39,19 +39,19 @@ ot_order-eco,bench_passed_snoops,11
 ot_order-eco,bench_snoop_latency_cycles,9
 ot_order-eco,bench_throughput_pct,112
 ot_order-eco,bench_wb_per_100_cycles,17
-ot_order-eco,cell_area_um2,3314.85
+ot_order-eco,cell_area_um2,3315.59
 ot_order-eco,core_area_um2,6417.45
 ot_order-eco,die_area_um2,6768.18
-ot_order-eco,eco_cells,221
+ot_order-eco,eco_cells,226
 ot_order-eco,excepted_endpoints,0
 ot_order-eco,exceptions,2
-ot_order-eco,hold_slack_ns,0.000127
+ot_order-eco,hold_slack_ns,0.002995
 ot_order-eco,period_ns,1.25
-ot_order-eco,power_mw,3.8465
-ot_order-eco,setup_slack_ns,0.000644
+ot_order-eco,power_mw,3.85334
+ot_order-eco,setup_slack_ns,0.001168
 ot_order-eco,synth_cells,20035
 ot_order-eco,timed_endpoints,17442
-ot_order-eco,wire_length_um,157607
+ot_order-eco,wire_length_um,158221
 ot_top,bench_blocked_latency_cycles,5
 ot_top,bench_cycles,12000
 ot_top,bench_snoop_latency_cycles,9
@@ -84,7 +84,7 @@ ot_top-eco,exceptions,9
 ot_top-eco,hold_slack_ns,0.008331
 ot_top-eco,max_delays_ns,21.25
 ot_top-eco,period_ns,1.25
-ot_top-eco,power_mw,73.0683
+ot_top-eco,power_mw,73.0752
 ot_top-eco,setup_slack_ns,0.016659
 ot_top-eco,synth_cells,8401
 ot_top-eco,timed_endpoints,13706

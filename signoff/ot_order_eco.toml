@@ -68,15 +68,15 @@ plusargs = ["+test=random +seed=1", "+test=notices +seed=2", "+test=resets +seed
 
 # The base's routed and repaired database, before fill. The ECO adds its
 # cells beside the base's and it adds no flop. Base cells on the term's
-# paths are sized or take a lower threshold; the six listed under except
-# no longer fit their places once sized and were legalized to the nearest
-# free ones (the ECO stage's cell report lists them, run S16). They count
-# against the 250-cell limit with the added cells.
+# paths are sized or take a lower threshold ahead of legalization, which
+# locks every other base cell; legalization moved the seven listed under
+# except to nearby free places (the ECO stage's cell report lists them, run
+# S18). They count against the 250-cell limit with the added cells.
 [frozen]
 start  = "build/ot_order/eco.odb"
 keep   = ["pins", "outline", "clock_tree", "placement"]
-except = ["u_lookup/_457_", "u_lookup/_462_", "u_cq/place1013", "u_cq/place1014", "u_response/_0756_", "u_response/place1004"]
-reason = "base cells on the paths through the new term, sized up by the ECO stage's timing repair; each larger cell was moved to the nearest free place by legalization with every other base cell locked"
+except = ["u_lookup/_468_", "place1131", "u_response/place990", "u_response/_0756_", "u_response/place1004", "u_response/rebuffer2603", "u_response/rebuffer2604"]
+reason = "base cells on the paths through the new term, resized or given a lower threshold by the ECO stage's timing repair; legalization, with every other base cell locked, moved each to a nearby free place"
 
 # ---------------------------------------------------------------------------
 # ECO size
