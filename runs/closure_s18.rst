@@ -256,10 +256,16 @@ to the last figure, but the global route is not:
 twice at 1 thread and twice at 12 threads, both on the build tree's clock-tree database and on
 that database with every cell set back to its row's orientation. So the step repeats in a
 fresh process, and the difference arises inside the clock-tree stage's own process, after its
-multithreaded steps. The cause was not traced further. One fix that would remove it, not yet
-run, is to write the database before the mirroring and mirror in a process of its own, or to
-leave the mirroring out at the top (it shortens the top's wires by 0.8%). Either changes
-``flow/backend/cts.tcl``, and with it every level's clock-tree stamp.
+multithreaded steps. A likely cause, read but not proved: in OpenROAD's source
+(``src/dpl/include/dpl/OptMirror.h``, in a public copy that need not be the installed build),
+the mirroring keeps its net boxes in an ``unordered_map`` keyed by ``dbNet`` pointers, so the
+order in which it takes candidates can follow the nets' addresses, which a process's earlier
+allocations decide. OpenROAD's pull request 10573, "dpl: make optimize_mirroring deterministic",
+was merged in June 2026; whether the installed build holds it was not checked. One fix, not yet
+run, is to write the database before the mirroring and mirror in a process of its own, which
+repeated in the four runs above; another is to leave the mirroring out at the top (it shortens
+the top's wires by 0.8%). Either changes ``flow/backend/cts.tcl``, and with it every level's
+clock-tree stamp, so it was not made while the clean build ran.
 
 Since the clean build's top differs from the signed-off top from its global route on, the
 clean run's top verdict will be its own. Its detailed route ended with no marker, antenna
@@ -299,6 +305,13 @@ When this record was written the clean top was in its first repair round.
    * - ``ot_top`` (ECO)
      - SIGNOFF PASS, 30 passed (``--record``): setup +16.659 ps, hold +8.331 ps, as the base
        top's, with the S18 ECO partition's abstract, views and GDS
+   * - ``ot_order-eco``, release run
+     - SIGNOFF PASS, 29 passed (``--release -j 4``, ``build/signoff/release_ot_order_eco``)
+   * - ``ot_top-eco``, release run
+     - SIGNOFF PASS, 31 passed (``--release -j 4``, ``build/signoff/release_ot_top_eco``)
+
+The base levels' release runs were not repeated in S18; their databases are those of S17's
+release runs.
 
 6. What Failed or Went Unchecked
 ================================
@@ -312,6 +325,5 @@ When this record was written the clean top was in its first repair round.
   densities in section 2, and only the 95th was routed. Whether the 99th would also have routed
   fast was not tried.
 * The ECO revision's clock pin at TT is 58.5 ps against 60 ps. Its net was not read.
-* The release runs (``--release``) were not run again on the S18 ECO databases.
 * The ECO top's sign-off reads the base top of S17; the clean build's top (section 4) has no
   ECO top yet.

@@ -31,9 +31,9 @@ partition), not built and judged by one `make signoff` from a clean checkout. Th
 started in S18 from a clean clone, and its partitions and the top's stages up to the detailed
 route ran; it continues in a later session from its stage stamps. Its top differs from the
 signed-off top from the clock-tree stage on, since that stage does not repeat from equal inputs
-(runs/closure_s18.rst, section 4). On the S17 databases every level also passed
-`signoff run --release` (runs/closure_s17.rst, section 6); the release runs were not repeated on
-the S18 ECO databases. The hand-off views of both revisions and their manifest were made in S17
+(runs/closure_s18.rst, section 4). Every level also passes `signoff run --release` on the
+present databases: the base levels in S17 (runs/closure_s17.rst, section 6) and the ECO levels
+in S18. The hand-off views of both revisions and their manifest were made in S17
 and again in S18 (`make views RUN=S18`, with the S18 ECO partition) and are described in
 doc/integration.rst.
 
