@@ -15,7 +15,9 @@ Run S18 has two parts.
   ``ot_order`` and ``ot_top``, ``make -j3``). This is the first part of the clean
   ``make signoff`` run. The session ends before the top's repair does, so the run continues
   in a later session from its stage stamps. The sign-off runs of the base levels were not
-  started from this build in S18.
+  started from this build in S18. The clone stays at 3dcf7e0 while it runs; before the run
+  goes on, the clone moves to the commit with the ECO spreading, whose changes touch no input
+  of a base stage (the base stamps show it).
 
 Thread counts are the pinned ones: ``ot_bank`` 6, ``ot_order`` 8, ``ot_top`` 12, ECO stage 6.
 The ECO stage ran beside the clean build's partitions, with 20 threads on 15 cores, so its
