@@ -291,7 +291,27 @@ Extracted, before the first repair round (``eco_round1_before_timing.rpt``):
      - 504.2 / 542.1 / 573.0 ps
      - 484.9 / 542.2 / 573.4 ps
 
-When this record was written the clean top was in its first repair round.
+The first repair round (``flow/top/eco.tcl``) started at about 10:05 UTC. Its reroute
+converges more slowly than the build tree's first round did in S14:
+
+.. list-table:: Router markers of the top's first repair round, by pass (``logs/eco_round1.log``)
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Build
+     - Markers after each pass
+   * - Build tree, S14
+     - 13,417, 1,997, 1,338, 497, 429, 258, 249, 190, 154, 85, 10, 10, ...
+   * - Clean build, S18
+     - 14,819, 2,770, 1,768, 1,115, 1,025, 953, 855, 836, 781, 742, 468, 416, 272, 209 (at
+       12:08 UTC, about 10 minutes a pass, beside the other runs); not ended
+
+Of the 468 markers of the tenth pass (``reports/eco_round1_drc.rpt-10.rpt``), 457 lie in the
+top's south-west corner, within 20 um of the west edge and 40 um of the south edge, and the net
+named most often is the clock net ``clknet_0_u_decode.u_upd_port.main_clk`` (33), then VSS (30).
+That is the update port's corner, where the round's buffers for the input paths go. The round
+was still routing when the session's runs ended, so it is lost and runs again when the build
+goes on. Where the round put its buffers, and how dense that corner became, was not read.
 
 5. Verdicts
 ===========
@@ -319,7 +339,8 @@ release runs.
 ================================
 
 * The clean ``make signoff`` has not ended. Its partitions and the top's stages up to the
-  detailed route ran in S18, and its first repair round had started. The top's repair, the ECO stage on the clean build, and all
+  detailed route ran in S18. Its first repair round converged slowly, on markers in the update
+  port's corner, and had not ended when the runs stopped (section 4). The top's repair, the ECO stage on the clean build, and all
   sign-off runs of that build are left to a later session.
 * The top's clock-tree stage does not repeat from equal inputs (section 4). The cause was not
   traced, and the fix was not run.

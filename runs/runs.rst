@@ -576,7 +576,7 @@ Area is the standard-cell area without taps and macros. The record column names 
      - closure_s18
    * - S18
      - ot_top (clean build)
-     - clock tree differs from the build tree's in 15 cells' orientation (``optimize_mirroring``), so the global route differs (-49.7 ps setup, -6.8 ps hold at FF); detailed route with no marker in 47 min; figures extracted before the first repair round; repair not ended in S18
+     - clock tree differs from the build tree's in 15 cells' orientation (``optimize_mirroring``), so the global route differs (-49.7 ps setup, -6.8 ps hold at FF); detailed route with no marker in 47 min; figures extracted before the first repair round; the round's reroute had 209 markers after 14 passes, in the update port's corner, and did not end in S18
      - +6.4
      - 0
      - -3.4 (fast)
