@@ -84,6 +84,7 @@ module ot_order #(
   logic [3:0]              held_wb;
   logic [5:0]              held_id [4];
   logic [PWT_ENTRIES-1:0]  held_alloc;
+  logic [3:0]              lookup_held;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     assign event_in[b*EVENT_BITS +: EVENT_BITS] = {
@@ -172,6 +173,9 @@ module ot_order #(
     .sel_data       (sel_data)
   );
 
+  // Lookups that wait in their input register in this cycle
+  assign lookup_held = held_valid & held_lookup & ~take;
+
   assign {sel_state, sel_snp_sector, sel_snp_inv, sel_snp_id, sel_release,
           sel_sector, sel_id, sel_wb, sel_line, sel_kind} = sel_data;
 
@@ -237,7 +241,19 @@ module ot_order #(
   // A completed entry matched by the lookup taken in this cycle is kept.
   // The new row only shows in blocked one cycle later, and the entry would
   // otherwise be freed under it.
-  assign held = blocked | (match & {PWT_ENTRIES{lookup}});
+  // While a lookup waits in its bank's event input, no completed entry of
+  // that bank is freed. A bank's events enter in order through that one
+  // register, so no entry of the lookup's bank and line is allocated while it
+  // waits, and the search when the lookup is taken finds every entry of its
+  // bank and line that was allocated or completed when it arrived.
+  always_comb begin
+    held = blocked | (match & {PWT_ENTRIES{lookup}});
+    for (int e = 0; e < PWT_ENTRIES; e++) begin
+      if (lookup_held[entry_bank[2*e +: 2]]) begin
+        held[e] = 1'b1;
+      end
+    end
+  end
 
   // ==========================================================================
   // Lookup decision and conflict queue
@@ -357,6 +373,7 @@ module ot_order #(
     .flush_event    (flush_event),
     .is_allocated   (is_allocated),
     .is_completed   (is_completed),
+    .held_alloc     (held_alloc),
     .notice_pending (notice_pending),
     .row_valid      (row_valid),
     .rel_done       (rel_done),

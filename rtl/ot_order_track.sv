@@ -11,6 +11,7 @@ module ot_order_track #(
   input  logic               flush_event,
   input  logic [ENTRIES-1:0] is_allocated,
   input  logic [ENTRIES-1:0] is_completed,
+  input  logic [ENTRIES-1:0] held_alloc,
   input  logic [ENTRIES-1:0] notice_pending,
   input  logic [ROWS-1:0]    row_valid,
   output logic               rel_done,
@@ -29,6 +30,7 @@ module ot_order_track #(
   logic [ENTRIES-1:0] wait_set;
   logic [ENTRIES-1:0] wait_next;
   logic [ENTRIES-1:0] in_use;
+  logic [ENTRIES-1:0] counted;
   logic               any_in_use;
   logic               flush_waiting;
   logic [5:0]         pwt_count;
@@ -36,6 +38,9 @@ module ot_order_track #(
 
   assign open_entries = is_allocated | (is_completed & notice_pending);
   assign in_use       = is_allocated | is_completed;
+  // A writeback whose allocation event waits in an input register has left
+  // its bank, so it is counted as in use from then on.
+  assign counted      = in_use | held_alloc;
   assign any_in_use   = |in_use;
 
   // Release wait set, taken at the fourth walk-done event
@@ -80,7 +85,7 @@ module ot_order_track #(
   always_comb begin
     pwt_count = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      pwt_count = pwt_count + 6'(in_use[e]);
+      pwt_count = pwt_count + 6'(counted[e]);
     end
     cq_count = '0;
     for (int i = 0; i < ROWS; i++) begin
