@@ -245,6 +245,7 @@ module ot_top (
     .rel_addr    (rel_addr),
     .rel_attr    (rel_attr),
     .enable      (enable),
+    .flushing    (flushing),
     .base        (base),
     .rel_request (rel_request),
     .rel_line    (rel_line),

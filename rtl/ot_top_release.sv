@@ -15,6 +15,7 @@ module ot_top_release (
 
   // Configuration
   input  logic        enable,
+  input  logic        flushing,
   input  logic [13:0] base,
 
   // Update bus
@@ -40,6 +41,8 @@ module ot_top_release (
   logic        start;
   logic        undefined;
   logic        tracked;
+  logic        window;
+  logic        wait_flush;
 
   // Port register
   ot_clock_gate u_payload_gate (
@@ -67,9 +70,14 @@ module ot_top_release (
   end
 
   // Classify
-  assign undefined = (sample_attr[3:0] > 4'd11) | (|sample_attr[5:4]);
-  assign tracked   = enable & (sample_addr[33:20] == base);
-  assign start     = sample_valid & ~discard & ~running & ~rel_ready & ~hold;
+  // A well-formed release of the window waits while a flush runs, since the
+  // flush may still hold dirty bytes of its range, and then completes as for
+  // a disabled tracker once the flush has ended.
+  assign undefined  = (sample_attr[3:0] > 4'd11) | (|sample_attr[5:4]);
+  assign window     = sample_addr[33:20] == base;
+  assign tracked    = enable & window;
+  assign wait_flush = flushing & window & ~undefined;
+  assign start      = sample_valid & ~discard & ~running & ~rel_ready & ~hold & ~wait_flush;
 
   assign rel_line  = sample_addr[19:2];
   assign rel_range = sample_attr[3:0];
