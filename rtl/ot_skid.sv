@@ -6,6 +6,9 @@ module ot_skid #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  // One edge ahead of rst: the ready is cleared at this edge, so that no
+  // transfer is taken at the edge at which rst clears the registers
+  input  logic             stop,
   input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
@@ -54,6 +57,9 @@ module ot_skid #(
       end
       if (~spare_valid & ~take) begin
         in_ready <= 1'b1;
+      end
+      if (stop) begin
+        in_ready <= 1'b0;
       end
     end
   end

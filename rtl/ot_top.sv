@@ -69,6 +69,7 @@ module ot_top (
   logic       rst_order;
   logic       rst_core;
   logic       rst_core_link;
+  logic       port_stop;
   logic       rst_apb;
   logic       rst_apb_link;
   logic       core_in_reset;
@@ -82,6 +83,7 @@ module ot_top (
     .rst_order     (rst_order),
     .rst_core      (rst_core),
     .rst_core_link (rst_core_link),
+    .port_stop     (port_stop),
     .rst_apb       (rst_apb),
     .rst_apb_link  (rst_apb_link),
     .core_in_reset (core_in_reset)
@@ -217,6 +219,7 @@ module ot_top (
   ) u_cpl_port (
     .clk       (clk),
     .rst       (port_rst),
+    .stop      (port_stop),
     .scan_en   (scan_en),
     .in_valid  (cpl_valid),
     .in_ready  (cpl_ready),
@@ -239,6 +242,7 @@ module ot_top (
     .clk         (clk),
     .rst         (rst_core),
     .scan_en     (scan_en),
+    .stop        (port_stop),
     .hold        (init),
     .rel_valid   (rel_valid),
     .rel_ready   (rel_ready),
@@ -286,6 +290,7 @@ module ot_top (
     .flushing          (flushing),
     .base              (base),
     .port_rst          (port_rst),
+    .port_stop         (port_stop),
     .upd_valid         (upd_valid),
     .upd_ready         (upd_ready),
     .upd_addr          (upd_addr),

@@ -53,6 +53,7 @@ module ot_top_bank_port (
   ) u_stage (
     .clk       (clk),
     .rst       (rst),
+    .stop      (1'b0),
     .scan_en   (scan_en),
     .in_valid  (push),
     .in_ready  (push_ready),

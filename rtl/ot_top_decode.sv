@@ -12,6 +12,7 @@ module ot_top_decode (
   input  logic [13:0]  base,
 
   input  logic         port_rst,
+  input  logic         port_stop,
 
   // L2 update
   input  logic         upd_valid,
@@ -73,6 +74,7 @@ module ot_top_decode (
   ) u_upd_port (
     .clk       (clk),
     .rst       (port_rst),
+    .stop      (port_stop),
     .scan_en   (scan_en),
     .in_valid  (upd_valid),
     .in_ready  (upd_ready),
@@ -103,6 +105,7 @@ module ot_top_decode (
   ) u_snp_port (
     .clk       (clk),
     .rst       (port_rst),
+    .stop      (port_stop),
     .scan_en   (scan_en),
     .in_valid  (snp_valid),
     .in_ready  (snp_ready),

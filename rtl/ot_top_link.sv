@@ -28,6 +28,7 @@ module ot_top_link (
   ) u_grant (
     .clk       (clk),
     .rst       (rst),
+    .stop      (1'b0),
     .scan_en   (scan_en),
     .in_valid  (order_gnt_valid),
     .in_ready  (order_gnt_ready),
@@ -42,6 +43,7 @@ module ot_top_link (
   ) u_notice (
     .clk       (clk),
     .rst       (rst),
+    .stop      (1'b0),
     .scan_en   (scan_en),
     .in_valid  (order_ntc_valid),
     .in_ready  (order_ntc_ready),

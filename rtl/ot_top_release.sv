@@ -5,6 +5,7 @@ module ot_top_release (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        stop,
   input  logic        hold,
 
   // Release port
@@ -93,6 +94,7 @@ module ot_top_release (
   end
 
   // Handshake
+  // The ready is cleared one edge before rst reaches this register.
   always_ff @(posedge clk) begin
     if (rst) begin
       running     <= 1'b0;
@@ -100,7 +102,7 @@ module ot_top_release (
       rel_ready   <= 1'b0;
       err_release <= 1'b0;
     end else begin
-      rel_ready   <= (start & (undefined | ~tracked)) | (running & rel_done);
+      rel_ready   <= ~stop & ((start & (undefined | ~tracked)) | (running & rel_done));
       err_release <= start & undefined;
       if (start & ~undefined & tracked) begin
         running     <= 1'b1;

@@ -12,6 +12,7 @@ module ot_top_reset (
   output logic       rst_order,
   output logic       rst_core,
   output logic       rst_core_link,
+  output logic       port_stop,
 
   // APB clock domain
   output logic       rst_apb,
@@ -51,13 +52,16 @@ module ot_top_reset (
 
   // Core domain distribution
   // Every partition gets its own register so that all of them leave reset
-  // in the same cycle.
+  // in the same cycle. The synchronizer output itself closes the input
+  // ports one edge before these registers reset the logic behind them.
   always_ff @(posedge clk) begin
     rst_bank      <= {4{core_sync}};
     rst_order     <= core_sync;
     rst_core      <= core_sync;
     rst_core_link <= core_sync | apb_in_core;
   end
+
+  assign port_stop = core_sync;
 
   // APB domain distribution
   always_ff @(posedge pclk) begin

@@ -38,6 +38,7 @@ module ot_top_rsp_merge (
   ) u_answer (
     .clk       (clk),
     .rst       (rst),
+    .stop      (1'b0),
     .scan_en   (scan_en),
     .in_valid  (answer_valid),
     .in_ready  (answer_ready),
@@ -80,6 +81,7 @@ module ot_top_rsp_merge (
   ) u_port (
     .clk       (clk),
     .rst       (rst),
+    .stop      (1'b0),
     .scan_en   (scan_en),
     .in_valid  (take),
     .in_ready  (port_ready),

@@ -87,6 +87,7 @@ module ot_top_wb_merge (
   ) u_port (
     .clk       (clk),
     .rst       (rst),
+    .stop      (1'b0),
     .scan_en   (scan_en),
     .in_valid  (take),
     .in_ready  (port_ready),
