@@ -33,7 +33,6 @@ module ot_apb_pclk (
 
   logic active;
   logic sent;
-  logic cut;
   logic setup;
   logic send;
   logic ack_seen;
@@ -66,9 +65,13 @@ module ot_apb_pclk (
     .q   (ack_seen)
   );
 
-  assign send     = active & ~sent & ~cut & ~core_in_reset;
-  assign answered = sent & (ack_seen == req_toggle) & ~core_in_reset;
-  assign finish   = answered | (cut & ~core_in_reset);
+  // Neither half of the handshake is reset by rst_n, so a request that was
+  // sent is always answered by the core half: with its data when it arrived
+  // before a core reset, with the error bit during one. A request is not
+  // sent while the core domain is in reset.
+  assign send     = active & ~sent & ~core_in_reset;
+  assign answered = sent & (ack_seen == req_toggle);
+  assign finish   = answered;
 
   always_ff @(posedge pclk) begin
     if (rst_link) begin
@@ -91,24 +94,18 @@ module ot_apb_pclk (
     end
   end
 
-  // A request sent before or during a reset of the core clock domain is
-  // lost there, so its transfer ends with PSLVERR once the reset is
-  // released. A transfer not yet sent waits and then runs normally.
+  // The answer registers of the core half are held from the acknowledge
+  // toggle until the next request, so they are read here at finish.
   always_ff @(posedge pclk) begin
     if (rst) begin
       sent        <= 1'b0;
-      cut         <= 1'b0;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
       apb_pready  <= finish;
-      apb_pslverr <= finish & (cut | rsp_error);
-      if (core_in_reset) begin
+      apb_pslverr <= finish & rsp_error;
+      if (finish) begin
         sent <= 1'b0;
-        cut  <= cut | sent;
-      end else if (finish) begin
-        sent <= 1'b0;
-        cut  <= 1'b0;
       end else if (send) begin
         sent <= 1'b1;
       end
@@ -124,7 +121,7 @@ module ot_apb_pclk (
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (rst | cut) begin
+    if (rst) begin
       apb_prdata <= 32'd0;
     end else begin
       apb_prdata <= rsp_rdata;

@@ -55,6 +55,7 @@ module ot_apb_regs (
   // ==========================================================================
   logic req_seen;
   logic access;
+  logic answer;
 
   ot_sync u_req_sync (
     .clk (clk),
@@ -64,6 +65,7 @@ module ot_apb_regs (
   );
 
   assign access = req_seen ^ ack_toggle;
+  assign answer = access & ~rst_link;
 
   always_ff @(posedge clk) begin
     if (rst_link) begin
@@ -130,33 +132,37 @@ module ot_apb_regs (
   // ==========================================================================
   // Answer registers
   // ==========================================================================
+  // The answer is loaded only in the cycle in which the acknowledge toggles,
+  // and has no reset of its own, so that it stays as it is until the next
+  // request whatever resets run. This half of the
+  // handshake is reset by presetn alone (rst_link). An access while the core
+  // domain is in reset is answered with the error bit.
   logic rdata_clk;
 
   ot_clock_gate u_rdata_gate (
     .clk         (clk),
-    .enable      (access | rst_link),
+    .enable      (answer),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (rst_link | xfer_write | error) begin
+    if (rst | xfer_write | error) begin
       rsp_rdata <= 32'd0;
     end else begin
       rsp_rdata <= read_value;
     end
+    rsp_error <= rst | error;
   end
 
-  // The error flag resets to 1. A reset of this half can clear the
-  // acknowledge before the APB side sees the reset, and the transfer that
-  // takes it for an answer must end with PSLVERR.
-  always_ff @(posedge clk) begin
-    if (rst_link) begin
-      rsp_error <= 1'b1;
-    end else if (access) begin
-      rsp_error <= error;
-    end
-  end
+  // The pclk side takes the answer without a synchronizer once it sees the
+  // acknowledge toggle, so the answer may change only with that toggle.
+  // Icarus, which runs the four-state check, cannot parse the implication.
+`ifndef __ICARUS__
+  answer_held: assert property (@(posedge clk) 1 |=>
+      (rsp_rdata == $past(rsp_rdata) && rsp_error == $past(rsp_error)) || ack_toggle != $past(ack_toggle))
+    else $error("APB answer changed without an acknowledge toggle");
+`endif
 
   // ==========================================================================
   // Control registers

@@ -54,11 +54,13 @@ module ot_top_reset (
   // Every partition gets its own register so that all of them leave reset
   // in the same cycle. The synchronizer output itself closes the input
   // ports one edge before these registers reset the logic behind them.
+  // The core half of the APB handshake is reset by presetn alone, so that
+  // a reset of the core domain never changes an answer under the APB side.
   always_ff @(posedge clk) begin
     rst_bank      <= {4{core_sync}};
     rst_order     <= core_sync;
     rst_core      <= core_sync;
-    rst_core_link <= core_sync | apb_in_core;
+    rst_core_link <= apb_in_core;
   end
 
   assign port_stop = core_sync;
@@ -66,7 +68,7 @@ module ot_top_reset (
   // APB domain distribution
   always_ff @(posedge pclk) begin
     rst_apb       <= apb_sync;
-    rst_apb_link  <= apb_sync | core_in_apb;
+    rst_apb_link  <= apb_sync;
     core_in_reset <= core_in_apb;
   end
 

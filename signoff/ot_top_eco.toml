@@ -111,7 +111,7 @@ reason = "held in the APB clock from the request toggle until the acknowledge re
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.rsp_error", "u_apb_regs.rsp_rdata"]
-reason = "held in the core clock from the acknowledge toggle until the next request; the APB side takes them when the acknowledge synchroniser shows the toggle"
+reason = "loaded only at an access, at the acknowledge toggle, and never reset; neither half of the handshake is reset by rst_n, so they are held from the toggle until the next request in every reset case, and the APB side takes them when the acknowledge synchroniser shows the toggle"
 
 [[crossing]]
 scheme = "static"

@@ -12,7 +12,7 @@ mkdir -p "$out"
 packages=$(ls "$rtl"/*_pkg.sv 2>/dev/null)
 sources=$(ls "$rtl"/*.sv | grep -v '_pkg\.sv$')
 
-if ! iverilog -g2012 -o "$out/ot_xcheck.vvp" -s ot_xcheck_tb \
+if ! iverilog -g2012 -gsupported-assertions -o "$out/ot_xcheck.vvp" -s ot_xcheck_tb \
     $packages $sources tb/models/*.sv tb/ot_xcheck_tb.sv > "$out/compile.log" 2>&1; then
   grep -v 'sorry: constant selects' "$out/compile.log"
   echo "XCHECK FAIL: compile"
