@@ -48,7 +48,7 @@ formal-order_notice_source:
 	sby -f -j 2 --prefix $(FORMAL_DIR)/order_notice_source formal/order_notice_source.sby
 
 formal-notice_skid:
-	$(FORMAL_MUTATE) rtl/ot_skid.sv $(FORMAL_DIR)/notice_skid_mutant.sv 55 \
+	$(FORMAL_MUTATE) rtl/ot_skid.sv $(FORMAL_DIR)/notice_skid_mutant.sv 58 \
 	    "if (~spare_valid & ~take) begin" "if (1'b1) begin" ot_skid
 	$(FORMAL_MUTATE) rtl/ot_bank_notice.sv $(FORMAL_DIR)/notice_skid_control.sv 28 \
 	    "ntc_ready <= ~init_busy & ~held_next;" "ntc_ready <= ~init_busy & ~held_next & ~held;"
@@ -64,9 +64,9 @@ formal-response_stale:
 
 # ot_top survivor: the release payload clock gate opens outside reset
 formal-release_payload:
-	$(FORMAL_MUTATE) rtl/ot_top_release.sv $(FORMAL_DIR)/release_payload_mutant.sv 47 \
+	$(FORMAL_MUTATE) rtl/ot_top_release.sv $(FORMAL_DIR)/release_payload_mutant.sv 51 \
 	    "(rel_valid | rst)" "(rel_valid | ~rst)" ot_top_release
-	$(FORMAL_MUTATE) rtl/ot_top_release.sv $(FORMAL_DIR)/release_payload_control.sv 47 \
+	$(FORMAL_MUTATE) rtl/ot_top_release.sv $(FORMAL_DIR)/release_payload_control.sv 51 \
 	    "(rel_valid | rst)" "(rst)" ot_top_release
 	sby -f -j 2 --prefix $(FORMAL_DIR)/release_payload formal/release_payload.sby
 

@@ -129,6 +129,7 @@ module notice_skid (
   ) u_skid_rtl (
     .clk       (clk),
     .rst       (rst),
+    .stop      (1'b0),
     .scan_en   (1'b0),
     .in_valid  (ntc_valid[0]),
     .in_ready  (in_ready[0]),
@@ -143,6 +144,7 @@ module notice_skid (
   ) u_skid_mutant (
     .clk       (clk),
     .rst       (rst),
+    .stop      (1'b0),
     .scan_en   (1'b0),
     .in_valid  (ntc_valid[0]),
     .in_ready  (in_ready[1]),

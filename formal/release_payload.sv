@@ -4,11 +4,13 @@
 module release_payload (
   input  logic        clk,
   input  logic        rst_next,
+  input  logic        stop_next,
   input  logic        hold_next,
   input  logic        rel_valid_next,
   input  logic [33:0] rel_addr_next,
   input  logic [5:0]  rel_attr_next,
   input  logic        enable_next,
+  input  logic        flushing_next,
   input  logic [13:0] base_next,
   input  logic        rel_done_next,
   input  logic        upd_take_next,
@@ -35,11 +37,13 @@ module release_payload (
   // changes only after a clock edge and the clock gate samples in the low
   // phase.
   logic        rst;
+  logic        stop;
   logic        hold;
   logic        rel_valid;
   logic [33:0] rel_addr;
   logic [5:0]  rel_attr;
   logic        enable;
+  logic        flushing;
   logic [13:0] base;
   logic        rel_done;
   logic        upd_take;
@@ -62,11 +66,13 @@ module release_payload (
 
   always_ff @(posedge clk) begin
     rst            <= rst_next;
+    stop           <= stop_next;
     hold           <= hold_next;
     rel_valid      <= rel_valid_next;
     rel_addr       <= rel_addr_next;
     rel_attr       <= rel_attr_next;
     enable         <= enable_next;
+    flushing       <= flushing_next;
     base           <= base_next;
     rel_done       <= rel_done_next;
     upd_take       <= upd_take_next;
@@ -125,12 +131,14 @@ module release_payload (
     .clk         (clk),
     .rst         (rst),
     .scan_en     (1'b0),
+    .stop        (stop),
     .hold        (hold),
     .rel_valid   (rel_valid),
     .rel_ready   (rel_ready[0]),
     .rel_addr    (rel_addr),
     .rel_attr    (rel_attr),
     .enable      (enable),
+    .flushing    (flushing),
     .base        (base),
     .rel_request (rel_request[0]),
     .rel_line    (rel_line[0]),
@@ -146,12 +154,14 @@ module release_payload (
     .clk         (clk),
     .rst         (rst),
     .scan_en     (1'b0),
+    .stop        (stop),
     .hold        (hold),
     .rel_valid   (rel_valid),
     .rel_ready   (rel_ready[1]),
     .rel_addr    (rel_addr),
     .rel_attr    (rel_attr),
     .enable      (enable),
+    .flushing    (flushing),
     .base        (base),
     .rel_request (rel_request[1]),
     .rel_line    (rel_line[1]),
