@@ -212,6 +212,7 @@ class Release:
         self.attr = attr
         self.tracked = False
         self.optional = False
+        self.behind_flush = False
         self.floats = []
         self.notices = []
         self.err_increment = None
@@ -684,6 +685,7 @@ class Model:
             return
         release.tracked = enable == 1 and not self.flushing
         release.optional = not release.tracked
+        release.behind_flush = enable == 0 and self.flushing
 
         low_line = ((address & 0xFFFFF) >> length) << length
         high_line = low_line + (1 << length)
@@ -975,6 +977,14 @@ class Model:
         self.release = None
         if release.err_increment is not None:
             release.err_increment.proof = cycle
+
+        # A release of the window that starts in a flush waits for its end,
+        # and the flush ends only after every writeback in flight completed.
+        if release.behind_flush and self.flushing:
+            for entry in self.entries:
+                if entry.cpl_cycle is None or entry.cpl_cycle >= cycle:
+                    raise Mismatch(cycle, f"release completed during a flush while writeback id {entry.ident} "
+                                          f"(cycle {entry.wb_cycle}) was still allocated")
 
         if release.tracked:
             for entry in self.entries:

@@ -306,16 +306,17 @@ module ot_tb;
   bit        id_touched[64];
 
   // Release requester
-  bit          rel_req        = 1'b0;
-  logic [33:0] rel_req_addr   = '0;
-  logic [5:0]  rel_req_attr   = '0;
-  bit          rel_started    = 1'b0;
-  bit          rel_tracked    = 1'b0;
-  int          rel_start      = 0;
-  int          rel_done_count = 0;
-  int          rel_longest    = 0;
-  int          rel_last_end   = 0;
-  bit          rel_ready_last = 1'b0;
+  bit          rel_req          = 1'b0;
+  logic [33:0] rel_req_addr     = '0;
+  logic [5:0]  rel_req_attr     = '0;
+  bit          rel_started      = 1'b0;
+  bit          rel_tracked      = 1'b0;
+  int          rel_start        = 0;
+  int          rel_done_count   = 0;
+  int          rel_longest      = 0;
+  int          rel_last_end     = 0;
+  bit          rel_ready_last   = 1'b0;
+  bit          rel_behind_flush = 1'b0;
 
   // Generator address space
   logic [13:0] gen_window     = 14'h0155;
@@ -352,6 +353,9 @@ module ot_tb;
   bit rdy_seen_upd   = 1'b0;
   bit rdy_seen_snp   = 1'b0;
   bit rdy_seen_cpl   = 1'b0;
+
+  // Inputs are left as the test drives them through a reset
+  bit hold_inputs_in_reset = 1'b0;
 
   // Output protocol
   bit          rsp_pending   = 1'b0;
@@ -650,8 +654,9 @@ module ot_tb;
   endfunction
 
   function automatic void model_relstart(logic [33:0] addr, logic [5:0] attr);
-    rel_start   = cycle;
-    rel_tracked = 1'b0;
+    rel_start        = cycle;
+    rel_tracked      = 1'b0;
+    rel_behind_flush = m_flush && release_defined(attr) && addr[33:20] == m_base;
     if (!release_defined(attr)) m_err = count16(m_err);
     else if (m_enable && addr[33:20] == m_base) rel_tracked = 1'b1;
     if (rel_tracked) walk_begin(1'b0, addr, attr[3:0]);
@@ -663,7 +668,7 @@ module ot_tb;
     if (rel_tracked) begin
       walk_finish("release");
       if (length > rel_longest) rel_longest = length;
-    end else if (length > 64) begin
+    end else if (length > 64 && !rel_behind_flush) begin
       fail($sformatf("untracked release took %0d cycles", length));
     end
     rel_done_count++;
@@ -701,10 +706,12 @@ module ot_tb;
       rdy_seen_upd  = 1'b0;
       rdy_seen_snp  = 1'b0;
       rdy_seen_cpl  = 1'b0;
-      upd_valid <= 1'b0;
-      snp_valid <= 1'b0;
-      cpl_valid <= 1'b0;
-      rel_valid <= 1'b0;
+      if (!hold_inputs_in_reset) begin
+        upd_valid <= 1'b0;
+        snp_valid <= 1'b0;
+        cpl_valid <= 1'b0;
+        rel_valid <= 1'b0;
+      end
     end
     if (rst_n && !rst_n_last) begin
       release_edge = here;
@@ -1492,6 +1499,10 @@ module ot_tb;
       end
     end
     check_registers("after reset sweep");
+
+    core_reset(1'b0);
+    test_reset_ports();
+    test_apb_reset();
   endtask
 
   // ==========================================================================
@@ -1901,6 +1912,9 @@ module ot_tb;
     check_registers("after state word pairs");
     case_one_bank(base);
     check_registers("after one-bank release");
+
+    core_reset(1'b0);
+    test_lookup_wait();
   endtask
 
   // ==========================================================================
@@ -1985,6 +1999,9 @@ module ot_tb;
       next_base = base;
       base      = gen_window;
     end
+
+    core_reset(1'b0);
+    test_flush_release();
   endtask
 
   // ==========================================================================
@@ -3079,6 +3096,437 @@ module ot_tb;
   endtask
 
   // ==========================================================================
+  // Answers by snoop id, identifier reuse
+  // ==========================================================================
+  logic [19:0] answer_word[int];
+
+  always @(posedge clk) begin : answer_log
+    if (rsp_valid === 1'b1 && rsp_ready) answer_word[int'(rsp_data[11:0])] = rsp_data;
+  end
+
+  // Identifier that must not appear on wb while a snoop whose lookup found
+  // it is unanswered. The answer may be presented only after the reuse, so
+  // the test ends the watch before it lets the snoop's last writeback
+  // complete.
+  int reuse_id    = -1;
+  int reuse_snoop = -1;
+
+  always @(posedge clk) begin : reuse_watch
+    if (reuse_id >= 0 && wb_valid === 1'b1 && wb_ready && int'(wb_id) == reuse_id) begin
+      fail($sformatf("wb_id %0d issued again for %h while snoop %h, whose lookup found it, is unanswered",
+                     reuse_id, wb_addr, reuse_snoop));
+    end
+  end
+
+  function automatic void expect_answer(int id, logic [1:0] state, logic [3:0] sectors, string what);
+    logic [19:0] word;
+    if (!answer_word.exists(id)) begin
+      fail($sformatf("%s: snoop %h was not answered", what, id));
+      return;
+    end
+    word = answer_word[id];
+    if (word[13:12] !== state || word[17:14] !== sectors || word[18] !== 1'b1 || word[19] !== 1'b0) begin
+      fail($sformatf("%s: snoop %h answered state %0d sectors %h waited %0d error %0d, expected state %0d sectors %h waited 1",
+                     what, id, word[13:12], word[17:14], word[18], word[19], state, sectors));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Lookup behind a full response stream
+  // ==========================================================================
+  // The invalidating snoop's lookup waits at the ordering input while the
+  // response stream is full, and the downgrade of its line completes
+  // meanwhile. Its answer must still wait for that downgrade.
+  task automatic lookup_behind_full_stream(logic [13:0] base, int bank);
+    logic [33:0] line;
+    logic [31:0] status;
+    int shared_id;
+    int invalidating_id;
+    int downgrade_id;
+    int recall_id;
+    int prior;
+    int id;
+    line = make_addr(base, 9'h0D5, 96 + bank, bank);
+    send_update(line, OP_FILL_OWNED);
+    wait_quiet();
+
+    // Downgrade held
+    cpl_hold  = 1'b1;
+    prior     = acc_wb;
+    shared_id = send_snoop(line, 2'd0);
+    answer_word.delete(shared_id);
+    wait_wb(prior);
+    downgrade_id = last_wb_id;
+
+    // Response stream filled
+    rsp_hold_low = 1'b1;
+    for (int i = 0; i < 5; i++) id = send_snoop(make_addr(base, 9'h0D6, 104 + i, (bank + i) % 4), 2'd0);
+    wait_cycles(40);
+
+    // Recall of the shared line
+    prior           = acc_wb;
+    invalidating_id = send_snoop(line, 2'd1);
+    answer_word.delete(invalidating_id);
+    wait_wb(prior);
+    recall_id = last_wb_id;
+    wait_cycles(50);
+    apb_read(REG_STATUS, status);
+    if (status[9:4] < 6'd2) begin
+      fail($sformatf("STATUS shows %0d PWT entries in use with downgrade %0d and recall %0d outstanding",
+                     status[9:4], downgrade_id, recall_id));
+    end
+
+    complete_now(downgrade_id);
+    wait_cycles(20);
+    complete_now(recall_id);
+    cpl_hold = 1'b0;
+    wait_cycles(60);
+    rsp_hold_low = 1'b0;
+    wait_quiet();
+
+    expect_answer(shared_id, ST_CLEAN, 4'hF, "shared snoop behind its downgrade");
+    expect_answer(invalidating_id, ST_SHARED, 4'hF, "invalidating snoop behind a waiting lookup");
+  endtask
+
+  // Every conflict-queue row is held when the second snoop's lookup arrives,
+  // so the lookup waits at the ordering input while the first snoop's
+  // downgrade completes and frees its row. Evictions in the other banks,
+  // with parked completions, contend for the ordering input from lead cycles
+  // before that completion and then take every free identifier. The first
+  // downgrade's identifier must not be among them while the second snoop is
+  // unanswered.
+  task automatic lookup_behind_full_queue(logic [13:0] base, int bank, int lead);
+    logic [33:0] line;
+    logic [8:0]  tag;
+    int first_id;
+    int second_id;
+    int downgrade_id;
+    int second_downgrade_id;
+    int prior;
+    int id;
+    tag  = 9'h0DA + 9'(lead);
+    line = make_addr(base, tag, 48, bank);
+    for (int i = 0; i < 23; i++) send_update(make_addr(base, tag, 32 + i / 4, i % 4), OP_FILL_OWNED);
+    for (int i = 0; i < 27; i++) send_update(make_addr(base, tag, 64 + i / 3, (bank + 1 + i % 3) % 4), OP_FILL_OWNED);
+    send_update(line, OP_FILL_OWNED);
+    wait_settled();
+
+    // Every row held
+    cpl_park_new = 1'b1;
+    for (int i = 0; i < 23; i++) id = send_snoop(make_addr(base, tag, 32 + i / 4, i % 4), 2'd0);
+    wait_settled();
+    prior    = acc_wb;
+    first_id = send_snoop(line, 2'd0);
+    answer_word.delete(first_id);
+    wait_wb(prior);
+    downgrade_id = last_wb_id;
+    wait_settled();
+    expect_in_use(24, 24, "with every row held");
+
+    // Second snoop waits for a row
+    send_update(line, OP_FILL_OWNED);
+    prior     = acc_wb;
+    second_id = send_snoop(line, 2'd0);
+    answer_word.delete(second_id);
+    wait_wb(prior);
+    second_downgrade_id = last_wb_id;
+    wait_cycles(10);
+
+    // Evictions, then the first completion
+    for (int i = 0; i < 27; i++) send_update(make_addr(base, tag, 64 + i / 3, (bank + 1 + i % 3) % 4), OP_EVICT);
+    wait_cycles(lead);
+    reuse_id    = downgrade_id;
+    reuse_snoop = second_id;
+    foreach (cpl_q[i]) if (cpl_q[i].id == downgrade_id) cpl_q[i].due = cycle;
+    cpl_parked[downgrade_id] = 1'b0;
+    wait_cycles(300);
+
+    reuse_id     = -1;
+    cpl_park_new = 1'b0;
+    foreach (cpl_q[i]) if (cpl_q[i].id == second_downgrade_id) cpl_q[i].due = cycle;
+    cpl_parked[second_downgrade_id] = 1'b0;
+    wait_cycles(100);
+    unpark_all();
+    wait_quiet();
+    expect_answer(first_id, ST_CLEAN, 4'hF, "first snoop with every row held");
+    expect_answer(second_id, ST_CLEAN, 4'hF, "second snoop behind a full conflict queue");
+
+    for (int i = 0; i < 23; i++) send_update(make_addr(base, tag, 32 + i / 4, i % 4), OP_EVICT);
+    send_update(line, OP_EVICT);
+    wait_quiet();
+  endtask
+
+  task automatic test_lookup_wait();
+    logic [13:0] base;
+    base = 14'h1C6;
+    configure(base);
+    cpl_min = 20;
+    cpl_max = 40;
+    for (int bank = 0; bank < 4; bank++) lookup_behind_full_stream(base, bank);
+    for (int lead = 0; lead < 24; lead++) lookup_behind_full_queue(base, lead % 4, lead);
+    check_registers("after lookups behind a full response stream");
+  endtask
+
+  // ==========================================================================
+  // Releases during a flush
+  // ==========================================================================
+  // A well-formed release of the window waits until the flush has ended.
+  task automatic release_behind_flush(logic [13:0] base, int index);
+    logic [33:0] line;
+    logic [5:0]  sizes[4];
+    logic [5:0]  size;
+    logic [31:0] status;
+    int recall_id;
+    int recall_done;
+    int prior;
+    int done_before;
+    int read_start;
+    int polls;
+    sizes = '{6'd0, 6'd3, 6'd7, 6'd11};
+    size  = sizes[index];
+    line  = make_addr(base, 9'h0E7, 200 + 9 * index, index);
+    send_update(line, OP_FILL_OWNED);
+    send_update(line, OP_WRITE, FULL_MASK);
+    wait_quiet();
+
+    // Flush with the recall held
+    cpl_hold = 1'b1;
+    prior    = acc_wb;
+    apb_write(REG_CTRL, 32'h0);
+    wait_wb(prior);
+    recall_id = last_wb_id;
+
+    // Release held behind the recall
+    done_before = rel_done_count;
+    start_release(line ^ 34'((1 << size) - 1), size);
+    wait_cycles(40);
+    if (rel_done_count != done_before) begin
+      fail($sformatf("release of size %0d ended at cycle %0d while recall %0d of its line was outstanding",
+                     size, rel_last_end, recall_id));
+    end
+
+    // A STATUS read that starts after rel_ready must no longer show the flush.
+    complete_now(recall_id);
+    recall_done = last_cpl_cycle;
+    cpl_hold    = 1'b0;
+    polls       = 0;
+    do begin
+      wait_cycles(20);
+      read_start = cycle;
+      apb_read(REG_STATUS, status);
+      if (status[2] && rel_done_count != done_before && rel_last_end < read_start) begin
+        fail($sformatf("release of size %0d ended at cycle %0d, before a STATUS read from cycle %0d that shows the flush",
+                       size, rel_last_end, read_start));
+      end
+      polls++;
+    end while (status[2] && polls < 200);
+
+    // Release ends with the flush
+    wait_release(64);
+    if (rel_last_end <= recall_done) begin
+      fail($sformatf("release of size %0d ended at cycle %0d, before the recall completed at cycle %0d",
+                     size, rel_last_end, recall_done));
+    end
+    wait_flush_end();
+    wait_quiet();
+    configure(base);
+  endtask
+
+  // Releases with an undefined size, a reserved bit or another window end at
+  // once, also during a flush.
+  task automatic release_beside_flush(logic [13:0] base, int index);
+    logic [33:0] line;
+    logic [33:0] addrs[3];
+    logic [5:0]  attrs[3];
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    int recall_id;
+    int prior;
+    line = make_addr(base, 9'h0E8, 240 + 9 * index, index);
+    send_update(line, OP_FILL_OWNED);
+    send_update(line, OP_WRITE, FULL_MASK);
+    wait_quiet();
+    apb_read(REG_ERR, errors_before);
+
+    cpl_hold = 1'b1;
+    prior    = acc_wb;
+    apb_write(REG_CTRL, 32'h0);
+    wait_wb(prior);
+    recall_id = last_wb_id;
+
+    addrs = '{line, line, make_addr(base ^ 14'h0A0, 9'h0E8, 240 + 9 * index, index)};
+    attrs = '{6'd12 + 6'(index), 6'h10 << (index % 2) | 6'(index), 6'(3 * index)};
+    foreach (attrs[i]) begin
+      start_release(addrs[i], attrs[i]);
+      wait_release(100);
+      if (rel_last_end - rel_start != 2) begin
+        fail($sformatf("release %h/%h during a flush ended %0d cycles after rel_valid, expected 2",
+                       addrs[i], attrs[i], rel_last_end - rel_start));
+      end
+    end
+    apb_read(REG_ERR, errors_after);
+    if (errors_after !== errors_before + 32'd2) begin
+      fail($sformatf("ERR_COUNT went from %0d to %0d over two undefined releases in a flush",
+                     errors_before, errors_after));
+    end
+
+    complete_now(recall_id);
+    cpl_hold = 1'b0;
+    wait_flush_end();
+    wait_quiet();
+    configure(base);
+  endtask
+
+  task automatic test_flush_release();
+    logic [13:0] base;
+    base = 14'h2A7;
+    configure(base);
+    cpl_min = 20;
+    cpl_max = 40;
+    for (int index = 0; index < 4; index++) begin
+      release_behind_flush(base, index);
+      release_beside_flush(base, index);
+    end
+    check_registers("after releases during a flush");
+  endtask
+
+  // ==========================================================================
+  // Port readies at the fall of rst_n
+  // ==========================================================================
+  // Every input is offered from the fall of rst_n, with a release of another
+  // window that would end at once. The synchronizer may let a ready stay 1
+  // for three edges, and every ready must be 0 from the fourth.
+  task automatic readies_at_fall(logic [13:0] base, int bank, real offset_ns, bit tracked);
+    logic [33:0] line;
+    line = make_addr(tracked ? base : base ^ 14'h005, 9'h0F9, 12, bank);
+    if (tracked) configure(base);
+    wait_quiet();
+
+    @(posedge clk);
+    #(offset_ns);
+    hold_inputs_in_reset = 1'b1;
+    upd_addr   = line;
+    upd_mask   = FULL_MASK;
+    upd_attr   = {13'h0, OP_FILL_OWNED};
+    upd_valid  = 1'b1;
+    snp_addr   = line;
+    snp_sector = 2'd1;
+    snp_attr   = {2'd1, 12'h5A5};
+    snp_valid  = 1'b1;
+    cpl_id     = 6'd5;
+    cpl_valid  = 1'b1;
+    rel_addr   = make_addr(base ^ 14'h009, 9'h0F9, 12, 0);
+    rel_attr   = 6'd0;
+    rel_valid  = 1'b1;
+    rst_n      = 1'b0;
+
+    // Readies as each edge takes them
+    for (int edge_count = 1; edge_count <= 40; edge_count++) begin
+      @(posedge clk);
+      if (edge_count >= 4 && {upd_ready, snp_ready, cpl_ready, rel_ready} !== 4'b0000) begin
+        fail($sformatf("readies upd %b snp %b cpl %b rel %b at clk edge %0d after rst_n fell %0.2f ns after an edge",
+                       upd_ready, snp_ready, cpl_ready, rel_ready, edge_count, offset_ns));
+      end
+    end
+
+    upd_valid  = 1'b0;
+    snp_valid  = 1'b0;
+    cpl_valid  = 1'b0;
+    rel_valid  = 1'b0;
+    #(0.05);
+    rst_n = 1'b1;
+    hold_inputs_in_reset = 1'b0;
+    wait_ready_after_reset();
+  endtask
+
+  task automatic test_reset_ports();
+    logic [13:0] base;
+    base = 14'h3D2;
+    for (int step = 0; step < 8; step++) begin
+      readies_at_fall(base, step % 4, period_ns * (real'(step) + 0.5) / 8.0, 1'b0);
+      readies_at_fall(base, step % 4, period_ns * (real'(step) + 0.5) / 8.0, 1'b1);
+    end
+    check_registers("after resets with every input offered");
+  endtask
+
+  // ==========================================================================
+  // APB read across a core reset
+  // ==========================================================================
+  // Longest normal read, from the rise of PSEL to PREADY
+  task automatic measure_read_span(output real span_ns);
+    apb_item_t result;
+    real       start_ns;
+    span_ns = 0.0;
+    for (int i = 0; i < 8; i++) begin
+      fork
+        apb_transfer(1'b0, REG_ID, 32'h0, result);
+        begin
+          @(posedge apb_psel);
+          start_ns = $realtime;
+          @(posedge apb_pready);
+          if ($realtime - start_ns > span_ns) span_ns = $realtime - start_ns;
+        end
+      join
+      if (result.slverr || result.rdata !== ID_VALUE) begin
+        fail($sformatf("normal read of ID ended with PSLVERR %b and %h", result.slverr, result.rdata));
+      end
+    end
+  endtask
+
+  // rst_n falls delay_ns after PSEL rises for a read of ID. The ports do not
+  // show whether the request reached the clk domain before the reset, so
+  // either outcome is accepted, but never OKAY with other data. The CTRL
+  // reads before it run the handshake toggles both ways at every delay and
+  // leave an answer other than ID in place.
+  task automatic read_across_core_reset(real delay_ns, int lead_reads, inout int okay_count, inout int error_count);
+    apb_item_t   result;
+    logic [31:0] data;
+    repeat (lead_reads) apb_read(REG_CTRL, data);
+    fork
+      apb_transfer(1'b0, REG_ID, 32'h0, result);
+      begin
+        @(posedge apb_psel);
+        #(delay_ns);
+        pulse_reset(1'b1, 1'b0);
+      end
+    join
+    wait_ready_after_reset();
+
+    if (result.aborted) begin
+      fail($sformatf("read of ID with rst_n %0.1f ns after PSEL did not end", delay_ns));
+      return;
+    end
+    if (result.slverr && result.rdata !== 32'h0) begin
+      fail($sformatf("read of ID with rst_n %0.1f ns after PSEL ended with PSLVERR and %h", delay_ns, result.rdata));
+    end else if (!result.slverr && result.rdata !== ID_VALUE) begin
+      fail($sformatf("read of ID with rst_n %0.1f ns after PSEL ended OKAY with %h, expected %h",
+                     delay_ns, result.rdata, ID_VALUE));
+    end
+    if (result.slverr) error_count++;
+    else okay_count++;
+  endtask
+
+  // The sweep runs 5 ns past the longest normal read, in 0.5 ns steps.
+  task automatic test_apb_reset();
+    real span_ns;
+    int  steps;
+    int  okay_count;
+    int  error_count;
+    okay_count  = 0;
+    error_count = 0;
+    measure_read_span(span_ns);
+    steps = int'((span_ns + 5.0) / 0.5);
+    $display("normal read of ID: PREADY %0.2f ns after PSEL", span_ns);
+
+    for (int step = 0; step <= steps; step++) begin
+      read_across_core_reset(0.5 * step, 1, okay_count, error_count);
+      read_across_core_reset(0.5 * step, 2, okay_count, error_count);
+    end
+    $display("reads across a core reset: %0d ended OKAY, %0d with PSLVERR", okay_count, error_count);
+    check_registers("after reads across a core reset");
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
   initial begin : run
@@ -3098,6 +3546,10 @@ module ot_tb;
       "protocol": test_protocol();
       "reuse":    test_reuse();
       "windows":  test_windows();
+      "lookup_wait":   test_lookup_wait();
+      "flush_release": test_flush_release();
+      "reset_ports":   test_reset_ports();
+      "apb_reset":     test_apb_reset();
       default:    fail({"unknown test ", test_name});
     endcase
     wait_cycles(10);
