@@ -32,7 +32,7 @@ diff -ruN a/tb/ot_order_tb.sv b/tb/ot_order_tb.sv
    endclass
  
    class event_item;
-@@ -265,6 +270,7 @@
+@@ -266,6 +271,7 @@
    int           next_snp_id   = 0;
    int           last_progress = 0;
    int           lookups_done  = 0;
@@ -40,7 +40,7 @@ diff -ruN a/tb/ot_order_tb.sv b/tb/ot_order_tb.sv
    int           notices_done  = 0;
  
    function automatic int line_key(int bank, int line);
-@@ -428,13 +434,15 @@
+@@ -431,13 +437,15 @@
      end
      if (item.kind == KIND_LOOKUP) begin
        lookup_record l;
@@ -63,7 +63,7 @@ diff -ruN a/tb/ot_order_tb.sv b/tb/ot_order_tb.sv
        foreach (line_wbs[key][i]) l.older.push_back(line_wbs[key][i]);
        open_lookups[l.snp_id] = l;
        line_lookups[key].push_back(l);
-@@ -444,19 +452,56 @@
+@@ -447,23 +455,60 @@
      if (item.with_wb) line_wbs[key].push_back(item.wb);
    endfunction
  
@@ -106,17 +106,22 @@ diff -ruN a/tb/ot_order_tb.sv b/tb/ot_order_tb.sv
 +    return 2 - held;
 +  endfunction
 +
-   // Decision in the take cycle
+   // The search runs in the take cycle t, but no completed entry of the bank
+   // is freed while the lookup waits in its input register, so the decision
+   // uses the table as it was in the lookup's first cycle there.
    function automatic void decide_lookup(lookup_record l, int t);
 -    bit all_free;
      int key;
+     int arrived;
 -    key             = line_key(l.bank, l.line);
+-    arrived         = l.handshake + 1;
 -    l.taken         = t;
 -    l.must_wait     = l.own != null;
 -    l.must_sectors  = l.own != null ? l.own.sector : 0;
 -    l.may_sectors   = l.must_sectors;
 -    all_free        = l.own == null;
 +    key     = line_key(l.bank, l.line);
++    arrived = l.handshake + 1;
 +    l.taken = t;
 +    l.hold.delete();
 +    l.skip.delete();
@@ -125,13 +130,13 @@ diff -ruN a/tb/ot_order_tb.sv b/tb/ot_order_tb.sv
        bit       free;
 +      int       skip;
        w    = l.older[i];
-       free = w.closed() && t >= w.done_cycle() + 3 + 2 && (!w.release_wb || t >= w.noticed + 3 + 2);
+       free = w.closed() && arrived >= w.done_cycle() + 3 + 2 && (!w.release_wb || arrived >= w.noticed + 3 + 2);
        // Rows of older lookups of the line keep the entry until they are answered
-@@ -466,22 +511,23 @@
-         if (other != l && other.taken >= 0 && other.taken < t && other.taken >= w.taken &&
-             (other.shown < 0 || t < other.shown + 2)) free = 1'b0;
+@@ -473,22 +518,23 @@
+         if (other != l && other.taken >= 0 && other.taken < arrived && other.taken >= w.taken &&
+             (other.shown < 0 || arrived < other.shown + 2)) free = 1'b0;
        end
--      if (w.surely_matched(t)) begin
+-      if (w.surely_matched(arrived)) begin
 -        l.must_wait    = 1'b1;
 -        l.must_sectors = l.must_sectors | w.sector;
 -      end
@@ -142,7 +147,7 @@ diff -ruN a/tb/ot_order_tb.sv b/tb/ot_order_tb.sv
 +      skip = skip_state(l, w, t);
 +      l.skip.push_back(skip);
 +      if (free || skip == 2) l.hold.push_back(0);
-+      else if (w.surely_matched(t) && skip == 0) l.hold.push_back(2);
++      else if (w.surely_matched(arrived) && skip == 0) l.hold.push_back(2);
 +      else l.hold.push_back(1);
      end
 -    l.must_not_wait = all_free;
@@ -160,7 +165,7 @@ diff -ruN a/tb/ot_order_tb.sv b/tb/ot_order_tb.sv
      id = data[11:0];
      if (!open_lookups.exists(id)) begin
        fail($sformatf("response %h for no open lookup", data));
-@@ -503,24 +549,55 @@
+@@ -510,24 +556,55 @@
      if (l.own != null && (l.own.completed < 0 || l.own.completed >= first)) begin
        fail($sformatf("response %h presented before its own writeback (id %0d) completed", data, l.own.id));
      end
@@ -222,7 +227,7 @@ diff -ruN a/tb/ot_order_tb.sv b/tb/ot_order_tb.sv
    function automatic void check_notice(int bank, logic [17:0] line, int here);
      wb_record found;
      found = null;
-@@ -1267,6 +1344,108 @@
+@@ -1291,6 +1368,108 @@
        wait_quiet();
      end
      check_quiet("after early completions");
@@ -331,7 +336,7 @@ diff -ruN a/tb/ot_order_tb.sv b/tb/ot_order_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1286,8 +1465,8 @@
+@@ -1310,8 +1489,8 @@
        default:   fail({"unknown test ", test_name});
      endcase
      wait_cycles(10);

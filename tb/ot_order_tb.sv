@@ -196,6 +196,7 @@ module ot_order_tb;
   // Model state
   // ==========================================================================
   wb_record     all_wbs[$];
+  wb_record     counted_wbs[$];
   lookup_record open_lookups[int];
   wb_record     line_wbs[int][$];
   lookup_record line_lookups[int][$];
@@ -273,6 +274,7 @@ module ot_order_tb;
 
   function automatic void model_reset();
     all_wbs.delete();
+    counted_wbs.delete();
     open_lookups.delete();
     line_wbs.delete();
     line_lookups.delete();
@@ -424,6 +426,7 @@ module ot_order_tb;
       id_wb[w.id] = w;
       item.wb     = w;
       all_wbs.push_back(w);
+      counted_wbs.push_back(w);
       cpl_q.push_back(w);
     end
     if (item.kind == KIND_LOOKUP) begin
@@ -444,11 +447,15 @@ module ot_order_tb;
     if (item.with_wb) line_wbs[key].push_back(item.wb);
   endfunction
 
-  // Decision in the take cycle
+  // The search runs in the take cycle t, but no completed entry of the bank
+  // is freed while the lookup waits in its input register, so the decision
+  // uses the table as it was in the lookup's first cycle there.
   function automatic void decide_lookup(lookup_record l, int t);
     bit all_free;
     int key;
+    int arrived;
     key             = line_key(l.bank, l.line);
+    arrived         = l.handshake + 1;
     l.taken         = t;
     l.must_wait     = l.own != null;
     l.must_sectors  = l.own != null ? l.own.sector : 0;
@@ -458,15 +465,15 @@ module ot_order_tb;
       wb_record w;
       bit       free;
       w    = l.older[i];
-      free = w.closed() && t >= w.done_cycle() + 3 + 2 && (!w.release_wb || t >= w.noticed + 3 + 2);
+      free = w.closed() && arrived >= w.done_cycle() + 3 + 2 && (!w.release_wb || arrived >= w.noticed + 3 + 2);
       // Rows of older lookups of the line keep the entry until they are answered
       foreach (line_history[key][j]) begin
         lookup_record other;
         other = line_history[key][j];
-        if (other != l && other.taken >= 0 && other.taken < t && other.taken >= w.taken &&
-            (other.shown < 0 || t < other.shown + 2)) free = 1'b0;
+        if (other != l && other.taken >= 0 && other.taken < arrived && other.taken >= w.taken &&
+            (other.shown < 0 || arrived < other.shown + 2)) free = 1'b0;
       end
-      if (w.surely_matched(t)) begin
+      if (w.surely_matched(arrived)) begin
         l.must_wait    = 1'b1;
         l.must_sectors = l.must_sectors | w.sector;
       end
@@ -617,6 +624,22 @@ module ot_order_tb;
     flushes_done++;
   endfunction
 
+  // A writeback is counted in pwt_used from its first cycle in the input
+  // register, and pwt_used shows the count of the cycle before. The bench
+  // cannot tell the cycle in which a completed entry is freed, so this checks
+  // only the count of writebacks surely in the table.
+  function automatic void check_occupancy(int here);
+    int least;
+    least = 0;
+    for (int i = counted_wbs.size() - 1; i >= 0; i--) begin
+      wb_record w;
+      w = counted_wbs[i];
+      if (!w.surely_matched(here - 1)) counted_wbs.delete(i);
+      else if (w.handshake < here - 1) least++;
+    end
+    if (int'(pwt_used) < least) fail($sformatf("pwt_used %0d, expected at least %0d", pwt_used, least));
+  endfunction
+
   // Takes of the input registers, from the rise of evt_ready that follows
   function automatic void find_takes(int here);
     int taken_bank;
@@ -759,6 +782,7 @@ module ot_order_tb;
       if (rel_done === 1'b1) release_finished(here);
       if (flush_done === 1'b1) flush_finished(here);
       if (err_cpl === 1'b1) strays_seen++;
+      check_occupancy(here);
     end
     if (cpl_hs) begin
       if (cpl_cur_stray >= 0) strays_sent++;
@@ -922,7 +946,7 @@ module ot_order_tb;
   task automatic check_quiet(string where);
     int open_entries;
     open_entries = 0;
-    foreach (all_wbs[i]) if (all_wbs[i].taken >= 0 && !all_wbs[i].closed()) open_entries++;
+    foreach (all_wbs[i]) if (!all_wbs[i].closed()) open_entries++;
     if (open_lookups.size() == 0) begin
       if (pwt_used !== 6'(open_entries)) fail($sformatf("pwt_used %0d %s, expected %0d", pwt_used, where, open_entries));
       if (cq_used !== 5'd0) fail($sformatf("cq_used %0d %s, expected 0", cq_used, where));
