@@ -63,7 +63,8 @@ The term follows the line compare of each entry. It clears the match of a skippe
 the lookup decision, the blocked set and the reported sectors follow from the changed match with
 no change of their own. The term sits in a module of its own, ``ot_order_pwt_skip``, which
 synthesis keeps as a boundary like every ``ot_order`` module, so the entries and their compare
-are mapped as in the base and the ECO stage adds the term after the base's match gates. The
+keep the base's mapping (section 7.1) and the ECO stage adds the term after the base's match
+gates. The
 line compare holds only for allocated and completed entries, so the term tests that the entry
 is not completed instead of testing that it is allocated.
 
@@ -490,7 +491,10 @@ sign-off run.
 The ECO is laid out by a scripted stage on the routed and repaired base database of
 ``ot_order`` (``eco/ot_order_eco.mk``, ``flow/eco``). Its steps are listed below.
 
-1. The patched RTL is synthesized with the base's script and settings.
+1. The patched RTL is synthesized with the base's script and settings. Every kept module whose
+   RTL the patch leaves as it is then takes the base netlist's mapping (``flow/eco/reuse.py``,
+   ``reports/eco_reuse.rpt``), since ABC can map such a module to another structure than in the
+   base, which the comparison below then takes for changed logic.
 2. ``flow/eco/patch.py`` compares every register, clock-gate, macro and port input of the
    patched netlist with the base's, by the function of its cone back to registers and ports.
    Nets whose logic kept its function under a new structure are found by simulation and proved

@@ -62,9 +62,10 @@ ECO_BACKEND     = $(BACKEND_DIR)/setup.tcl $(FLOW_DIR)/common/kit.tcl $(FLOW_DIR
 # The patched copy is made by eco/eco.mk, so its sources and the RTL patch
 # stand in for the copy, which does not exist when make reads this file. The
 # bench and model patches change no netlist.
-$(ECO_ORDER)/stamps/synth: $(ECO_PATCHED) FORCE
+$(ECO_ORDER)/stamps/synth: $(ECO_PATCHED) $(ECO_BASE)/1_synth.v FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/synth/synth.tcl $(FLOW_DIR)/common/kit.tcl $(RTL_ot_order) \
-	    eco/ot_order.patch keep=$(SYNTH_KEEP_ot_order) period=$(SYNTH_PERIOD_PS)
+	    eco/ot_order.patch $(ECO_FLOW)/reuse.py $(ECO_BASE)/1_synth.v \
+	    keep=$(SYNTH_KEEP_ot_order) period=$(SYNTH_PERIOD_PS)
 
 $(ECO_ORDER)/stamps/netlist: $(ECO_ORDER)/1_synth.v FORCE
 	@$(STAMP) $@ $< $(ECO_FLOW)/netlist.tcl $(FLOW_DIR)/common/setup.tcl $(FLOW_DIR)/common/kit.tcl
@@ -103,7 +104,8 @@ $(ECO_ORDER)/stamps/design: $(ECO_PATCHED) FORCE
 # Stages
 # ---------------------------------------------------------------------------
 
-# Patched RTL through the base's synthesis script and settings
+# Patched RTL through the base's synthesis script and settings. Every kept
+# module whose RTL the patch leaves as it is then takes the base's mapping.
 $(ECO_ORDER)/1_synth.v: $(ECO_ORDER)/stamps/synth
 	@echo "eco synth ot_order"
 	@mkdir -p $(ECO_ORDER)/reports
@@ -111,6 +113,8 @@ $(ECO_ORDER)/1_synth.v: $(ECO_ORDER)/stamps/synth
 	    RTL_FILES="$$(ls $(ECO_RTL_DIR)/ot_order*.sv | sort) $(ECO_SHARED_RTL)" \
 	    SYNTH_KEEP="$(SYNTH_KEEP_ot_order)" SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
 	    TMPDIR=/tmp $(YOSYS) -c $(FLOW_DIR)/synth/synth.tcl)
+	@$(PYTHON) $(ECO_FLOW)/reuse.py $@ $(ECO_BASE)/1_synth.v rtl $(ECO_RTL_DIR) \
+	    $(ECO_ORDER)/reports/eco_reuse.rpt || { rm -f $@; exit 1; }
 	@$(PYTHON) $(FLOW_DIR)/common/cell_count.py $@ ot_order > $(ECO_ORDER)/reports/synth_cells.rpt
 	@cat $(ECO_ORDER)/reports/synth_cells.rpt
 
