@@ -59,6 +59,8 @@ The L2 must keep the rules below. The tracker's state is exact only while they h
 The host link controller must reset with ``rst_n``. The host snoops a line only after the update
 port has accepted the fill or upgrade that it granted for that line, and grants no fill or upgrade
 of a line while it has a snoop of the line outstanding or records the slice as its owner. The host
+grants the slice no fill or upgrade while ``CTRL.ENABLE`` is 0, during a flush too, and none of a
+line outside the window. The host
 link delivers a slice's writebacks in order of issue and ahead of its later requests, while
 completions may return in any order. Snoop identifiers need not be unique, since
 the tracker returns each one unchanged. The host may issue snoops of one line back to back. The
@@ -79,7 +81,8 @@ asynchronous inputs, synchronized inside the block, and each must be asserted fo
 
 After reset, software writes ``WINDOW.BASE`` and then sets ``CTRL.ENABLE``. To move the window,
 software clears ENABLE, waits until ``STATUS.FLUSH`` is 0, writes WINDOW and sets ENABLE again.
-The flush recalls every tracked line, so the L2 holds no owned line of the slice afterwards. The
+The flush recalls every tracked line, so with the host rules of section 2.2 the L2 holds no
+owned line of the slice afterwards. The
 error counters are read and cleared by APB.
 
 5. Timing at the Ports

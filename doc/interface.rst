@@ -7,7 +7,8 @@ Carrizozo-OT Ownership Tracker: Ports
 
 The ownership tracker of one L2 slice is seen through six valid/ready channels, a release channel
 and an APB register port. A transfer takes place at a rising edge of ``clk`` at which valid and
-ready are both 1. Every input is registered next to its pin and every output, ready included, is
+ready are both 1. On every channel, once valid is 1, it and the payload are held until the
+transfer. Every input is registered next to its pin and every output, ready included, is
 driven from a flop. This document states what is seen at those ports. The internal organization
 is given in the Carrizozo-OT specification.
 
@@ -267,7 +268,8 @@ The snoop attribute holds the identifier in ``snp_attr[11:0]`` and the type in `
      - The host wants the line. The L2 copy is recalled.
    * - 2, 3
      - undefined
-     - Answered at once with the error bit set, nothing changes, ``ERR_COUNT`` is incremented
+     - Answered at once with the error bit set and state, sectors and waited 0, nothing changes,
+       ``ERR_COUNT`` is incremented
 
 An undefined snoop type is counted and answered with the error bit whether or not the line is
 tracked. Such a response is not ordered with the responses to other snoops of the line.
@@ -296,10 +298,12 @@ Every accepted snoop gets exactly one response. Its fields are given below.
      - State in which the lookup found the line: 0 not held, 1 shared, 2 clean-owned, 3 dirty-owned
    * - ``[17:14]``
      - sectors
-     - OR of the ``wb_sector`` bits of every writeback that the response waited for
+     - OR of the ``wb_sector`` bits of every writeback that the response waited for, or that its
+       lookup found completed and not yet freed
    * - ``[18]``
      - waited
-     - 1 when the response waited for one or more writebacks
+     - 1 when the response waited for one or more writebacks, or its lookup found one completed
+       and not yet freed
    * - ``[19]``
      - error
      - 1 for an undefined snoop type
@@ -371,9 +375,10 @@ the lookup.
 
 ``cpl_ready`` is 1 except during reset and the clear walk (section 7). A completion for an
 identifier that has no writeback outstanding is dropped and counted in ``CPL_COUNT``. A writeback
-is outstanding from the moment its allocation is recorded, which can be a few cycles before its
-command appears on ``wb``, so a completion that arrives in that window is taken as its own and is
-not counted. The L2 never sends one there, because it completes only commands it has received.
+is outstanding from the moment its allocation event reaches the ordering partition, which is a
+few cycles before its command appears on ``wb``, so a completion that arrives in that window is
+taken as its own and is not counted. The L2 never sends one there, because it completes only
+commands it has received.
 
 3.6 Release
 -----------
@@ -387,9 +392,12 @@ clean-owned, and every writeback that was issued before the release's walk ended
 Every update accepted before ``rel_valid`` was first presented is covered by the release.
 
 A release of an untracked range completes at once. So does a release with n above 11 or a
-non-zero reserved bit, which also increments ``ERR_COUNT``. A release that starts while
-``CTRL.ENABLE`` is 0, during a flush too, completes at once. ``STATUS.RELEASE`` is 1 while a
-release runs.
+non-zero reserved bit, which also increments ``ERR_COUNT`` whether or not tracking is enabled and
+whatever its window field. A release that starts while ``CTRL.ENABLE`` is 0 completes at once.
+A release of the window that starts during a flush waits until the flush has ended
+(``STATUS.FLUSH`` is 0) and then completes at once. A release that completes at once has
+``rel_ready`` = 1 at the second ``clk`` edge after the first edge at which ``rel_valid`` is 1.
+``STATUS.RELEASE`` is 1 while a release runs.
 
 4. Line States
 ==============
@@ -526,7 +534,9 @@ below. Order that is not stated is free.
    * - A fill into a slot held by another valid line
      - The old line's recall is issued before the fill takes effect
    * - Two writebacks and free identifiers
-     - Identifiers are reused only after completion and after every snoop that waited on them was answered
+     - Identifiers are reused only after completion and after every snoop that waited on them was
+       answered. The reused identifier can appear on ``wb`` before that answer is presented on
+       ``rsp``.
 
 5.2 Latency
 -----------
@@ -560,7 +570,9 @@ The two resets act as follows.
    * - ``rst_n`` alone
      - Every register returns to its default (tracking disabled), all tracking state is cleared,
        and each bank clears its memories in a 256-cycle walk. Every ``clk``-domain ready is 0 from
-       the assertion until the walk ends. An APB transfer in progress ends with ``apb_pslverr`` = 1.
+       the third rising edge of ``clk`` after the assertion until the walk ends. An APB transfer
+       whose request reached the ``clk`` domain before its reset ends normally with its data, and
+       one whose request reaches it during the reset ends with ``apb_pslverr`` = 1.
    * - ``presetn`` alone
      - The APB transfer in progress is abandoned. Configuration and tracking are unchanged, except
        that a write cut by the reset takes effect if it had already crossed into the ``clk``
@@ -571,7 +583,8 @@ The two resets act as follows.
 The L2 data path and the host link are reset with ``rst_n``, so no completion of a writeback
 issued before a reset arrives after it. Each reset must be asserted for at least 16 ``clk`` cycles
 and 4 ``pclk`` cycles (40 ns). While the ``clk`` domain is in reset, APB transfers are held with
-``apb_pready`` = 0. ``STATUS.INIT`` is 1 during the clear walk.
+``apb_pready`` = 0 and then end normally, or with ``apb_pslverr`` = 1 when the request reaches the
+``clk`` domain while it is still in reset. ``STATUS.INIT`` is 1 during the clear walk.
 
 8. Registers
 ============
@@ -601,8 +614,9 @@ domain. Every transfer has at least one wait state. The map is given below.
    * - 0x008
      - STATUS
      - RO
-     - ``[0]`` ENABLE, ``[1]`` INIT, ``[2]`` FLUSH, ``[3]`` RELEASE, ``[9:4]`` PWT entries in use,
-       ``[14:10]`` conflict-queue rows in use
+     - ``[0]`` ENABLE, ``[1]`` INIT, ``[2]`` FLUSH, ``[3]`` RELEASE, ``[9:4]`` PWT entries in use
+       (writebacks outstanding, and completed entries not yet freed; identifiers reserved by a
+       bank are not counted), ``[14:10]`` conflict-queue rows in use
    * - 0x00C
      - ERR_COUNT
      - RO, write clears
@@ -639,8 +653,8 @@ While ``CTRL.ENABLE`` is 0 and no flush runs, updates are accepted and ignored, 
 answered as not held, and releases complete at once. Writing ENABLE from 1 to 0 starts a flush.
 During the flush, new updates are ignored, every valid line is recalled (cause 3) and cleared,
 and snoops are still looked up, so that each waits for the recall of its line. ``STATUS.FLUSH`` is
-1 until every recall has completed. Writing ENABLE = 1 or WINDOW during a flush, or WINDOW while
-ENABLE is 1, is refused.
+1 until every recall, and every other writeback in flight, has completed. Writing ENABLE = 1 or
+WINDOW during a flush, or WINDOW while ENABLE is 1, is refused.
 
 9. Scan
 =======

@@ -173,8 +173,9 @@ sector-dirty bits, a release flag and a notice-pending flag, and passes through 
      - its completion is accepted
      - yes, no
 
-A completed entry becomes free once no conflict-queue row that was blocked on it remains and, for a
-release writeback, the owning bank has accepted its notice. A new lookup that matches a completed
+A completed entry becomes free once no conflict-queue row that was blocked on it remains, no
+lookup of its bank waits in the event input and, for a release writeback, the owning bank has
+accepted its notice. A new lookup that matches a completed
 entry is therefore queued behind the older snoops of that line and answered in age order.
 
 4.2 Events and Conflict Queue
@@ -188,9 +189,11 @@ its own writeback) and its age, which is its order of arrival at ``ot_order``. O
 entries of the set keep the row from being ready. A completed entry of the set is held, so it is
 not freed while the row waits, and a newer snoop of the line is queued behind it.
 
-A lookup that needs a row waits while none is free or the response stream is full. Allocation
-events without a snoop never wait for a row, so a full conflict queue drains through completions
-and cannot deadlock.
+A lookup that needs a row waits in its bank's input register while none is free or the response
+stream is full. No completed entry of that bank is freed while it waits, and the bank's later
+events queue behind it, so the search when the lookup is taken finds exactly the entries of its
+line that were allocated or completed when it arrived. Allocation events without a snoop never
+wait for a row, so a full conflict queue drains through completions and cannot deadlock.
 
 4.3 Issue Select
 ----------------
@@ -222,8 +225,11 @@ route of more than about 350 um gets a transport register.
 
 The configuration and status registers are held in the ``clk`` domain. The ``pclk`` side holds
 only the APB transfer in flight. Its request toggles through a two-flop synchronizer into ``clk``,
-and the acknowledge toggles back. Both halves of this handshake are reset by either reset, so a
-reset edge is never taken as a request.
+and the acknowledge toggles back. Both halves of this handshake are reset by ``presetn`` and
+neither by ``rst_n``. The answer registers of the ``clk`` half are loaded only with the
+acknowledge toggle and have no reset, so a core reset never changes an answer while the ``pclk``
+side takes it. A request that reaches the ``clk`` half during a core reset is answered with the
+error bit, and the ``pclk`` side sends no request while it sees the core reset.
 
 6. Latency and Throughput
 =========================
@@ -314,7 +320,9 @@ modes.
 Every flop has a synchronous reset where it needs one, because the ASAP7 scan flop has no
 asynchronous reset. ``rst_n`` and ``presetn`` are each brought through a two-flop reset
 synchronizer and then distributed as a registered synchronous reset. The synchronized reset also
-opens every clock gate, so that gated flops see it.
+opens every clock gate, so that gated flops see it. The ``rst_n`` synchronizer's output clears the
+ready of every input port of the top one edge before the distribution register resets the port
+register, so no transfer is taken at the edge at which a port is reset.
 
 Each partition takes its reset from a distribution register of its own in the top, which is
 placed just below the partition's reset pin, and the partition registers it again at the pin. The
