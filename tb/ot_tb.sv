@@ -1380,6 +1380,9 @@ module ot_tb;
     $display("FIGURE blocked_latency_cycles %0d", worst_blocked);
     if (worst_unblocked > UNBLOCKED_LIMIT) fail($sformatf("unblocked snoop took %0d cycles", worst_unblocked));
     if (worst_blocked > BLOCKED_LIMIT) fail($sformatf("blocked snoop took %0d cycles after its completion", worst_blocked));
+
+    core_reset(1'b0);
+    test_fairness();
   endtask
 
   // ==========================================================================
@@ -3527,6 +3530,124 @@ module ot_tb;
   endtask
 
   // ==========================================================================
+  // Fairness at the ordering input
+  // ==========================================================================
+  localparam int FAIR_SNOOPS = 480;
+  localparam int FAIR_BOUND  = 64;
+
+  // Shared snoops of shared lines go to banks 1, 2 and 3 in turn, one a
+  // cycle, while evictions of bank 0 lines enter on the update port. Each
+  // bank then looks up one snoop in three cycles, within its one in two, and
+  // the ordering input takes one event a cycle, round robin over the banks,
+  // so no event waits behind more than three events of other banks. The
+  // load is then accepted at close to one snoop a cycle, and every answer
+  // and eviction command leaves well within FAIR_BOUND, several times the
+  // 10 cycles of an unblocked snoop and far below the length of the load.
+  // A select that passes over one bank slows the whole stream, because that
+  // bank's queue fills and holds the snoop port.
+  task automatic test_fairness();
+    logic [13:0] base;
+    logic [33:0] victims[3];
+    int          leads[3];
+    int          accepted[3];
+    int          presented[3];
+    int          snoop_start[int];
+    int          snoop_bank[int];
+    int          worst[4];
+    int          answered;
+    int          first_snoop;
+    int          last_snoop;
+    int          load_end;
+    int          edge_count;
+    int          id;
+    base  = 14'h1A9;
+    leads = '{60, 201, 343};
+    configure(base);
+    cpl_min = 20;
+    cpl_max = 30;
+
+    // Shared lines in banks 1 to 3, owned lines in bank 0
+    for (int bank = 1; bank < 4; bank++) begin
+      for (int slot = 0; slot < 8; slot++) send_update(make_addr(base, 9'h0C4, 32 + slot, bank), OP_FILL_SHARED);
+    end
+    foreach (victims[i]) begin
+      victims[i] = make_addr(base, 9'h0C5, 48 + i, 0);
+      send_update(victims[i], OP_FILL_OWNED);
+    end
+    wait_quiet();
+
+    // Snoop load
+    for (int i = 0; i < FAIR_SNOOPS; i++) begin
+      id = send_snoop(make_addr(base, 9'h0C4, 32 + (i / 3) % 8, 1 + i % 3), 2'd0);
+    end
+
+    // Load, evictions and answers
+    foreach (accepted[i]) begin
+      accepted[i]  = -1;
+      presented[i] = -1;
+    end
+    foreach (worst[b]) worst[b] = 0;
+    answered    = 0;
+    first_snoop = -1;
+    last_snoop  = -1;
+    load_end    = -1;
+    edge_count  = 0;
+    while (edge_count < 3 * FAIR_SNOOPS + 600 && (answered < FAIR_SNOOPS || presented[2] < 0)) begin
+      @(posedge clk);
+      if (snp_valid && snp_ready === 1'b1) begin
+        snoop_start[snp_attr[11:0]] = edge_count;
+        snoop_bank[snp_attr[11:0]]  = snp_addr[1:0];
+        if (first_snoop < 0) first_snoop = edge_count;
+        last_snoop = edge_count;
+      end
+      if (rsp_valid === 1'b1 && snoop_start.exists(rsp_data[11:0])) begin
+        int latency;
+        latency = edge_count - snoop_start[rsp_data[11:0]];
+        if (latency > worst[snoop_bank[rsp_data[11:0]]]) worst[snoop_bank[rsp_data[11:0]]] = latency;
+        snoop_start.delete(rsp_data[11:0]);
+        answered++;
+      end
+      foreach (victims[i]) begin
+        if (edge_count == leads[i]) send_update(victims[i], OP_EVICT);
+        if (accepted[i] < 0 && upd_valid && upd_ready === 1'b1 && upd_addr == victims[i]) accepted[i] = edge_count;
+        if (presented[i] < 0 && wb_valid === 1'b1 && wb_addr == victims[i]) presented[i] = edge_count;
+      end
+      if (load_end < 0 && snp_q.size() == 0 && !snp_valid) load_end = edge_count;
+      edge_count++;
+    end
+
+    // Load rate and answers
+    $display("fairness: %0d snoops accepted in %0d cycles, longest answer %0d, %0d and %0d cycles in banks 1, 2 and 3",
+             FAIR_SNOOPS, last_snoop - first_snoop + 1, worst[1], worst[2], worst[3]);
+    if (answered < FAIR_SNOOPS) fail($sformatf("%0d of %0d snoops answered under load", answered, FAIR_SNOOPS));
+    if (4 * (last_snoop - first_snoop + 1) > 5 * FAIR_SNOOPS) begin
+      fail($sformatf("%0d snoops spread over banks 1 to 3 took %0d cycles to accept", FAIR_SNOOPS, last_snoop - first_snoop + 1));
+    end
+    for (int bank = 1; bank < 4; bank++) begin
+      if (worst[bank] > FAIR_BOUND) fail($sformatf("snoop of bank %0d answered %0d cycles after acceptance under load, bound %0d",
+                                                   bank, worst[bank], FAIR_BOUND));
+    end
+
+    // Evictions against the bound
+    foreach (victims[i]) begin
+      if (accepted[i] < 0 || presented[i] < 0) begin
+        fail($sformatf("eviction of %h under load: accepted at %0d, on wb at %0d", victims[i], accepted[i], presented[i]));
+        continue;
+      end
+      $display("fairness: eviction of %h on wb %0d cycles after acceptance", victims[i], presented[i] - accepted[i]);
+      if (presented[i] - accepted[i] > FAIR_BOUND) begin
+        fail($sformatf("eviction of bank 0 line %h reached wb %0d cycles after acceptance under load, bound %0d",
+                       victims[i], presented[i] - accepted[i], FAIR_BOUND));
+      end
+      if (load_end <= accepted[i] + FAIR_BOUND) begin
+        fail($sformatf("snoop load ended %0d cycles after the eviction of %h, within the bound", load_end - accepted[i], victims[i]));
+      end
+    end
+    wait_quiet();
+    check_registers("after fairness");
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
   initial begin : run
@@ -3550,6 +3671,7 @@ module ot_tb;
       "flush_release": test_flush_release();
       "reset_ports":   test_reset_ports();
       "apb_reset":     test_apb_reset();
+      "fairness":      test_fairness();
       default:    fail({"unknown test ", test_name});
     endcase
     wait_cycles(10);
