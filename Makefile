@@ -67,7 +67,7 @@ bench:
 
 trace:
 	bash tb/run.sh +test=workload +seed=1 +trace > build/tb/workload.trace
-	$(PYTHON) model/check_trace.py build/tb/workload.trace
+	$(PYTHON) model/check_trace.py --log build/tb/workload.trace
 
 # ---------------------------------------------------------------------------
 # Sign-off
