@@ -369,3 +369,50 @@ is caught only by the ot_order testbench, which the top's check cannot use, and 
 command still counts 4, 5, 17, 21, 90 and 109 as survivors, since their proofs lie outside it.
 The proofs that join at the top rest on its wiring as ``ot_top.sv`` and ``ot_top_reset.sv`` give
 it, which was read, not proved.
+
+7. Repaired RTL (S19)
+=====================
+
+The repairs of commits 0332052 to 88080a3 change the RTL that the top's draw reads, and the
+draw of ``ot_top`` changed with it. The top's check of the S19 working tree before the fairness
+test (``signoff run signoff/ot_top.toml -j 4 --only lock,design,bench,coverage,mutants``) gave
+25 of 30, against the bar of 26:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1012 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+Survivors 4, 5, 17 and 22 are those of section 4, at moved lines. Survivor 7 is new in the
+draw: the reset of ``u_events.cq_used_q`` (the registered conflict-queue count behind
+``STATUS[14:10]``) is lost, so the register follows the ordering partition's count during a core
+reset too. That count is itself cleared two edges after the core reset asserts, and is 0 when
+the reset ends. The only port that shows the register is an APB read of STATUS, and since
+88080a3 an access that reaches the ``clk`` domain during a core reset is answered with the error
+bit and data 0. No run of the bench can therefore see the lost reset, and the mutant was read as
+equivalent at the top's ports. No proof of that was written.
+
+Survivor 22 (section 4.1) now has a test. The four banks leave reset together and share one
+read-slot phase, so banks 2 and 3 cannot present events in turn on every cycle for long, and the
+starvation of section 4.1 cannot be built at the top's ports. A copy of the RTL with the
+mutant's change shows another effect: after bank 3 the select prefers bank 2 over banks 0 and 1.
+A stream of 480 snoops to banks 1, 2 and 3 in turn, one a cycle, was accepted in 505 cycles by
+the design and in 676 by the copy. The new run ``fairness`` (at the end of the latency run)
+checks that such a stream is accepted within 5/4 of its length, the requirement of one update or
+snoop a cycle with addresses spread over banks, with margin. The check with it gave 26 of 30
+and 19 of 20, with 22 caught by ``test=latency,seed=2``:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 775 s
+
+The draws of the two partitions changed too. ``ot_bank`` catches 30 of 30 (one proved
+equivalent, two set aside) and 19 of 20, with survivor 97 as before. ``ot_order`` catches 28 of
+30 (one proved equivalent) and 20 of 20. Its survivor 21 is that of section 4 (``formal-early_clear``).
+Survivor 17 is new in the draw: in entry 28, ``is_allocated`` stuck at 1 in the state term
+``completing & is_allocated``, so an early completion, which arrives while the entry is still
+reserved and its allocation event waits in an input register, moves the entry to completed at
+once instead of at its allocation. The entry then takes no allocation, and keeps the payload of
+its previous use. A test needs an early completion of entry 28 in particular; none was written
+in S19, and the survivor is open. With the design's own bench alone, which binds at a release,
+``ot_order`` catches 25 of 30 (83.3%, against 85%), so its release run would fail the check.

@@ -12,8 +12,9 @@ change that run P4 placed. The placement stage ended with runs P7, P8 and T8 on 
 7ee7745, which gave the count of about 65,500 placed cells in the specification (section 9.2).
 The RTL was frozen at d5cef7a.
 
-Seven commits changed ``rtl/`` after P1. The ECO revision of ``ot_order`` is a patch on the frozen
-RTL and is listed with them. Each change was compared with the RTL just before it on the sustained
+Seven commits changed ``rtl/`` after P1 up to the freeze, and four repairs after it (0332052,
+b5f1909, 221221f, 88080a3). The ECO revision of ``ot_order`` is a patch on the RTL and is listed
+with them. Each change was compared with the RTL just before it on the sustained
 workload (``+test=workload +seed=1``) by ``scripts/compare_traces.sh``. The script builds the
 testbench once on the RTL of a reference commit and once on the RTL of the work tree, runs both
 with ``+trace``, and compares the port trace lines (``TRACE``, the cycle, the port and its
@@ -83,6 +84,22 @@ testbench of each comparison is listed below.
      - 57f250a
      - 57f250a with ``eco/tb.patch``
      - none
+   * - 0332052
+     - 2d05a24
+     - 0332052
+     - none
+   * - b5f1909
+     - 0332052
+     - b5f1909
+     - none
+   * - 221221f
+     - b5f1909
+     - 221221f
+     - none
+   * - 88080a3
+     - 221221f
+     - 88080a3
+     - none
 
 For the ECO revision, the worktree of 57f250a (RTL of d5cef7a) was patched with the commands of
 ``eco/eco.mk``. ``rtl/``, ``tb/`` and ``model/`` were copied to the worktree's ``build/eco``, and
@@ -143,8 +160,28 @@ line counts of the old and the new trace and the cycle of the first differing li
      - A shared snoop skips a writeback whose sector-dirty bits miss its sector
      - 24,861 lines each, first difference at cycle 750 (line 836 of the ECO trace)
      - A shared snoop of a clean sector is answered at once (section 4.5)
+   * - 0332052
+     - A waiting lookup finds the entries present at its arrival, and STATUS counts writebacks
+       whose event waits
+     - 24,861 lines each, first difference at cycle 614 (line 551)
+     - A completed entry is held while a lookup of its bank waits, so a grant takes another
+       identifier, and four responses change (section 4.6)
+   * - b5f1909
+     - A release of the window waits while a flush runs
+     - Match, 24,861 lines
+     -
+   * - 221221f
+     - Port readies cleared one edge before the port registers' reset
+     - Match, 24,861 lines
+     -
+   * - 88080a3
+     - APB handshake kept out of ``rst_n``
+     - Match, 24,861 lines
+     -
 
-The three matching commits are cycle-exact at the ports on this run. The comparison of 9179dbe
+The six matching commits are cycle-exact at the ports on this run. The workload has no flush, no
+reset after its start and no release during a flush, so the three matching repairs change no
+cycle of it. The comparison of 9179dbe
 repeats the figure of the Bank Queue Clock Gates record (section 3)::
 
     TRACES MATCH: 24724 lines of +test=workload +seed=1 against 60a3132
@@ -272,6 +309,50 @@ entry is not held by a waiting row and is free sooner. The first of them is at c
 the identifiers left out, every update, snoop, release, APB transfer, writeback and completion
 is the same in both traces.
 
+4.6 Lookup Search at Arrival (0332052)
+--------------------------------------
+
+The script reported::
+
+    TRACES FAIL: the port traces differ, first difference:
+    551c551
+    < TRACE 614 wb a62e165 ffffffffffffffffffffffffffffffff 3 f 3
+    ---
+    > TRACE 614 wb a62e165 ffffffffffffffffffffffffffffffff 6 f 3
+
+The command leaves in the same cycle with the same line and mask, with identifier 6 in place of
+3. A completed entry of a bank is now kept while a lookup of that bank waits in its input
+register, and the grant found entry 3 still in use. Why that lookup waited (a full conflict
+queue, a full response stream or another bank in the round robin) was not read.
+With the identifiers of ``wb`` and ``cpl`` left out, the first differing line is at cycle 3905,
+and four of the 6,775 responses differ:
+
+.. list-table:: Responses that differ, workload seed 1
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Snoop identifier
+     - Before (cycle, data)
+     - After (cycle, data)
+   * - 7a0
+     - 3905, state 0, sectors 0, waited 0
+     - 3906, state 0, sectors 1111, waited 1
+   * - a9d
+     - 5359, state 0, sectors 0, waited 0
+     - 5360, state 0, sectors 0, waited 1
+   * - a9c
+     - 5360
+     - 5361, the same fields
+   * - aa8
+     - 5361
+     - 5362, the same fields
+
+Snoops 7a0 and a9d each arrived while a completed writeback of their line was not yet freed, and
+waited in the input register. The old RTL freed that writeback before the lookup was taken and
+answered without it. The new RTL finds it, reports its sectors and sets waited, as the
+specification asks (Specification, section 4.2). The two other responses follow one cycle later
+in the response stream. Line counts, throughput and latency are unchanged.
+
 5. Bench Figures
 ================
 
@@ -338,6 +419,30 @@ completion, in cycles.
      - 5, 5
      - pass, pass
    * - ECO
+     - 112, 112
+     - 17, 17
+     - 9, 9
+     - 5, 5
+     - pass, pass
+   * - 0332052
+     - 112, 112
+     - 17, 17
+     - 9, 9
+     - 5, 5
+     - pass, pass
+   * - b5f1909
+     - 112, 112
+     - 17, 17
+     - 9, 9
+     - 5, 5
+     - pass, pass
+   * - 221221f
+     - 112, 112
+     - 17, 17
+     - 9, 9
+     - 5, 5
+     - pass, pass
+   * - 88080a3
      - 112, 112
      - 17, 17
      - 9, 9

@@ -584,3 +584,43 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 0
      - not read
      - closure_s18
+   * - S19
+     - ot_bank
+     - rebuilt from an empty build folder on the repaired RTL (its own RTL unchanged): 10,005 cells and sign-off figures equal to S12's; SIGNOFF PASS
+     - +4.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 1,452.2
+     - closure_s19
+   * - S19
+     - ot_order
+     - repaired RTL (waiting lookup searched against the entries present at its arrival, occupancy count): 22,100 cells; detailed route 59 min, repair and full reroute 70 min, no marker; SIGNOFF PASS
+     - +6.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 3,296.6
+     - closure_s19
+   * - S19
+     - ot_order ECO
+     - first run: cone copy 302 cells, over the 250 allowed (the ECO synthesis mapped ``ot_order_track`` afresh); with the base's mapping of every unchanged module, 205 cells; full reroute not ended in S19
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - closure_s19
+   * - S19
+     - ot_top
+     - repaired RTL: floorplan to global route (figures at global route, 16,205 cells); detailed route not ended in S19 (176 markers at its last logged pass)
+     - -8.4
+     - -16.5
+     - -7.7 (fast)
+     - 0
+     - not run
+     - not read
+     - closure_s19

@@ -21,18 +21,18 @@ ot_order,bench_cycles,12000
 ot_order,bench_snoop_latency_cycles,9
 ot_order,bench_throughput_pct,112
 ot_order,bench_wb_per_100_cycles,17
-ot_order,cell_area_um2,3287.88
+ot_order,cell_area_um2,3296.61
 ot_order,core_area_um2,6417.45
 ot_order,die_area_um2,6768.18
 ot_order,excepted_endpoints,0
 ot_order,exceptions,2
-ot_order,hold_slack_ns,0.004743
+ot_order,hold_slack_ns,0.005135
 ot_order,period_ns,1.25
-ot_order,power_mw,3.7872
-ot_order,setup_slack_ns,0.011348
-ot_order,synth_cells,19891
+ot_order,power_mw,3.79047
+ot_order,setup_slack_ns,0.006482
+ot_order,synth_cells,20194
 ot_order,timed_endpoints,17442
-ot_order,wire_length_um,148065
+ot_order,wire_length_um,149072
 ot_order-eco,bench_blocked_latency_cycles,5
 ot_order-eco,bench_cycles,12000
 ot_order-eco,bench_passed_snoops,11

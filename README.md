@@ -6,43 +6,42 @@ path, and answers each snoop only after every writeback of that line that was in
 snoop arrived. It is built in ASAP7 for 800 MHz at the slow corner, as four tracker banks
 (`ot_bank`, three SRAMs each), one ordering partition (`ot_order`) and the top (`ot_top`).
 
-![Final top level, run S17](runs/images/ot_top_final_s17.png)
+![Final top level, run S17, RTL before the repairs](runs/images/ot_top_final_s17.png)
 
-In runs S17 (runs/closure_s17.rst) and S18 (runs/closure_s18.rst) every level of both revisions
-has a SIGNOFF PASS from its own sign-off run, and every own check passes:
+The design is **not signed off**, and release 1.0 has not been made. Four RTL repairs
+(0332052, b5f1909, 221221f, 88080a3) change `ot_order` and `ot_top`, so both revisions are being
+laid out again. Run S19 (runs/closure_s19.rst) started from an empty build folder:
 
-- `ot_bank` and `ot_order` (base): SIGNOFF PASS, run S12. The S18 clean build repeated both
-  exactly (same final DEF and netlist).
-- `ot_top` (base): SIGNOFF PASS, run S17. Its repair's last step now gives the hold buffers on
-  input paths below 25 ps of setup a lower threshold. That cleared the flat timing miss on
-  `upd_attr[2]` into `u_decode.drop_update` (-8.3 ps in S15).
-- `ot_order` (ECO): SIGNOFF PASS, run S18. The ECO stage now spreads its new cells by local
-  density before legalization, and its full reroute took 1 h 36 min where it took 4 h 58 min.
-  Setup at SS is met by 1.2 ps and hold by 3.0 ps (at SS; 3.9 ps at FF, where S17 had
-  0.1 ps), with 226 of the 250 cells allowed.
-- `ot_top` (ECO): SIGNOFF PASS, run S18, judged on the base top with the ECO partition's abstract,
-  views and GDS.
-- Flat timing passes in both modes at every corner for both revisions, and so does the layout
-  check at every level.
+- `ot_bank`: its RTL is unchanged, and the rebuild repeats the S12 partition (10,005 cells, the
+  same sign-off figures). SIGNOFF PASS in S19.
+- `ot_order` (base): laid out again on the repaired RTL, 22,100 cells. SIGNOFF PASS in S19, with
+  setup +6.5 ps at SS and hold +5.1 ps.
+- `ot_order` (ECO): the ECO stage now gives every module that the RTL patch leaves alone the
+  base's mapping, which brought the cone copy from 302 cells to 205 against the limit of 250.
+  Its route had not ended when S19's runs stopped. The revision has no sign-off on the repaired
+  base yet.
+- `ot_top`, base and ECO: the base top's detailed route had not ended when S19's runs stopped.
+  Neither top has a layout or a sign-off on the repaired RTL. The figures of the top in the
+  table below are those of the RTL before the repairs (S17 and S18) and say nothing of the
+  repaired design.
 
-The design is still **not signed off** as a whole, and release 1.0 has not been made. The levels
-were judged in separate runs on databases of different runs (S12 partitions, S17 top, S18 ECO
-partition), not built and judged by one `make signoff` from a clean checkout. That run was
-started in S18 from a clean clone, and its partitions and the top's stages up to the detailed
-route ran; it continues in a later session from its stage stamps. Its top differs from the
-signed-off top from the clock-tree stage on, since that stage does not repeat from equal inputs
-(runs/closure_s18.rst, section 4). Every level also passes `signoff run --release` on the
-present databases: the base levels in S17 (runs/closure_s17.rst, section 6) and the ECO levels
-in S18. The hand-off views of both revisions and their manifest were made in S17
-and again in S18 (`make views RUN=S18`, with the S18 ECO partition) and are described in
-doc/integration.rst.
+The repaired RTL passes every bench run, the ordering partition's bench, the four-state check,
+the formal proofs and the mutant checks at every level (26 of 30 at the top, with a new
+throughput test). Each level will be judged again when its layout ends, and the clean
+`make signoff` from a clean checkout, which S18 started, is still to be run. The top's
+clock-tree stage does not repeat from equal inputs (runs/closure_s18.rst, section 4). The
+hand-off views and release runs of S17 and S18 are of the RTL before the repairs.
 
-The RTL is frozen at commit d5cef7a. Later RTL changes need a reason from a report, a review or a
-failing test, and coverage runs in CI. The ECO revision is a patch of a copy of the RTL and
-leaves `rtl/` as it is.
-Every RTL change after the first placement, the ECO included, is listed in runs/rtl_changes.rst
-with its workload port-trace comparison against the RTL before it: three are cycle-exact, and
-each of the others has its first differing cycle and its cause.
+The RTL was frozen at commit d5cef7a. Four repairs followed, each with a bench test that fails on
+the RTL before it: a lookup that waits in the ordering partition's event input is searched
+against the entries present at its arrival (0332052), a release of the window waits while a
+flush runs (b5f1909), every port ready is cleared one edge before its port register is reset
+(221221f), and the APB handshake is kept out of `rst_n` (88080a3). Later RTL changes need a
+reason from a report, a review or a failing test, and coverage runs in CI. The ECO revision is a
+patch of a copy of the RTL and leaves `rtl/` as it is.
+Every RTL change after the first placement, the ECO and the repairs included, is listed in
+runs/rtl_changes.rst with its workload port-trace comparison against the RTL before it: six are
+cycle-exact, and each of the others has its first differing cycle and its cause.
 
 ## Targets and results
 
@@ -51,22 +50,22 @@ typical view only, so every routed figure that includes them is an estimate.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, slow corner, sign-off | 800 MHz | ot_bank +4.9 ps setup, +8.1 ps hold (fast); ot_order +11.3 ps setup, +4.7 ps hold (fast); ot_top +16.7 ps setup, +8.3 ps hold; ECO ot_order +1.2 ps setup, +3.0 ps hold (SS; +3.9 ps at FF); ECO ot_top as the base top | sign-off runs S12 (partitions), S17 (top) and S18 (ECO levels) |
-| Top clock, sign-off | port skew 62.5 ps, clock slew 60 ps | port skew 48.1 ps (SS), 35.8 ps (TT), 34.5 ps (FF); clock slew 27.3 ps (TT); register mean 541.6 ps at SS; ECO ot_order clock slew 58.5 ps (TT) | sign-off runs S17 (top) and S18 (ECO ot_order) |
-| Flat timing across the hierarchy | met in both modes | met in both modes at every corner; func slow setup +5.1 ps (ECO +3.4 ps), func fast hold +5.4 ps (ECO +3.9 ps) | `make flat-timing`, S17; `make flat-timing-eco`, S18 |
-| Issue-select loop slack | positive | after detailed route: setup at SS +207.0 ps (clear), +289.8 ps (pick), +774.3 ps (entry free); hold at FF +122.7, +121.5, +66.7 ps. Final database: setup +206.8, +275.2, +774.1 ps; hold +124.4, +121.8, +67.4 ps. Sign-off parasitics: the same as on the final database. ECO revision, final database and sign-off parasitics: setup +220.8, +274.9, +579.5 ps; hold +124.2, +119.1, +86.1 ps | `make loop-slack`, ot_order S12; `make loop-slack-eco`, S18 |
+| Core clock, slow corner, sign-off | 800 MHz | ot_bank +4.9 ps setup, +8.1 ps hold (fast); ot_order +6.5 ps setup, +5.1 ps hold; ot_top and ECO levels not yet judged on the repaired RTL (before the repairs: ot_top +16.7 ps, +8.3 ps; ECO ot_order +1.2 ps, +3.0 ps) | sign-off runs S19 (partitions); S17 and S18 before the repairs |
+| Top clock, sign-off | port skew 62.5 ps, clock slew 60 ps | not yet judged on the repaired RTL (before the repairs: port skew 48.1 ps at SS, clock slew 27.3 ps at TT; ECO ot_order clock slew 58.5 ps at TT) | sign-off runs S17 and S18, before the repairs |
+| Flat timing across the hierarchy | met in both modes | not yet run on the repaired RTL (before the repairs: met in both modes at every corner; func slow setup +5.1 ps, ECO +3.4 ps; func fast hold +5.4 ps, ECO +3.9 ps) | `make flat-timing`, S17; `make flat-timing-eco`, S18 |
+| Issue-select loop slack | positive | ot_order after detailed route: setup at SS +208.1 ps (clear), +311.5 ps (pick), +751.8 ps (entry free); hold at FF +113.2, +116.5, +87.9 ps. Final database and sign-off parasitics: setup +207.7, +314.3, +754.3 ps; hold +113.4, +116.2, +87.4 ps. ECO revision not yet laid out on the repaired base | `make loop-slack`, ot_order S19 |
 | Throughput, updates plus snoops | at least 100% of one a cycle | 112% | bench run `test=workload,seed=1` |
 | Unblocked snoop latency | 10 cycles | 9 | bench run `test=latency,seed=2` |
 | Blocked snoop latency after completion | 7 cycles | 5 | bench run `test=latency,seed=2` |
-| Mutants caught, all modules | 26 of 30 | ot_bank 30, ot_order 29, ot_top 26, ECO ot_order 29 (one proved equivalent); survivors 97 (ot_bank, proof undecided) and 22 (ot_top, a starvation fault for which the specification gives no bound at the top's ports) listed in runs/mutants.rst | sign-off mutant runs, S12, S13 (top), S17 (ECO top, top) and S18 (ECO ot_order) |
+| Mutants caught, all modules | 26 of 30 | ot_bank 30 (one proved equivalent, two set aside), ot_order 28 (one proved equivalent; survivors 17 and 21), ot_top 26 (survivors 4, 5, 7 and 17, read as equivalent at the top's ports); ECO levels not yet run on the repaired RTL; all listed in runs/mutants.rst | sign-off mutant checks of S19 (`--only lock,design,bench,coverage,mutants`) |
 | Line and branch coverage | 90% | ot_bank 100%, 100%; passes at every level | sign-off runs |
-| SLVT share | at most 28% of cells | ot_bank 0.9%, ot_order 1.2%, ot_top 1.8%, ECO ot_order 2.9% | `make layout-check`, S12 partitions and S17 top; `make layout-check-eco`, S18 |
-| Utilization | bank 54%, ordering 52%, one point | 53.8%, 51.7%; ECO ot_order 52.1% | `make layout-check` on the S12 final databases, `make layout-check-eco` on the S18 ECO database |
-| Channels between partitions | at most 12 um | 11.02 um | `make layout-check`, S17 |
-| Cells, placed | about 81,000 (Sizes, corrected from 119,000) | about 79,000 (4 x 10,005 + 22,038 + 17,111); ECO ot_order 22,257 | S12 final reports (partitions), S17 (top), S18 (ECO partition) |
-| Routing layers | partitions M6, top M7 | met at every level | `make layout-check` |
-| Static IR drop | 2.5% (0.5% per partition, 2.0% top) | ot_bank 0.31%, ot_order 0.20%, ot_top VDD 1.21%, VSS 1.03% at the feed points of the present grid | sign-off runs S1 and S5 (partitions), S17 (top) |
-| Scan shift, 50 MHz | all chains | every level shifts clean (top: 24 chains, 14,782 flops; ECO ordering partition: 4 chains, 4,249 flops) | `make scan-shift-LEVEL`, S12 partitions, S17 top; ECO levels S18 |
+| SLVT share | at most 28% of cells | ot_bank 0.9%, ot_order 1.0%; ot_top 1.8% and ECO ot_order 2.9% before the repairs | `make layout-check` checks of S19 partitions; S17 top, S18 ECO |
+| Utilization | bank 54%, ordering 52%, one point | 53.8%, 51.8% | layout check on the S19 final databases |
+| Channels between partitions | at most 12 um | 11.02 um before the repairs; the top's floorplan is unchanged | `make layout-check`, S17 |
+| Cells, placed | about 81,000 (Sizes, corrected from 119,000) | partitions 4 x 10,005 + 22,100; top 17,111 before the repairs, about 79,100 in all | S19 final reports (partitions), S17 (top) |
+| Routing layers | partitions M6, top M7 | met at both partitions; top M7 before the repairs | layout check, S19 partitions; S17 top |
+| Static IR drop | 2.5% (0.5% per partition, 2.0% top) | ot_bank VDD 0.44%, VSS 0.46%; ot_order VDD 0.18%, VSS 0.18% (both with ideal supplies at the pins); ot_top VDD 1.21%, VSS 1.03% at the feed points of the present grid, before the repairs | sign-off runs S19 (partitions), S17 (top) |
+| Scan shift, 50 MHz | all chains | ot_bank 4 chains, 1,951 flops, and ot_order 4 chains, 4,249 flops, shift clean; top (24 chains, 14,782 flops) before the repairs | `make scan-shift-LEVEL`, S19 partitions; S17 top |
 
 The planned size is corrected in the specification (Sizes) to the measured one. The banks map to
 about 10,000 placed cells against the first estimate of 22,000, and PWT_ENTRIES, already at its
