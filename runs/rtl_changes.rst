@@ -471,4 +471,5 @@ ECO Revision document (section 6.1).
 * The comparisons with identifiers left out (sections 4.4 and 4.5) and the counts of changed
   responses were made on the saved traces outside the script.
 * The commit of run P1 is inferred from the commits (section 1), since no record names it.
-* Loop slack was not measured in these runs.
+* Loop slack was not measured in these runs. For the four repairs it is given before and after
+  in Run Record S19 (section 5); only 0332052 changes ``ot_order``.
