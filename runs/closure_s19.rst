@@ -218,9 +218,9 @@ The cone copy then gave::
 ---------
 
 The stage's placement and full reroute started at about 22:45 UTC at 6 threads. Its router
-markers by pass were 9,245, 1,829, 1,394 and 104 by 00:45 UTC, against 9,196, 1,892, 1,269 and
-13 in S18. The route had not ended
-when the session's runs stopped, so its routed database, the threshold swaps, the views, the
+markers by pass were 9,245, 1,829, 1,394, 104, 18 and 5 by 01:10 UTC, against 9,196, 1,892,
+1,269, 13, 4, 4 and 0 in S18. The stage's route had not ended at the stop, and it runs again
+from its start, since it saves no database before the route ends. Its threshold swaps, views, the
 sign-off of the revision and the ECO top are left to a later session. The frozen table's
 ``except`` list in ``signoff/ot_order_eco.toml`` names the S18 stage's moved cells and must be
 set from this stage's cell report before the revision is judged.
@@ -241,10 +241,21 @@ from 22:14 UTC on, at 12 threads. At global route (``grt_timing.rpt``):
 The S15 build tree's top read -21.8 ps setup and +1.5 ps hold at FF there, and the S18 clean
 build's -49.7 ps and -6.8 ps. The detailed route started at about 22:35 UTC. Its markers by pass
 were 8,564, 2,750, 2,710, 676, 408, 301, 294, 293, 293, 226, 219, 176, 125, 103, 70, 70, 6, 6,
-6, 4, 2, 2, 1, 1 and 1 at 00:45 UTC. The route was suspended from 23:51 to 00:12 UTC so that the
-sign-off runs had the cores, and it had not ended when the session's runs stopped. Where the
-last marker lies was not read. The top's route, repair rounds, views, scan shift and sign-off,
-the ECO top, flat timing and the layout check of the top are left to a later session.
+6, 4, 2, 2, 1, 1, 1, 1, 1 and 0. It ended at 00:46 UTC with no marker, antenna violation or
+unrouted net, after 2 h 11 min, of which it was suspended from 23:51 to 00:12 UTC so that the
+sign-off runs had the cores. Extracted, before the first repair round
+(``eco_round1_before_timing.rpt``):
+
+.. code-block:: text
+
+   corner    setup_wns  setup_tns   hold_wns   hold_tns
+   slow          -23.4      -58.4       29.0        0.0
+   fast          250.0        0.0       -0.4       -0.8
+   clk      slow  registers 2670 latency min 520.3 mean 556.4 max 598.7
+
+The first repair round was running when the session's runs stopped, so it is lost and runs again
+from the routed database. The top's repair rounds, views, scan shift and sign-off, the ECO top,
+flat timing and the layout check of the top are left to a later session.
 
 8. Verdicts
 ===========

@@ -606,7 +606,7 @@ Area is the standard-cell area without taps and macros. The record column names 
      - closure_s19
    * - S19
      - ot_order ECO
-     - first run: cone copy 302 cells, over the 250 allowed (the ECO synthesis mapped ``ot_order_track`` afresh); with the base's mapping of every unchanged module, 205 cells; full reroute not ended in S19 (104 markers after 4 passes)
+     - first run: cone copy 302 cells, over the 250 allowed (the ECO synthesis mapped ``ot_order_track`` afresh); with the base's mapping of every unchanged module, 205 cells; full reroute not ended in S19 (5 markers after 6 passes)
      - not read
      - not read
      - not read
@@ -616,7 +616,7 @@ Area is the standard-cell area without taps and macros. The record column names 
      - closure_s19
    * - S19
      - ot_top
-     - repaired RTL: floorplan to global route (figures at global route, 16,205 cells); detailed route not ended in S19 (1 marker after 25 passes)
+     - repaired RTL: floorplan to global route (figures at global route, 16,205 cells); detailed route with no marker after 28 passes (2 h 11 min); repair rounds not ended in S19
      - -8.4
      - -16.5
      - -7.7 (fast)

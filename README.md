@@ -20,8 +20,8 @@ laid out again. Run S19 (runs/closure_s19.rst) started from an empty build folde
   base's mapping, which brought the cone copy from 302 cells to 205 against the limit of 250.
   Its route had not ended when S19's runs stopped. The revision has no sign-off on the repaired
   base yet.
-- `ot_top`, base and ECO: the base top's detailed route was at one marker and had not ended
-  when S19's runs stopped.
+- `ot_top`, base and ECO: the base top's detailed route ended clean (-23.4 ps setup at SS and
+  -0.4 ps hold at FF before repair); its repair rounds had not ended when S19's runs stopped.
   Neither top has a layout or a sign-off on the repaired RTL. The figures of the top in the
   table below are those of the RTL before the repairs (S17 and S18) and say nothing of the
   repaired design.
