@@ -265,7 +265,9 @@ foreach inst [$block getInsts] {
     }
 }
 source $::env(FLOW_DIR)/top/legalize.tcl
+source $::env(FLOW_DIR)/top/spread.tcl
 move_off_partitions
+spread_changed_cells $changed
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose

@@ -14,7 +14,7 @@ spef=$build/route.spef
 # constraints, partition views and settings are unchanged, since a round of
 # the top takes about 50 minutes at 12 threads
 round_stamp() {
-    for file in $input $spef $FLOW_DIR/top/eco.tcl $FLOW_DIR/top/legalize.tcl $FLOW_DIR/top/settings.tcl \
+    for file in $input $spef $FLOW_DIR/top/eco.tcl $FLOW_DIR/top/legalize.tcl $FLOW_DIR/top/spread.tcl $FLOW_DIR/top/settings.tcl \
             $FLOW_DIR/backend/setup.tcl $FLOW_DIR/backend/reroute.tcl $FLOW_DIR/common/kit.tcl \
             $FLOW_DIR/common/timing.tcl $SDC /opt/signoff/sdc.tcl $(for folder in $PARTITION_VIEWS; do \
             ls $folder/*.lib $folder/*_clock.txt; done); do

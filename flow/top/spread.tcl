@@ -1,0 +1,100 @@
+# ---------------------------------------------------------------------------
+# spread.tcl    Top: repair cells spread out of full bins
+# ---------------------------------------------------------------------------
+
+# The port buffers and their hold chains fill the strip along the west edge
+# below bank 0 to about 100% of its area before the repair rounds. The
+# rounds' buffers for the update inputs were legalized into that strip, and
+# the first round's reroute then stayed at 157 markers there, all within
+# 10 um of the corner, from its ninth pass on (S18: 457 markers, not ended).
+# Each added or resized cell therefore goes to the nearest bin of 8 rows
+# whose cell area and signal pins stay, with the cell, within the caps
+# below, as in the ordering partition's ECO stage.
+set ::spread_area_cap 0.70
+set ::spread_pin_cap  75
+set ::spread_radius   12
+
+proc signal_pin_count {inst} {
+    set count 0
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { incr count }
+    }
+    return $count
+}
+
+proc spread_changed_cells {cells} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set boxes [top_blocked_boxes]
+    set bin   [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set bins_x [expr {[$core dx] / $bin}]
+    set bins_y [expr {[$core dy] / $bin}]
+    set area_cap [expr {$::spread_area_cap * $bin * $bin}]
+
+    # Base cells by bin
+    foreach inst $cells { set moving([$inst getName]) 1 }
+    foreach inst [$block getInsts] {
+        if {[info exists moving([$inst getName])]} continue
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+        set box [$inst getBBox]
+        set key [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $bin}],[expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $bin}]
+        dict incr fill $key [expr {[$box getDX] * [$box getDY]}]
+        dict incr pins $key [signal_pin_count $inst]
+    }
+
+    # Nearest bin with room
+    set moved 0
+    set stuck 0
+    set largest 0
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set w  [$box getDX]
+        set h  [$box getDY]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        set area [expr {$w * $h}]
+        set count [signal_pin_count $inst]
+        set home_i [expr {($cx - [$core xMin]) / $bin}]
+        set home_j [expr {($cy - [$core yMin]) / $bin}]
+        set choice {}
+        for {set i [expr {$home_i - $::spread_radius}]} {$i <= $home_i + $::spread_radius} {incr i} {
+            if {$i < 0 || $i >= $bins_x} continue
+            for {set j [expr {$home_j - $::spread_radius}]} {$j <= $home_j + $::spread_radius} {incr j} {
+                if {$j < 0 || $j >= $bins_y} continue
+                set key $i,$j
+                if {[dict exists $fill $key] && [dict get $fill $key] + $area > $area_cap} continue
+                if {[dict exists $pins $key] && [dict get $pins $key] + $count > $::spread_pin_cap} continue
+                set lo_x [expr {[$core xMin] + $i * $bin + $w / 2}]
+                set hi_x [expr {[$core xMin] + ($i + 1) * $bin - $w / 2}]
+                set lo_y [expr {[$core yMin] + $j * $bin + $h / 2}]
+                set hi_y [expr {[$core yMin] + ($j + 1) * $bin - $h / 2}]
+                set px [expr {min(max($cx, $lo_x), $hi_x)}]
+                set py [expr {min(max($cy, $lo_y), $hi_y)}]
+                if {[top_point_blocked $boxes $px $py]} continue
+                set distance [expr {abs($px - $cx) + abs($py - $cy)}]
+                if {$choice eq "" || $distance < [lindex $choice 0]} {
+                    set choice [list $distance $px $py $key]
+                }
+            }
+        }
+        if {$choice eq ""} {
+            incr stuck
+            set key $home_i,$home_j
+        } else {
+            lassign $choice distance px py key
+            if {$distance > 0} {
+                $inst setLocation [expr {$px - $w / 2}] [expr {$py - $h / 2}]
+                incr moved
+                set largest [expr {max($largest, $distance)}]
+            }
+        }
+        dict incr fill $key $area
+        dict incr pins $key $count
+    }
+    utl::info FLW 87 [format "%d of %d changed cells spread, largest move %.2f um, %d without a bin with room" \
+        $moved [llength $cells] [ord::dbu_to_microns $largest] $stuck]
+    return $moved
+}
