@@ -57,7 +57,7 @@ CTS_AFTER_TCL_ot_top  := $(FLOW_DIR)/top/clock_tree.tcl
 GRT_TCL_ot_bank  := $(BACKEND_DIR)/grt.tcl
 GRT_TCL_ot_order := $(BACKEND_DIR)/grt.tcl
 GRT_TCL_ot_top   := $(FLOW_DIR)/top/grt.tcl
-GRT_SOURCES_ot_top := $(FLOW_DIR)/top/grt_trim.tcl $(BACKEND_DIR)/partition_clock.tcl
+GRT_SOURCES_ot_top := $(FLOW_DIR)/top/grt_trim.tcl $(FLOW_DIR)/top/spread.tcl $(BACKEND_DIR)/partition_clock.tcl
 # How a partition's repair reroutes: the nets around changed cells, or all
 ECO_REROUTE          := partial
 ECO_REROUTE_ot_order := full

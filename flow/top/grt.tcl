@@ -59,7 +59,9 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 source $::env(FLOW_DIR)/top/legalize.tcl
+source $::env(FLOW_DIR)/top/spread.tcl
 move_off_partitions
+spread_changed_cells [buffers_in_full_bins]
 detailed_placement
 check_placement -verbose
 utl::redirectStringBegin

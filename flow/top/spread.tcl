@@ -2,14 +2,15 @@
 # spread.tcl    Top: repair cells spread out of full bins
 # ---------------------------------------------------------------------------
 
-# The port buffers and their hold chains fill the strip along the west edge
-# below bank 0 to about 100% of its area before the repair rounds. The
-# rounds' buffers for the update inputs were legalized into that strip, and
-# the first round's reroute then stayed at 157 markers there, all within
-# 10 um of the corner, from its ninth pass on (S18: 457 markers, not ended).
-# Each added or resized cell therefore goes to the nearest bin of 8 rows
-# whose cell area and signal pins stay, with the cell, within the caps
-# below, as in the ordering partition's ECO stage.
+# The update port's input buffers and hold chains filled the strip along the
+# west edge below bank 0 to about 100% of its area. The top's detailed route
+# took 28 passes with its last markers there, and the first repair round's
+# reroute stayed at 157 markers, all within 10 um of the corner, from its
+# ninth pass on (S18: 457, not ended). Buffers and inverters in full bins
+# after the global-route stage's repair, and every cell that a repair round
+# adds or resizes, go to the nearest bin of 8 rows whose cell area and
+# signal pins stay, with the cell, within the caps below, as in the
+# ordering partition's ECO stage.
 set ::spread_area_cap 0.70
 set ::spread_pin_cap  75
 set ::spread_radius   12
@@ -97,4 +98,39 @@ proc spread_changed_cells {cells} {
     utl::info FLW 87 [format "%d of %d changed cells spread, largest move %.2f um, %d without a bin with room" \
         $moved [llength $cells] [ord::dbu_to_microns $largest] $stuck]
     return $moved
+}
+
+# Buffers and inverters off the clock nets, in bins over the area cap. The
+# global-route stage passes them to spread_changed_cells, which keeps each
+# bin's first cells up to the cap and moves the rest: the clock-tree stage's
+# hold repair leaves its chains for the update inputs in the west strip.
+proc buffers_in_full_bins {} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set bin   [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set area_cap [expr {$::spread_area_cap * $bin * $bin}]
+    set fill [dict create]
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set box [$inst getBBox]
+        set key [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $bin}],[expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $bin}]
+        dict incr fill $key [expr {[$box getDX] * [$box getDY]}]
+        if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} continue
+        set clock 0
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
+        }
+        if {!$clock} { dict lappend members $key $inst }
+    }
+    set cells {}
+    dict for {key area} $fill {
+        if {$area > $area_cap && [dict exists $members $key]} {
+            lappend cells {*}[dict get $members $key]
+        }
+    }
+    return $cells
 }
