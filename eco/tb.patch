@@ -363,7 +363,7 @@ diff -ruN a/tb/ot_tb.sv b/tb/ot_tb.sv
    bit            id_queued[4096];
    int            id_open[64];
    int            next_snoop_id = 0;
-@@ -531,7 +537,7 @@
+@@ -535,7 +541,7 @@
      end else if ((m_enable || m_flush) && addr[33:20] == m_base) begin
        model      = get_slot(addr[1:0], addr[10:2]);
        record.key = line_key(addr[1:0], addr[10:2], addr[19:11]);
@@ -372,7 +372,7 @@ diff -ruN a/tb/ot_tb.sv b/tb/ot_tb.sv
        if (!line_open.exists(record.key)) line_open[record.key] = 0;
        line_open[record.key]++;
      end
-@@ -548,6 +554,7 @@
+@@ -552,6 +558,7 @@
      serial = obs_cpl_cycle.size();
      obs_cpl_cycle.push_back(-1);
      obs_seen_cycle.push_back(cycle);
@@ -380,7 +380,7 @@ diff -ruN a/tb/ot_tb.sv b/tb/ot_tb.sv
      if (id >= FIRST_BOGUS_ID) fail($sformatf("wb_id %0d beyond the table", id));
      else if (id_open[id] >= 0) fail($sformatf("wb_id %0d issued again before its completion", id));
      else id_open[id] = serial;
-@@ -586,6 +593,21 @@
+@@ -590,6 +597,21 @@
      end
      record = snp_open[id];
      snp_open.delete(id);
@@ -402,7 +402,7 @@ diff -ruN a/tb/ot_tb.sv b/tb/ot_tb.sv
      if (!record.error) begin
        line = longint'(record.addr);
        if (line_order[line].size() == 0 || line_order[line][0] != id) begin
-@@ -1305,6 +1327,7 @@
+@@ -1312,6 +1334,7 @@
               updates, snoops, writebacks, releases, cycles, rel_longest);
      $display("FIGURE throughput_pct %0d", throughput);
      $display("FIGURE wb_per_100_cycles %0d", (100 * writebacks) / cycles);
@@ -410,7 +410,7 @@ diff -ruN a/tb/ot_tb.sv b/tb/ot_tb.sv
      $display("FIGURE cycles %0d", cycles);
      if (throughput < 100) fail($sformatf("accepted %0d updates and snoops per 100 cycles, below one a cycle", throughput));
      if (releases == 0) fail("no release completed during the workload");
-@@ -1314,11 +1337,11 @@
+@@ -1321,11 +1344,11 @@
    // ==========================================================================
    // Latency
    // ==========================================================================
@@ -424,7 +424,7 @@ diff -ruN a/tb/ot_tb.sv b/tb/ot_tb.sv
      wait_quiet();
    endtask
  
-@@ -1365,6 +1388,19 @@
+@@ -1372,6 +1395,19 @@
          send_update(line, OP_EVICT);
          wait_cycles(12 + phase);
          snoop_alone(line, 2'd0, 40);
@@ -444,7 +444,7 @@ diff -ruN a/tb/ot_tb.sv b/tb/ot_tb.sv
        end
      end
      measure_latency = 1'b0;
-@@ -2891,6 +2927,468 @@
+@@ -2915,6 +2951,468 @@
      murphi_upgrade_race();
      clear_case_lines();
      check_registers("after protocol cases");
@@ -913,7 +913,7 @@ diff -ruN a/tb/ot_tb.sv b/tb/ot_tb.sv
    endtask
  
    // ==========================================================================
-@@ -3086,6 +3584,7 @@
+@@ -3759,6 +4257,7 @@
      $display("bench: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
      start_design();
      case (test_name)

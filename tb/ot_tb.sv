@@ -2343,6 +2343,10 @@ module ot_tb;
     end
     wait_quiet();
     check_registers("after a full table");
+
+    // The sweep's parked counts assume grants from entry 0 up, as after a reset
+    core_reset(1'b0);
+    test_early_hold();
   endtask
 
   // ==========================================================================
@@ -3107,16 +3111,15 @@ module ot_tb;
     if (rsp_valid === 1'b1 && rsp_ready) answer_word[int'(rsp_data[11:0])] = rsp_data;
   end
 
-  // Identifier that must not appear on wb while a snoop whose lookup found
-  // it is unanswered. The answer may be presented only after the reuse, so
-  // the test ends the watch before it lets the snoop's last writeback
-  // complete.
+  // Identifier that must not appear on wb while a snoop that waits on it is
+  // unanswered. The answer may be presented only after the reuse, so the
+  // test ends the watch before it lets the snoop's last writeback complete.
   int reuse_id    = -1;
   int reuse_snoop = -1;
 
   always @(posedge clk) begin : reuse_watch
     if (reuse_id >= 0 && wb_valid === 1'b1 && wb_ready && int'(wb_id) == reuse_id) begin
-      fail($sformatf("wb_id %0d issued again for %h while snoop %h, whose lookup found it, is unanswered",
+      fail($sformatf("wb_id %0d issued again for %h while snoop %h, which waits on it, is unanswered",
                      reuse_id, wb_addr, reuse_snoop));
     end
   end
@@ -3268,6 +3271,107 @@ module ot_tb;
     for (int bank = 0; bank < 4; bank++) lookup_behind_full_stream(base, bank);
     for (int lead = 0; lead < 24; lead++) lookup_behind_full_queue(base, lead % 4, lead);
     check_registers("after lookups behind a full response stream");
+  endtask
+
+  // ==========================================================================
+  // Early completion behind a parked eviction
+  // ==========================================================================
+  // An invalidating snoop's recall completes while its lookup waits for room
+  // in the response stream, and an eviction of its line from before the
+  // snoop stays parked, so the snoop stays unanswered. The recall's
+  // identifier must stay in use until the answer: STATUS counts it, and the
+  // bank's next eviction, which takes the lowest free identifier, must not
+  // get it. The snoop is invalidating because the ECO revision lets a shared
+  // one pass an eviction with no dirty sector.
+  bit early_hold_seen[TABLE_ENTRIES];
+
+  task automatic early_behind_eviction(logic [13:0] base, int round);
+    logic [33:0] line;
+    logic [33:0] other;
+    int bank;
+    int filler;
+    int eviction_id;
+    int recall_id;
+    int snoop_id;
+    int prior;
+    int id;
+    bank   = round % 4;
+    filler = (bank + 1 + (round / 4) % 3) % 4;
+    line   = make_addr(base, 9'h1C0, 256 + round % 32, bank);
+    other  = make_addr(base, 9'h1C1, 288 + round % 32, bank);
+    send_update(line, OP_FILL_OWNED);
+    send_update(other, OP_FILL_OWNED);
+    wait_settled();
+
+    // Eviction parked, line filled again
+    cpl_park_new = 1'b1;
+    prior        = acc_wb;
+    send_update(line, OP_EVICT);
+    wait_wb(prior);
+    cpl_park_new = 1'b0;
+    eviction_id  = last_wb_id;
+    send_update(line, OP_FILL_OWNED);
+    wait_settled();
+
+    // Recall completes while the lookup waits
+    rsp_hold_low = 1'b1;
+    for (int i = 0; i < 10; i++) id = send_snoop(make_addr(base, 9'h1C2, 320 + i, filler), 2'd0);
+    wait_cycles(60);
+    prior    = acc_wb;
+    snoop_id = send_snoop(line, 2'd1);
+    answer_word.delete(snoop_id);
+    wait_wb(prior);
+    recall_id = last_wb_id;
+    wait_cycles(8);
+    while (completion_waiting()) @(posedge clk);
+    rsp_hold_low = 1'b0;
+    wait_settled();
+    if (recall_id < TABLE_ENTRIES) early_hold_seen[recall_id] = 1'b1;
+    expect_in_use(open_writebacks() + 1, 1,
+                  $sformatf("with recall %0d completed and eviction %0d parked", recall_id, eviction_id));
+
+    // Next eviction of the bank, which waits while the table is full
+    reuse_id    = recall_id;
+    reuse_snoop = snoop_id;
+    send_update(other, OP_EVICT);
+    wait_settled(40);
+    reuse_id = -1;
+
+    // Parked eviction completes, then the answer
+    cpl_parked[eviction_id] = 1'b0;
+    wait_settled();
+    expect_answer(snoop_id, ST_CLEAN, 4'hF, "invalidating snoop behind a parked eviction");
+  endtask
+
+  // Entries are granted lowest free first, so the recall takes the lowest
+  // identifier that no parked eviction or bank holds. Rising counts of
+  // parked evictions walk it up to 43. The rounds at the top alternate with
+  // rounds that park at most three while the banks still hold identifiers
+  // from the top, which gives 0 to 3. Two rounds park 43, because the one
+  // identifier left free is 47 in the first and 46 in the second.
+  task automatic test_early_hold();
+    int missed;
+    if (!m_enable) configure(14'h1A9);
+    cpl_min = 1;
+    cpl_max = 3;
+    foreach (early_hold_seen[i]) early_hold_seen[i] = 1'b0;
+    for (int round = 0; round < 49; round++) begin
+      int tail[8];
+      int parked;
+      tail   = '{0, 41, 1, 42, 2, 43, 43, 3};
+      parked = round < 41 ? round : tail[round - 41];
+      park_evictions(m_base, parked, 9'h1C4);
+      early_behind_eviction(m_base, round);
+      unpark_all();
+      wait_quiet();
+    end
+
+    missed = 0;
+    foreach (early_hold_seen[i]) if (!early_hold_seen[i]) missed++;
+    $display("early hold: recalls completed early behind a parked eviction on %0d of %0d identifiers",
+             TABLE_ENTRIES - missed, TABLE_ENTRIES);
+    foreach (early_hold_seen[i]) if (!early_hold_seen[i]) fail($sformatf("no early recall took identifier %0d", i));
+    check_registers("after early completions behind parked evictions");
   endtask
 
   // ==========================================================================
@@ -3672,6 +3776,7 @@ module ot_tb;
       "reset_ports":   test_reset_ports();
       "apb_reset":     test_apb_reset();
       "fairness":      test_fairness();
+      "early_hold":    test_early_hold();
       default:    fail({"unknown test ", test_name});
     endcase
     wait_cycles(10);
