@@ -69,13 +69,13 @@ plusargs = ["+test=random +seed=1", "+test=notices +seed=2", "+test=resets +seed
 # The base's routed and repaired database, before fill. The ECO adds its
 # cells beside the base's and it adds no flop. Base cells on the term's
 # paths are sized or take a lower threshold ahead of legalization, which
-# locks every other base cell; legalization moved the seven listed under
-# except to nearby free places (the ECO stage's cell report lists them, run
-# S18). They count against the 250-cell limit with the added cells.
+# locks every other base cell; legalization moved the one listed under
+# except to a nearby free place (the ECO stage's cell report lists it, run
+# S20). It counts against the 250-cell limit with the added cells.
 [frozen]
 start  = "build/ot_order/eco.odb"
 keep   = ["pins", "outline", "clock_tree", "placement"]
-except = ["u_lookup/_468_", "place1131", "u_response/place990", "u_response/_0756_", "u_response/place1004", "u_response/rebuffer2603", "u_response/rebuffer2604"]
+except = ["u_lookup/_459_"]
 reason = "base cells on the paths through the new term, resized or given a lower threshold by the ECO stage's timing repair; legalization, with every other base cell locked, moved each to a nearby free place"
 
 # ---------------------------------------------------------------------------
