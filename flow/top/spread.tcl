@@ -3,14 +3,14 @@
 # ---------------------------------------------------------------------------
 
 # The update port's input buffers and hold chains filled the strip along the
-# west edge below bank 0 to about 100% of its area. The top's detailed route
-# took 28 passes with its last markers there, and the first repair round's
-# reroute stayed at 157 markers, all within 10 um of the corner, from its
-# ninth pass on (S18: 457, not ended). Buffers and inverters in full bins
-# after the global-route stage's repair, and every cell that a repair round
-# adds or resizes, go to the nearest bin of 8 rows whose cell area and
-# signal pins stay, with the cell, within the caps below, as in the
-# ordering partition's ECO stage.
+# west edge below bank 0 to about 100% of its area. The first repair round's
+# reroute then had all 163 markers of its tenth pass within 10 um of the
+# west edge and 20 um of the south edge, and stayed at 157 from its eleventh
+# pass to its fourteenth (S18: 457, not ended). Buffers and inverters in
+# full bins after the global-route stage's repair, and every cell that a
+# repair round adds or resizes, go to the nearest bin of 8 rows whose cell
+# area and signal pins stay, with the cell, within the caps below, as in
+# the ordering partition's ECO stage.
 set ::spread_area_cap 0.70
 set ::spread_pin_cap  75
 set ::spread_radius   12
