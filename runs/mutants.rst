@@ -416,3 +416,29 @@ once instead of at its allocation. The entry then takes no allocation, and keeps
 its previous use. A test needs an early completion of entry 28 in particular; none was written
 in S19, and the survivor is open. With the design's own bench alone, which binds at a release,
 ``ot_order`` catches 25 of 30 (83.3%, against 85%), so its release run would fail the check.
+
+8. Early Completion Behind a Parked Eviction (S20)
+==================================================
+
+Survivor 17 of section 7 now has a test. In the early run the snoop whose recall completes
+early waits on nothing else, so the answer, the identifier's reuse and STATUS come out as in the
+design even when entry 28 skips its allocation. The new test ``early_hold`` (end of the early
+run) keeps an older eviction of the snoop's line parked, so that the snoop stays unanswered
+after its recall has completed. STATUS must then count the recall's entry, and the bank's next
+eviction must not take its identifier. Its rounds walk the recall over all 48 identifiers. The
+check of ``ot_order`` with it (``signoff run signoff/ot_order.toml -j 3 --only
+design,bench,coverage,mutants``, run ``s20_ot_order_function``) catches 29 of 30 and 20 of 20,
+with 17 caught by ``test=early,seed=7``:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 796 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
+           note: survivor 21 (all): rtl/ot_order_pwt_entry.sv:78: u_pwt.g_entry[39].u_entry.is_free stuck at 0 in 'allocating | is_free', in the logic of u_pwt.g_entry[39].u_entry.early
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+With the design's own bench alone the partition now catches 26 of 30, which meets the release
+bar of 85% with no margin. Survivor 21 is read as equivalent: ``early`` is set only in the
+reserved state while the allocation event waits, and that event's allocation always clears it.
+No proof of that was written. The top's and the ECO levels' draws were not run again with the
+new test in S20 outside their sign-off runs.

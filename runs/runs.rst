@@ -624,3 +624,33 @@ Area is the standard-cell area without taps and macros. The record column names 
      - not run
      - not read
      - closure_s19
+   * - S20
+     - ot_order ECO
+     - on the repaired base: 218 cells added and one base cell moved; full reroute clean after eight passes (3 h 8 min); 51 threshold swaps; SIGNOFF PASS
+     - +6.0
+     - 0
+     - +3.5 (fast)
+     - 0
+     - 0
+     - 3,323.8
+     - closure_s20
+   * - S20
+     - ot_top
+     - first repair round from the S19 route, twice (as in S19, then with its cells spread): stayed at 157 markers, then 500, in the update port's corner; stopped
+     - -23.4 (round input)
+     - -58.4
+     - -0.4 (fast)
+     - 0
+     - 157, 500
+     - not read
+     - closure_s20
+   * - S20
+     - ot_top
+     - global route with buffers spread out of full bins (16,205 cells); detailed route not ended in S20
+     - -33.1
+     - -117.9
+     - -10.2 (fast)
+     - 0
+     - not run
+     - not read
+     - closure_s20

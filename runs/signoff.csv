@@ -39,19 +39,19 @@ ot_order-eco,bench_passed_snoops,11
 ot_order-eco,bench_snoop_latency_cycles,9
 ot_order-eco,bench_throughput_pct,112
 ot_order-eco,bench_wb_per_100_cycles,17
-ot_order-eco,cell_area_um2,3315.59
+ot_order-eco,cell_area_um2,3323.77
 ot_order-eco,core_area_um2,6417.45
 ot_order-eco,die_area_um2,6768.18
-ot_order-eco,eco_cells,226
+ot_order-eco,eco_cells,219
 ot_order-eco,excepted_endpoints,0
 ot_order-eco,exceptions,2
-ot_order-eco,hold_slack_ns,0.002995
+ot_order-eco,hold_slack_ns,0.003477
 ot_order-eco,period_ns,1.25
-ot_order-eco,power_mw,3.85334
-ot_order-eco,setup_slack_ns,0.001168
-ot_order-eco,synth_cells,20035
+ot_order-eco,power_mw,3.85015
+ot_order-eco,setup_slack_ns,0.00595
+ot_order-eco,synth_cells,20396
 ot_order-eco,timed_endpoints,17442
-ot_order-eco,wire_length_um,158221
+ot_order-eco,wire_length_um,158139
 ot_top,bench_blocked_latency_cycles,5
 ot_top,bench_cycles,12000
 ot_top,bench_snoop_latency_cycles,9

@@ -10,21 +10,26 @@ snoop arrived. It is built in ASAP7 for 800 MHz at the slow corner, as four trac
 
 The design is **not signed off**, and release 1.0 has not been made. Four RTL repairs
 (0332052, b5f1909, 221221f, 88080a3) change `ot_order` and `ot_top`, so both revisions are being
-laid out again. Run S19 (runs/closure_s19.rst) started from an empty build folder:
+laid out again. Runs S19 (runs/closure_s19.rst) and S20 (runs/closure_s20.rst) started from an
+empty build folder:
 
 - `ot_bank`: its RTL is unchanged, and the rebuild repeats the S12 partition (10,005 cells, the
   same sign-off figures). SIGNOFF PASS in S19.
 - `ot_order` (base): laid out again on the repaired RTL, 22,100 cells. SIGNOFF PASS in S19, with
-  setup +6.5 ps at SS and hold +5.1 ps.
-- `ot_order` (ECO): the ECO stage now gives every module that the RTL patch leaves alone the
-  base's mapping, which brought the cone copy from 302 cells to 205 against the limit of 250.
-  Its route had not ended when S19's runs stopped. The revision has no sign-off on the repaired
-  base yet.
-- `ot_top`, base and ECO: the base top's detailed route ended clean (-23.4 ps setup at SS and
-  -0.4 ps hold at FF before repair); its repair rounds had not ended when S19's runs stopped.
-  Neither top has a layout or a sign-off on the repaired RTL. The figures of the top in the
-  table below are those of the RTL before the repairs (S17 and S18) and say nothing of the
-  repaired design.
+  setup +6.5 ps at SS and hold +5.1 ps. A new bench test (S20) catches its mutant survivor 17, so
+  its own bench alone now catches 26 of 30 mutants, the release bar.
+- `ot_order` (ECO): laid out on the repaired base in S20, with 218 cells added and one base cell
+  moved, against the limit of 250. SIGNOFF PASS in S20, with setup +6.0 ps at SS and hold
+  +3.5 ps at FF. With its own bench alone it catches 25 of its 30 mutants, one under the
+  release bar, so its release run would fail that check.
+- `ot_top`, base and ECO: neither top has a layout or a sign-off on the repaired RTL. The first
+  repair round after the top's detailed route did not converge: its last markers sat where the
+  update port's input buffers and hold chains fill the strip along the west edge. The top's
+  global-route stage and its repair rounds now spread buffers out of full bins
+  (`flow/top/spread.tcl`), and the top is being routed again from that stage. Its detailed route had not ended
+  when S20's runs stopped.
+  The figures of the top in the table below are those of the RTL before the repairs (S17 and
+  S18) and say nothing of the repaired design.
 
 The repaired RTL passes every bench run, the ordering partition's bench, the four-state check,
 the formal proofs and the mutant checks at every level (26 of 30 at the top, with a new
@@ -51,16 +56,16 @@ typical view only, so every routed figure that includes them is an estimate.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, slow corner, sign-off | 800 MHz | ot_bank +4.9 ps setup, +8.1 ps hold (fast); ot_order +6.5 ps setup, +5.1 ps hold; ot_top and ECO levels not yet judged on the repaired RTL (before the repairs: ot_top +16.7 ps, +8.3 ps; ECO ot_order +1.2 ps, +3.0 ps) | sign-off runs S19 (partitions); S17 and S18 before the repairs |
-| Top clock, sign-off | port skew 62.5 ps, clock slew 60 ps | not yet judged on the repaired RTL (before the repairs: port skew 48.1 ps at SS, clock slew 27.3 ps at TT; ECO ot_order clock slew 58.5 ps at TT) | sign-off runs S17 and S18, before the repairs |
+| Core clock, slow corner, sign-off | 800 MHz | ot_bank +4.9 ps setup, +8.1 ps hold (fast); ot_order +6.5 ps setup, +5.1 ps hold; ECO ot_order +6.0 ps setup, +3.5 ps hold; ot_top and the ECO top not yet judged on the repaired RTL (before the repairs: ot_top +16.7 ps, +8.3 ps) | sign-off runs S19 (partitions), S20 (ECO ot_order); S17 before the repairs |
+| Top clock, sign-off | port skew 62.5 ps, clock slew 60 ps | ECO ot_order: port skew 14.1 ps at SS, clock slew 51.9 ps at TT; the tops not yet judged on the repaired RTL (before the repairs: port skew 48.1 ps at SS, clock slew 27.3 ps at TT) | sign-off run S20 (ECO ot_order); S17 before the repairs |
 | Flat timing across the hierarchy | met in both modes | not yet run on the repaired RTL (before the repairs: met in both modes at every corner; func slow setup +5.1 ps, ECO +3.4 ps; func fast hold +5.4 ps, ECO +3.9 ps) | `make flat-timing`, S17; `make flat-timing-eco`, S18 |
-| Issue-select loop slack | positive | ot_order after detailed route: setup at SS +208.1 ps (clear), +311.5 ps (pick), +751.8 ps (entry free); hold at FF +113.2, +116.5, +87.9 ps. Final database and sign-off parasitics: setup +207.7, +314.3, +754.3 ps; hold +113.4, +116.2, +87.4 ps. ECO revision not yet laid out on the repaired base | `make loop-slack`, ot_order S19 |
+| Issue-select loop slack | positive | ot_order after detailed route: setup at SS +208.1 ps (clear), +311.5 ps (pick), +751.8 ps (entry free); hold at FF +113.2, +116.5, +87.9 ps. Final database and sign-off parasitics: setup +207.7, +314.3, +754.3 ps; hold +113.4, +116.2, +87.4 ps. ECO revision on the repaired base, final database and sign-off parasitics alike: setup +204.0, +310.0, +504.7 ps; hold +114.1, +114.4, +98.7 ps | `make loop-slack`, ot_order S19; `make loop-slack-eco`, S20 |
 | Throughput, updates plus snoops | at least 100% of one a cycle | 112% | bench run `test=workload,seed=1` |
 | Unblocked snoop latency | 10 cycles | 9 | bench run `test=latency,seed=2` |
 | Blocked snoop latency after completion | 7 cycles | 5 | bench run `test=latency,seed=2` |
-| Mutants caught, all modules | 26 of 30 | ot_bank 30 (one proved equivalent, two set aside), ot_order 28 (one proved equivalent; survivors 17 and 21), ot_top 26 (survivors 4, 5, 7 and 17, read as equivalent at the top's ports); ECO levels not yet run on the repaired RTL; all listed in runs/mutants.rst | sign-off mutant checks of S19 (`--only lock,design,bench,coverage,mutants`) |
+| Mutants caught, all modules | 26 of 30 | ot_bank 30 (one proved equivalent, two set aside), ot_order 29 (one proved equivalent; survivor 21; 26 by its own bench alone), ot_top 26 (survivors 4, 5, 7 and 17, read as equivalent at the top's ports), ECO ot_order 29 (survivor 22; 25 by its own bench alone, under the release bar); ECO top not yet run on the repaired RTL; all listed in runs/mutants.rst | sign-off mutant checks of S19, S20 (ot_order with the new test, ECO ot_order) |
 | Line and branch coverage | 90% | ot_bank 100%, 100%; passes at every level | sign-off runs |
-| SLVT share | at most 28% of cells | ot_bank 0.9%, ot_order 1.0%; ot_top 1.8% and ECO ot_order 2.9% before the repairs | `make layout-check` checks of S19 partitions; S17 top, S18 ECO |
+| SLVT share | at most 28% of cells | ot_bank 0.9%, ot_order 1.0%, ECO ot_order 2.1%; ot_top 1.8% before the repairs | `make layout-check` checks of S19 partitions; final report of the S20 ECO stage; S17 top |
 | Utilization | bank 54%, ordering 52%, one point | 53.8%, 51.8% | layout check on the S19 final databases |
 | Channels between partitions | at most 12 um | 11.02 um before the repairs; the top's floorplan is unchanged | `make layout-check`, S17 |
 | Cells, placed | about 81,000 (Sizes, corrected from 119,000) | partitions 4 x 10,005 + 22,100; top 17,111 before the repairs, about 79,100 in all | S19 final reports (partitions), S17 (top) |
