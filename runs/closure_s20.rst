@@ -235,7 +235,8 @@ The S18 release run of the revision passed with another draw.
 * The global route reads 24.7 ps worse setup than S19's; the cause was not traced (section 4.2).
 * A release run of the ECO revision would fail its mutant check (section 5). The top's draw
   was not run with the new test.
-* Survivor 21 of ``ot_order`` (22 in the ECO draw) is read as equivalent, without a proof; the
-  top's survivor 7 likewise.
+* The top's survivor 7 was read as equivalent, without a proof. Survivor 21 of ``ot_order`` (22
+  in the ECO draw) is the early-clear mutant that ``make formal-early_clear`` proves equivalent
+  (run in S20: the proof passes, its control fails).
 * The clean ``make signoff`` from a clean checkout was not run. The top's clock-tree stage still
   does not repeat from equal inputs (S18, section 4).

@@ -438,7 +438,8 @@ with 17 caught by ``test=early,seed=7``:
            note: control: 95.0% by the design's own bench alone, which is what binds at a release
 
 With the design's own bench alone the partition now catches 26 of 30, which meets the release
-bar of 85% with no margin. Survivor 21 is read as equivalent: ``early`` is set only in the
-reserved state while the allocation event waits, and that event's allocation always clears it.
-No proof of that was written. The top's and the ECO levels' draws were not run again with the
-new test in S20 outside their sign-off runs.
+bar of 85% with no margin. Survivor 21 is the early-clear mutant of entry 39 that
+``make formal-early_clear`` proves equivalent (section 4). The ECO revision's sign-off run of
+S20 draws it too, as its survivor 22, and catches 29 of 30 in all but 25 of 30 with its own bench
+alone (83.3%): mutants 0, 8, 12 and 30 of that draw are caught only by the partition's bench
+``ot_order_tb``.

@@ -63,7 +63,7 @@ typical view only, so every routed figure that includes them is an estimate.
 | Throughput, updates plus snoops | at least 100% of one a cycle | 112% | bench run `test=workload,seed=1` |
 | Unblocked snoop latency | 10 cycles | 9 | bench run `test=latency,seed=2` |
 | Blocked snoop latency after completion | 7 cycles | 5 | bench run `test=latency,seed=2` |
-| Mutants caught, all modules | 26 of 30 | ot_bank 30 (one proved equivalent, two set aside), ot_order 29 (one proved equivalent; survivor 21; 26 by its own bench alone), ot_top 26 (survivors 4, 5, 7 and 17, read as equivalent at the top's ports), ECO ot_order 29 (survivor 22; 25 by its own bench alone, under the release bar); ECO top not yet run on the repaired RTL; all listed in runs/mutants.rst | sign-off mutant checks of S19, S20 (ot_order with the new test, ECO ot_order) |
+| Mutants caught, all modules | 26 of 30 | ot_bank 30 (one proved equivalent, two set aside), ot_order 29 (one proved equivalent; survivor 21, proved equivalent by `make formal-early_clear`; 26 by its own bench alone), ot_top 26 (survivors 4, 5, 7 and 17, read as equivalent at the top's ports), ECO ot_order 29 (survivor 22, the same early-clear mutant; 25 by its own bench alone, under the release bar); ECO top not yet run on the repaired RTL; all listed in runs/mutants.rst | sign-off mutant checks of S19, S20 (ot_order with the new test, ECO ot_order) |
 | Line and branch coverage | 90% | ot_bank 100%, 100%; passes at every level | sign-off runs |
 | SLVT share | at most 28% of cells | ot_bank 0.9%, ot_order 1.0%, ECO ot_order 2.1%; ot_top 1.8% before the repairs | `make layout-check` checks of S19 partitions; final report of the S20 ECO stage; S17 top |
 | Utilization | bank 54%, ordering 52%, one point | 53.8%, 51.8% | layout check on the S19 final databases |
