@@ -246,19 +246,22 @@ ports, in every bank.
    * - Protocol model counterexamples, every variant of section 6.4
      - The shared snoop is not answered while the recall is held, then answered after it and
        after the older snoop
-   * - Every PWT entry: an eviction held in each of the 48 entries, with shared snoops of a
-       clean and of a dirty sector of its line
-     - The clean sector is answered at once. The dirty sector is not answered while the eviction
-       is held, then after its completion with that eviction's sectors. The case fails unless
-       the evictions' ``wb_id`` values cover all 48 entries
+   * - Every PWT entry: an eviction held in each of the 48 entries, with shared snoops of every
+       clean sector and of one dirty sector of its line, in five passes. The first pass takes
+       every sector pattern but 0000, and each of the other four a single dirty sector.
+     - Every clean sector is answered at once. The dirty sector is not answered while the
+       eviction is held, then after its completion with that eviction's sectors. The case fails
+       unless the evictions' ``wb_id`` values cover all 48 entries in each pass, and unless every
+       entry has held a snoop of each sector while it was dirty and passed one of each sector
+       beside each other dirty sector
 
 The PWT grants the lowest free entry, and each bank holds one reserved entry until it uses it.
 A bank takes a snoop only while it holds one, so a full table takes no snoop. The every-entry
 case therefore parks 44 evictions, which leaves each bank one of the top four entries, snoops
 the lines of the first 24 entries, releases them, and then fills and snoops the rest. A waiting
 snoop holds one of the 24 queue rows, which is why the table is snooped in halves. The
-partition bench, which stands in for the banks, runs the same sweep at the end of its run
-``test=order`` with all 48 entries parked at once.
+partition bench, which stands in for the banks, runs a sweep of its own at the end of its run
+``test=order``, with all 48 entries parked at once.
 
 The latency run adds, in every bank and phase, a shared snoop of a clean and of a dirty sector
 behind an eviction. The results of ``make eco-bench`` in run S15 are given below. The workload's

@@ -444,7 +444,7 @@ diff -ruN a/tb/ot_tb.sv b/tb/ot_tb.sv
        end
      end
      measure_latency = 1'b0;
-@@ -2915,6 +2951,468 @@
+@@ -2915,6 +2951,515 @@
      murphi_upgrade_race();
      clear_case_lines();
      check_registers("after protocol cases");
@@ -803,6 +803,22 @@ diff -ruN a/tb/ot_tb.sv b/tb/ot_tb.sv
 +    return 2'(i % 4);
 +  endfunction
 +
++  // Dirty sectors of line i in each pass of the table sweep. The first pass
++  // takes every pattern but 0000. The other four set a single sector that
++  // turns with the pass, so each entry meets every snooped sector both dirty
++  // and clean beside each other dirty sector.
++  localparam int SWEEP_PASSES = 5;
++
++  function automatic logic [3:0] sweep_dirty(int i, int pass);
++    if (pass == 0) return 4'(i % 15 + 1);
++    return 4'b0001 << ((i + pass) % 4);
++  endfunction
++
++  // Sectors of each entry seen waiting while dirty, and the dirty sectors
++  // beside which each sector was seen passing, over every pass
++  logic [3:0] sweep_waited[TABLE_ENTRIES];
++  logic [3:0] sweep_passed[TABLE_ENTRIES][4];
++
 +  // A dirty-sector wait in every PWT entry. Entries are granted lowest free
 +  // first, and a bank takes a snoop only while it holds a granted entry, so
 +  // a full table takes no snoop. The first 44 evictions are parked, which
@@ -811,20 +827,22 @@ diff -ruN a/tb/ot_tb.sv b/tb/ot_tb.sv
 +  // entries and lines 24 to 47 are snooped. A waiting snoop holds a queue
 +  // row and a full queue stops every lookup, so half the table is snooped
 +  // at a time.
-+  task automatic eco_every_entry(logic [13:0] base);
++  task automatic eco_every_entry(logic [13:0] base, int pass);
 +    logic [33:0]  lines[TABLE_ENTRIES];
 +    logic [3:0]   dirty[TABLE_ENTRIES];
++    logic [1:0]   need[TABLE_ENTRIES];
 +    int           entry[TABLE_ENTRIES];
 +    int           serial[TABLE_ENTRIES];
 +    int           owner[TABLE_ENTRIES];
-+    int           passing[TABLE_ENTRIES];
++    int           passing[TABLE_ENTRIES][4];
 +    int           waiting[TABLE_ENTRIES];
 +    logic [127:0] mask;
 +
-+    // Dirty lines, every sector pattern but 0000
++    // Dirty lines
 +    for (int i = 0; i < TABLE_ENTRIES; i++) begin
 +      lines[i] = make_addr(base, 9'h0F2, 112 + i / 4, i % 4);
-+      dirty[i] = 4'(i % 15 + 1);
++      dirty[i] = sweep_dirty(i, pass);
++      need[i]  = sweep_sector(dirty[i], i, 1'b1);
 +      mask     = '0;
 +      for (int s = 0; s < 4; s++) if (dirty[i][s]) mask[32*s +: 32] = 32'hFFFF_FFFF;
 +      send_update(lines[i], OP_FILL_OWNED);
@@ -863,24 +881,36 @@ diff -ruN a/tb/ot_tb.sv b/tb/ot_tb.sv
 +      end
 +      if (half == 0) expect_in_use(TABLE_ENTRIES - 4, 0, "with 44 evictions parked");
 +
-+      // A clean and a dirty sector of each line. The clean one goes first,
-+      // because behind the dirty one's row it would wait as well.
++      // Every clean sector of each line, then one dirty sector. The clean
++      // ones go first, because behind the dirty one's row they would wait as
++      // well.
 +      for (int i = first; i <= last; i++) begin
-+        passing[i] = -1;
-+        if (dirty[i] != 4'hF) passing[i] = eco_snoop(lines[i], 2'd0, sweep_sector(dirty[i], i, 1'b0));
-+        waiting[i] = eco_snoop(lines[i], 2'd0, sweep_sector(dirty[i], i, 1'b1));
++        for (int step = 0; step < 4; step++) begin
++          int s;
++          s             = (i + step) % 4;
++          passing[i][s] = -1;
++          if (!dirty[i][s]) passing[i][s] = eco_snoop(lines[i], 2'd0, 2'(s));
++        end
++        waiting[i] = eco_snoop(lines[i], 2'd0, need[i]);
 +      end
 +      wait_settled(ECO_SETTLE);
 +      for (int i = first; i <= last; i++) begin
-+        if (passing[i] >= 0) expect_passed(passing[i], $sformatf("clean sector in entry %0d", entry[i]));
-+        expect_held(waiting[i], $sformatf("dirty sector in entry %0d", entry[i]));
++        for (int s = 0; s < 4; s++) begin
++          if (passing[i][s] < 0) continue;
++          expect_passed(passing[i][s], $sformatf("clean sector %0d beside dirty sectors %b in entry %0d",
++                                                 s, dirty[i], entry[i]));
++          if (entry[i] >= 0) sweep_passed[entry[i]][s] |= dirty[i];
++        end
++        expect_held(waiting[i], $sformatf("dirty sector %0d of %b in entry %0d", need[i], dirty[i], entry[i]));
 +      end
 +
 +      // Completions of this half, in the order they fall due
 +      for (int i = first; i <= last; i++) if (entry[i] >= 0) cpl_parked[entry[i]] = 1'b0;
 +      wait_settled(ECO_SETTLE);
 +      for (int i = first; i <= last; i++) begin
-+        expect_waited(waiting[i], dirty[i], $sformatf("dirty sector in entry %0d", entry[i]));
++        expect_waited(waiting[i], dirty[i], $sformatf("dirty sector %0d of %b in entry %0d",
++                                                      need[i], dirty[i], entry[i]));
++        if (entry[i] >= 0) sweep_waited[entry[i]][need[i]] = 1'b1;
 +        if (entry[i] >= 0 && rsp_seen.exists(waiting[i]) &&
 +            (obs_cpl_cycle[serial[i]] < 0 || rsp_seen[waiting[i]] <= obs_cpl_cycle[serial[i]])) begin
 +          fail($sformatf("dirty sector in entry %0d: snoop %h answered at cycle %0d, its completion at cycle %0d",
@@ -890,6 +920,23 @@ diff -ruN a/tb/ot_tb.sv b/tb/ot_tb.sv
 +    end
 +    foreach (owner[e]) if (owner[e] < 0) fail($sformatf("table sweep: entry %0d held no eviction", e));
 +    wait_quiet();
++  endtask
++
++  task automatic eco_table_sweep(logic [13:0] base);
++    foreach (sweep_waited[e]) sweep_waited[e] = '0;
++    foreach (sweep_passed[e, s]) sweep_passed[e][s] = '0;
++    for (int pass = 0; pass < SWEEP_PASSES; pass++) eco_every_entry(base, pass);
++
++    // Every sector of every entry, dirty and beside each other dirty sector
++    foreach (sweep_waited[e]) begin
++      for (int s = 0; s < 4; s++) begin
++        if (!sweep_waited[e][s]) fail($sformatf("table sweep: entry %0d held no snoop of dirty sector %0d", e, s));
++        if ((sweep_passed[e][s] | 4'(1 << s)) != 4'hF) begin
++          fail($sformatf("table sweep: entry %0d passed sector %0d beside dirty sectors %b only",
++                         e, s, sweep_passed[e][s]));
++        end
++      end
++    end
 +  endtask
 +
 +  // test_protocol ends with these cases, with its window still in force,
@@ -907,13 +954,13 @@ diff -ruN a/tb/ot_tb.sv b/tb/ot_tb.sv
 +    eco_two_writebacks(base);
 +    eco_own_writeback(base);
 +    eco_model_cases(base);
-+    eco_every_entry(base);
++    eco_table_sweep(base);
 +    check_registers("after ECO cases");
 +    $display("FIGURE passed_snoops %0d", passed_count);
    endtask
  
    // ==========================================================================
-@@ -3759,6 +4257,7 @@
+@@ -3759,6 +4304,7 @@
      $display("bench: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
      start_design();
      case (test_name)
