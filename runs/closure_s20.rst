@@ -55,29 +55,6 @@ exception now. With it, sign-off's frozen check passes
    PASS  frozen       5 of 5 items passed, 57 s
            note: placement: frozen.except allows 1 changes
 
-3. Mutant Survivor 17
-=====================
-
-Survivor 17 of ``ot_order``'s draw (Mutant Survivors, section 7) puts entry 28 in the completed
-state at an early completion, without its allocation. In the early run the snoop whose recall
-completes early waits on nothing else, so its answer, the identifier's reuse and STATUS come out
-as in the design. The new test ``early_hold`` (at the end of the early run, and alone with
-``+test=early_hold``) keeps an older eviction of the snoop's line parked, so that the snoop stays
-unanswered after its recall completed. STATUS must then count the recall's entry, and the bank's
-next eviction must not take its identifier (Ports, sections 5.1 and 8.1). Rounds of 0 to 43
-parked evictions walk the recall over all 48 identifiers, and the test fails if one is missed.
-
-On a bench built from the sign-off command's mutated netlist, mutant 17 fails the early run on
-every seed tried (1 to 5, 7, 11, 12):
-
-.. code-block:: text
-
-   BENCH FAIL cycle 78571: STATUS shows 26 entries and 1 rows with recall 28 completed and eviction 21 parked, expected 27 and 1
-
-The same fault put on any one of the 48 entries of a copy of the RTL fails the test too: STATUS
-catches all 48, and the reuse check 34 of them. The design passes every run of the bench. The
-early run's CPU time grew from 1.3 to 1.75 s on that build.
-
 Issue-select loop of the revision (``make loop-slack-eco``), the same on the final database and
 on the sign-off parasitics:
 
@@ -111,6 +88,53 @@ S19 (20 ps). Its path was not read gate by gate.
 
 Picture: runs/images/ot_order_eco_final_s20.png (final database: 21,988 base cells, 218 added,
 111 resized, 1 moved).
+
+3. Bench Tests for Mutants
+==========================
+
+3.1 Survivor 17 of the Ordering Partition
+-----------------------------------------
+
+Survivor 17 of ``ot_order``'s draw (Mutant Survivors, section 7) puts entry 28 in the completed
+state at an early completion, without its allocation. In the early run the snoop whose recall
+completes early waits on nothing else, so its answer, the identifier's reuse and STATUS come out
+as in the design. The new test ``early_hold`` (at the end of the early run, and alone with
+``+test=early_hold``) keeps an older eviction of the snoop's line parked, so that the snoop stays
+unanswered after its recall completed. STATUS must then count the recall's entry, and the bank's
+next eviction must not take its identifier (Ports, sections 5.1 and 8.1). Rounds of 0 to 43
+parked evictions walk the recall over all 48 identifiers, and the test fails if one is missed.
+
+On a bench built from the sign-off command's mutated netlist, mutant 17 fails the early run on
+every seed tried (1 to 5, 7, 11, 12):
+
+.. code-block:: text
+
+   BENCH FAIL cycle 78571: STATUS shows 26 entries and 1 rows with recall 28 completed and eviction 21 parked, expected 27 and 1
+
+The same fault put on any one of the 48 entries of a copy of the RTL fails the test too: STATUS
+catches all 48, and the reuse check 34 of them. The design passes every run of the bench. The
+early run's CPU time grew from 1.3 to 1.75 s on that build.
+
+3.2 ECO Bench
+-------------
+
+The revision's draw in its sign-off run (section 5) catches 25 of 30 mutants with the design's
+own bench alone, one under the release bar. Its mutant 0 (the needed-sector bit 2 inverted in
+the skip term of entry 46) was caught only by the partition's bench: the ECO bench's every-entry
+case gave line ``i`` the one dirty pattern ``i % 15 + 1``, so the top four entries never held
+sector 2 dirty. The case now runs five passes, four of them with a single dirty sector per line,
+snoops every clean sector, and fails unless every entry has held each sector dirty and passed
+each sector beside each other dirty sector (doc/eco.rst, section 6, commit efd8ab1). On a bench
+built from the sign-off run's mutated netlist, mutant 0 fails the ECO run and the protocol run:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 12698: clean sector 0 beside dirty sectors 0100 in entry 46: snoop 000003ed not answered without waiting
+
+All twelve runs and the ECO run pass on the ECO RTL. With four passes in place of five the
+coverage check fails (``table sweep: entry 0 passed sector 2 beside dirty sectors 1010 only``).
+The protocol run's CPU time grew from 1.6 to 2.0 s at ``-O0``. Mutants 8, 12 and 30 of the draw
+still pass every run of the ECO bench.
 
 4. Top
 ======
@@ -194,8 +218,38 @@ at 05:07 and 05:37 UTC, with equal figures.
 4.3 Detailed Route
 ------------------
 
-The detailed route of the new global-route database started at 05:53 UTC. Its markers by pass
-were 8,157 and 2,385 (S19: 8,564 and 2,750) when this record was written.
+The detailed route of the new global-route database started at 05:53 UTC and ended at 06:55 UTC
+with no marker, antenna violation or unrouted net, after 1 h 1 min of routing (S19: 2 h 11 min,
+of which 21 min suspended):
+
+.. list-table:: Router markers of the top's detailed route, by pass (``logs/route.log``)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Markers after each pass
+   * - S19
+     - 8,564, 2,750, 2,710, 676, 408, 301, 294, 293, 293, 226, 219, 176, 125, 103, 70, 70, 6, 6,
+       6, 4, 2, 2, 1, 1, 1, 1, 1, 0
+   * - S20, buffers spread
+     - 8,157, 2,385, 2,406, 347, 137, 15, 12, 8, 8, 1, 1, 0
+
+Of the 15 markers of the fifth pass (``reports/route_drc.rpt-5.rpt``), 7 lie at the corner
+(x 6 to 12 um, y 12 to 15 um) and 8 at (168, 31) um. Extracted, before the first repair round
+(``eco_round1_before_timing.rpt``):
+
+.. code-block:: text
+
+   corner    setup_wns  setup_tns   hold_wns   hold_tns
+   slow          -46.5     -108.9       17.3        0.0
+   fast          249.2        0.0       -6.2       -6.2
+   clk      slow  registers 2670 latency min 514.4 mean 556.6 max 593.5
+
+Setup is 23.1 ps worse than S19's routed database (-23.4 ps), on the same input
+(``upd_attr[0]`` to ``u_decode.u_upd_port.out_data[151]``, then ``u_decode.drop_update`` at
+-30.1 ps). The path runs through seven hold buffers of the input's chains, three of them ahead
+of the input buffer. The first repair round started at 06:56 UTC and had not ended when the
+session's runs stopped; it runs again from the routed database.
 
 5. Verdicts
 ===========
@@ -216,25 +270,37 @@ were 8,157 and 2,385 (S19: 8,564 and 2,750) when this record was written.
    * - ``ot_order`` (base), function checks with the new test
      - ``--only design,bench,coverage,mutants`` (run ``s20_ot_order_function``, 3 jobs): all four
        pass, line and branch coverage 100%, mutants 29 of 30 and 20 of 20
+   * - ``ot_order`` (ECO), function checks with the ECO bench's sector passes
+     - ``--only design,bench,coverage,mutants`` (run ``s20_eco_function``, 3 jobs): all four
+       pass, mutants 29 of 30 and 20 of 20, 26 of 30 (86.7%) by the design's own bench alone,
+       with mutant 0 caught by ``test=protocol``
+   * - ``ot_top``, function checks with the new test
+     - ``--only lock,design,bench,coverage,mutants`` (run ``s20_ot_top_function``, 2 jobs): all
+       five pass, mutants 26 of 30 and 19 of 20, with the survivors of S19 (4, 5, 7, 17 and
+       control 90)
 
-The revision's mutant check counts 25 of 30 by the design's own bench alone (83.3%), under the
-85% that binds at a release. Mutants 0, 8, 12 and 30 of its draw are caught only by the
-partition's bench ``ot_order_tb``: a sector bit of the skip term's needed set, the first-one
+The revision's sign-off run counts 25 of 30 mutants by the design's own bench alone (83.3%),
+under the 85% that binds at a release. Mutants 0, 8, 12 and 30 of its draw were caught only by
+the partition's bench ``ot_order_tb``: a sector bit of the skip term's needed set, the first-one
 search of the notices, the reset value of ``cpl_ready`` and a bank bit of the notice select.
-The S18 release run of the revision passed with another draw.
+With the ECO bench's sector passes (section 3.2) the design's own bench catches mutant 0 too,
+26 of 30, which meets the bar with no margin. The sign-off run itself was not repeated.
 
 6. What Failed or Went Unchecked
 ================================
 
 * Neither top was laid out on the repaired RTL in S20. The first repair round of the S19 route
-  did not converge twice (section 4.1), and the route of the new global-route database
-  had not ended when the session's runs stopped. The repair rounds, views, scan shift, sign-off of both tops, flat timing
-  and the layout checks are left to a later session.
-* The spreading was judged only by cell density and by the global route. Whether it makes the
-  corner route faster is not known until the top's route and first round have run.
+  did not converge twice (section 4.1). The route of the new global-route database ended
+  clean, and its first repair round had not ended when the session's runs stopped. The repair
+  rounds, views, scan shift, sign-off of both tops, flat timing and the layout checks are left
+  to a later session.
+* The spreading halved the top's detailed route, but whether the repair rounds now converge at
+  the corner is not known until the first round has run. The routed top reads 46.5 ps of setup
+  miss before repair, twice S19's, on an input path through its hold chains.
 * The global route reads 24.7 ps worse setup than S19's; the cause was not traced (section 4.2).
-* A release run of the ECO revision would fail its mutant check (section 5). The top's draw
-  was not run with the new test.
+* The ECO revision's sign-off run read the ECO bench before the sector passes of section 3.2,
+  and was not repeated with them; only its function checks were (section 5). Both partitions
+  now meet the release bar for mutants with no margin (26 of 30 by their own benches).
 * The top's survivor 7 was read as equivalent, without a proof. Survivor 21 of ``ot_order`` (22
   in the ECO draw) is the early-clear mutant that ``make formal-early_clear`` proves equivalent
   (run in S20: the proof passes, its control fails).

@@ -442,4 +442,10 @@ bar of 85% with no margin. Survivor 21 is the early-clear mutant of entry 39 tha
 ``make formal-early_clear`` proves equivalent (section 4). The ECO revision's sign-off run of
 S20 draws it too, as its survivor 22, and catches 29 of 30 in all but 25 of 30 with its own bench
 alone (83.3%): mutants 0, 8, 12 and 30 of that draw are caught only by the partition's bench
-``ot_order_tb``.
+``ot_order_tb``. Mutant 0 (bit 2 of the needed-sector set inverted in the skip term of entry 46)
+escaped the ECO bench because its every-entry case never gave the top four entries sector 2
+dirty. The case now runs four more passes with a single dirty sector per line and checks that
+every entry met every sector (doc/eco.rst, section 6). The ECO revision's function check with
+it (run ``s20_eco_function``) catches 29 of 30 and 20 of 20, and 26 of 30 with its own bench
+alone (86.7%), with mutant 0 caught by ``test=protocol``. Mutants 8, 12 and 30 still pass every
+run of the ECO bench.

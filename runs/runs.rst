@@ -646,11 +646,11 @@ Area is the standard-cell area without taps and macros. The record column names 
      - closure_s20
    * - S20
      - ot_top
-     - global route with buffers spread out of full bins (16,205 cells); detailed route not ended in S20
+     - global route with buffers spread out of full bins (16,205 cells; figures at global route); detailed route with no marker after 11 passes (1 h 1 min), -46.5 ps setup and -6.2 ps hold before repair; first repair round not ended in S20
      - -33.1
      - -117.9
      - -10.2 (fast)
      - 0
-     - not run
+     - 0
      - not read
      - closure_s20

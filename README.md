@@ -20,14 +20,15 @@ empty build folder:
   its own bench alone now catches 26 of 30 mutants, the release bar.
 - `ot_order` (ECO): laid out on the repaired base in S20, with 218 cells added and one base cell
   moved, against the limit of 250. SIGNOFF PASS in S20, with setup +6.0 ps at SS and hold
-  +3.5 ps at FF. With its own bench alone it catches 25 of its 30 mutants, one under the
-  release bar, so its release run would fail that check.
+  +3.5 ps at FF. That run's ECO bench caught 25 of its 30 mutants by itself, one under the
+  release bar. With the ECO bench's new sector passes it catches 26 of 30 (the bar) in a
+  function check of the same draw.
 - `ot_top`, base and ECO: neither top has a layout or a sign-off on the repaired RTL. The first
   repair round after the top's detailed route did not converge: its last markers sat where the
   update port's input buffers and hold chains fill the strip along the west edge. The top's
   global-route stage and its repair rounds now spread buffers out of full bins
-  (`flow/top/spread.tcl`), and the top is being routed again from that stage. Its detailed route had not ended
-  when S20's runs stopped.
+  (`flow/top/spread.tcl`), and the top was routed again from that stage. Its detailed route ended clean in 1 h 1 min
+  (S19: 2 h 11 min), and its first repair round had not ended when S20's runs stopped.
   The figures of the top in the table below are those of the RTL before the repairs (S17 and
   S18) and say nothing of the repaired design.
 
@@ -63,7 +64,7 @@ typical view only, so every routed figure that includes them is an estimate.
 | Throughput, updates plus snoops | at least 100% of one a cycle | 112% | bench run `test=workload,seed=1` |
 | Unblocked snoop latency | 10 cycles | 9 | bench run `test=latency,seed=2` |
 | Blocked snoop latency after completion | 7 cycles | 5 | bench run `test=latency,seed=2` |
-| Mutants caught, all modules | 26 of 30 | ot_bank 30 (one proved equivalent, two set aside), ot_order 29 (one proved equivalent; survivor 21, proved equivalent by `make formal-early_clear`; 26 by its own bench alone), ot_top 26 (survivors 4, 5, 7 and 17, read as equivalent at the top's ports), ECO ot_order 29 (survivor 22, the same early-clear mutant; 25 by its own bench alone, under the release bar); ECO top not yet run on the repaired RTL; all listed in runs/mutants.rst | sign-off mutant checks of S19, S20 (ot_order with the new test, ECO ot_order) |
+| Mutants caught, all modules | 26 of 30 | ot_bank 30 (one proved equivalent, two set aside), ot_order 29 (one proved equivalent; survivor 21, proved equivalent by `make formal-early_clear`; 26 by its own bench alone), ot_top 26 (survivors 4, 5, 7 and 17, read as equivalent at the top's ports), ECO ot_order 29 (survivor 22, the same early-clear mutant; 26 by its own bench alone since the ECO bench's sector passes, 25 in its sign-off run before them); ECO top not yet run on the repaired RTL; all listed in runs/mutants.rst | sign-off mutant checks of S19, S20 (ot_order with the new test, ECO ot_order) |
 | Line and branch coverage | 90% | ot_bank 100%, 100%; passes at every level | sign-off runs |
 | SLVT share | at most 28% of cells | ot_bank 0.9%, ot_order 1.0%, ECO ot_order 2.1%; ot_top 1.8% before the repairs | `make layout-check` checks of S19 partitions; final report of the S20 ECO stage; S17 top |
 | Utilization | bank 54%, ordering 52%, one point | 53.8%, 51.8% | layout check on the S19 final databases |
