@@ -7,9 +7,11 @@ Run Record: S20, ECO Revision on the Repaired Base, Top Corner
 
 Run S20 continues S19 from its stage stamps in the same build folder. The ECO stage of
 ``ot_order`` ran again from its start, since it saves no database before its route ends, and
-the top's repair rounds again from the routed database of S19. Thread counts are the pinned
-ones: ECO stage 6, ``ot_top`` 12, sign-off runs 3 or 4 jobs. The runs shared 15 cores with a
-bench build, up to about 20 threads, so wall times are upper bounds.
+the top's repair rounds again from the routed database of S19. The first round did not
+converge at the update port's corner, and the top was routed again from its global-route stage
+with the buffers there spread (section 4). Thread counts are the pinned ones: ECO stage 6,
+``ot_top`` 12, sign-off runs 2 to 4 jobs. The runs shared 15 cores with bench builds, up to
+about 20 threads, so wall times are upper bounds.
 
 2. ECO Revision on the Repaired Base
 ====================================
@@ -273,7 +275,7 @@ session's runs stopped; it runs again from the routed database.
    * - ``ot_order`` (ECO), function checks with the ECO bench's sector passes
      - ``--only design,bench,coverage,mutants`` (run ``s20_eco_function``, 3 jobs): all four
        pass, mutants 29 of 30 and 20 of 20, 26 of 30 (86.7%) by the design's own bench alone,
-       with mutant 0 caught by ``test=protocol``
+       with mutant 0 caught by ``test=eco,seed=9``
    * - ``ot_top``, function checks with the new test
      - ``--only lock,design,bench,coverage,mutants`` (run ``s20_ot_top_function``, 2 jobs): all
        five pass, mutants 26 of 30 and 19 of 20, with the survivors of S19 (4, 5, 7, 17 and

@@ -447,5 +447,5 @@ escaped the ECO bench because its every-entry case never gave the top four entri
 dirty. The case now runs four more passes with a single dirty sector per line and checks that
 every entry met every sector (doc/eco.rst, section 6). The ECO revision's function check with
 it (run ``s20_eco_function``) catches 29 of 30 and 20 of 20, and 26 of 30 with its own bench
-alone (86.7%), with mutant 0 caught by ``test=protocol``. Mutants 8, 12 and 30 still pass every
+alone (86.7%), with mutant 0 caught by ``test=eco,seed=9``. Mutants 8, 12 and 30 still pass every
 run of the ECO bench.
