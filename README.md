@@ -10,8 +10,8 @@ snoop arrived. It is built in ASAP7 for 800 MHz at the slow corner, as four trac
 
 The design is **not signed off**, and release 1.0 has not been made. Four RTL repairs
 (0332052, b5f1909, 221221f, 88080a3) change `ot_order` and `ot_top`, so both revisions are being
-laid out again. Runs S19 (runs/closure_s19.rst) and S20 (runs/closure_s20.rst) started from an
-empty build folder:
+laid out again. Run S19 (runs/closure_s19.rst) started from an empty build folder, and run S20
+(runs/closure_s20.rst) continued it:
 
 - `ot_bank`: its RTL is unchanged, and the rebuild repeats the S12 partition (10,005 cells, the
   same sign-off figures). SIGNOFF PASS in S19.
@@ -27,9 +27,9 @@ empty build folder:
   repair round after the top's detailed route did not converge: its last markers sat where the
   update port's input buffers and hold chains fill the strip along the west edge. The top's
   global-route stage and its repair rounds now spread buffers out of full bins
-  (`flow/top/spread.tcl`), and the top was routed again from that stage. Its detailed route ended clean in 1 h 1 min
-  (S19: 2 h 11 min), and its first repair round had not ended when S20's runs stopped.
-  The figures of the top in the table below are those of the RTL before the repairs (S17 and
+  (`flow/top/spread.tcl`), and the top was routed again from that stage. Its detailed route
+  ended clean in 1 h 1 min (S19: 2 h 11 min), and its first repair round had not ended when
+  S20's runs stopped. The figures of the top in the table below are those of the RTL before the repairs (S17 and
   S18) and say nothing of the repaired design.
 
 The repaired RTL passes every bench run, the ordering partition's bench, the four-state check,
