@@ -153,8 +153,12 @@ module ot_top_dispatch (
   // ==========================================================================
   // A release waits for the updates that were accepted when it was first
   // seen, then goes ahead of later ones. A flush waits for an armed release
-  // and for the tracked updates decoded before tracking was turned off.
+  // and for every update accepted before the write of CTRL that started it,
+  // counted in the same way, whatever the update at the port head is.
+  // Updates accepted later are decoded with tracking off and are not
+  // counted, so the count never goes below zero.
   logic       flush_pending;
+  logic [1:0] flush_ahead;
   logic       rel_armed;
   logic [1:0] rel_ahead;
   logic       rel_due;
@@ -165,7 +169,7 @@ module ot_top_dispatch (
 
   assign rel_due    = rel_armed & (rel_ahead == 2'd0);
   assign all_ready  = &stage_ready;
-  assign flush_turn = flush_pending & ~rel_armed & ~(upd_valid & upd_track);
+  assign flush_turn = flush_pending & ~rel_armed & (flush_ahead == 2'd0);
   assign flush_go   = flush_turn & all_ready;
   assign rel_go     = rel_due & all_ready;
   assign rel_ack    = rel_go;
@@ -173,10 +177,16 @@ module ot_top_dispatch (
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_pending <= 1'b0;
+      flush_ahead   <= 2'd0;
       rel_armed     <= 1'b0;
       rel_ahead     <= 2'd0;
     end else begin
       flush_pending <= (flush_pending & ~flush_go) | flush_start;
+      if (flush_start) begin
+        flush_ahead <= next_updates;
+      end else if (flush_ahead != 2'd0) begin
+        flush_ahead <= flush_ahead - 2'(upd_go);
+      end
       if (rel_request & ~rel_armed) begin
         rel_armed <= 1'b1;
         rel_ahead <= next_updates;
