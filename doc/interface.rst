@@ -395,7 +395,7 @@ A release of an untracked range completes at once. So does a release with n abov
 non-zero reserved bit, which also increments ``ERR_COUNT`` whether or not tracking is enabled and
 whatever its window field. A release that starts while ``CTRL.ENABLE`` is 0 completes at once.
 A release of the window that starts during a flush waits until the flush has ended
-(``STATUS.FLUSH`` is 0) and then completes at once. A release that completes at once has
+(``STATUS.FLUSH`` is 0) and then completes at once. Any other release that completes at once has
 ``rel_ready`` = 1 at the second ``clk`` edge after the first edge at which ``rel_valid`` is 1.
 ``STATUS.RELEASE`` is 1 while a release runs.
 
@@ -569,10 +569,10 @@ The two resets act as follows.
      - Effect
    * - ``rst_n`` alone
      - Every register returns to its default (tracking disabled), all tracking state is cleared,
-       and each bank clears its memories in a 256-cycle walk. Every ``clk``-domain ready is 0 from
-       the third rising edge of ``clk`` after the assertion until the walk ends. An APB transfer
-       whose request reached the ``clk`` domain before its reset ends normally with its data, and
-       one whose request reaches it during the reset ends with ``apb_pslverr`` = 1.
+       and each bank clears its memories in a 256-cycle walk. Every ``clk``-domain ready is 0 at
+       every rising edge of ``clk`` from the fourth after the assertion until the walk ends. An APB
+       transfer whose request reached the ``clk`` domain before its reset ends normally with its
+       data, and one whose request reaches it during the reset ends with ``apb_pslverr`` = 1.
    * - ``presetn`` alone
      - The APB transfer in progress is abandoned. Configuration and tracking are unchanged, except
        that a write cut by the reset takes effect if it had already crossed into the ``clk``
