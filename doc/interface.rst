@@ -531,6 +531,8 @@ below. Order that is not stated is free.
      - Either order
    * - A release and an eviction writeback of a line in range issued before the walk ended
      - ``rel_ready`` follows that writeback's completion
+   * - A flush and updates accepted before the write of CTRL that starts it
+     - The flush follows them
    * - A fill into a slot held by another valid line
      - The old line's recall is issued before the fill takes effect
    * - Two writebacks and free identifiers
