@@ -2005,6 +2005,7 @@ module ot_tb;
 
     core_reset(1'b0);
     test_flush_release();
+    test_flush_order();
   endtask
 
   // ==========================================================================
@@ -3498,6 +3499,195 @@ module ot_tb;
   endtask
 
   // ==========================================================================
+  // Updates waiting ahead of a flush
+  // ==========================================================================
+  // Held responses keep an undefined snoop at the head of the snoop port, so
+  // an undefined update and the update of the line behind it are still in the
+  // update port when CTRL is cleared. Both were accepted with tracking on, so
+  // the line's update must take effect before the flush visits the line.
+  logic [33:0]  watch_line   = '0;
+  bit           watch_on     = 1'b0;
+  int           watch_count  = 0;
+  logic [127:0] watch_mask   = '0;
+  logic [3:0]   watch_sector = '0;
+  logic [1:0]   watch_cause  = '0;
+  int           watch_id     = -1;
+  int           watch_done   = -1;
+
+  always @(posedge clk) begin : line_watch
+    if (watch_on && wb_valid === 1'b1 && wb_ready && wb_addr == watch_line) begin
+      watch_count++;
+      watch_mask   = wb_mask;
+      watch_sector = wb_sector;
+      watch_cause  = wb_cause;
+      watch_id     = int'(wb_id);
+      watch_done   = -1;
+    end
+    if (watch_on && watch_id >= 0 && cpl_valid && cpl_ready === 1'b1 && int'(cpl_id) == watch_id) begin
+      watch_done = cycle;
+    end
+  end
+
+  task automatic flush_behind_updates(logic [13:0] base, int form, int bank, int slot);
+    logic [33:0]  line;
+    logic [127:0] write_mask;
+    logic [31:0]  err_before;
+    logic [31:0]  late_before;
+    logic [31:0]  proto_before;
+    logic [31:0]  err_after;
+    logic [31:0]  late_after;
+    logic [31:0]  proto_after;
+    logic [31:0]  status;
+    logic [19:0]  word;
+    string        what;
+    string        names[3];
+    bit           recalled;
+    int           prior_snoops;
+    int           prior_updates;
+    int           read_end;
+    int           waited;
+    int           polls;
+    int           id;
+    names      = '{"FILL_OWNED of a line not held", "WRITE of a dirty-owned line", "EVICT of a shared line"};
+    what       = $sformatf("%s, bank %0d slot %0d", names[form], bank, slot);
+    line       = make_addr(base, 9'h0F0 + 9'(form), slot, bank);
+    write_mask = {32'h0, 32'hFFFF_FFFF, 64'h0};
+    recalled   = form != 2;
+
+    // Line state
+    if (form == 1) begin
+      send_update(line, OP_FILL_OWNED);
+      send_update(line, OP_WRITE, {96'h0, 32'h0000_FFFF});
+    end else if (form == 2) begin
+      send_update(line, OP_FILL_SHARED);
+    end
+    wait_quiet();
+    apb_read(REG_ERR, err_before);
+    apb_read(REG_LATE, late_before);
+    apb_read(REG_PROTO, proto_before);
+    watch_line  = line;
+    watch_count = 0;
+    watch_id    = -1;
+    watch_done  = -1;
+    watch_on    = 1'b1;
+
+    // Response path filled
+    rsp_hold_low = 1'b1;
+    prior_snoops = acc_snp;
+    for (int i = 0; i < 8; i++) id = send_snoop(make_addr(base, 9'h0F8, 300 + i, i % 4), 2'd0);
+    waited = 0;
+    while (acc_snp < prior_snoops + 8 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+
+    // Undefined snoop and a shared one behind it
+    id = send_snoop(make_addr(base, 9'h0F9, 320, bank), 2'd3);
+    id = send_snoop(make_addr(base, 9'h0F9, 321, (bank + 1) % 4), 2'd0);
+    waited = 0;
+    while (acc_snp < prior_snoops + 10 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (acc_snp < prior_snoops + 10) fail($sformatf("%s: %0d of 10 snoops accepted with rsp_ready held at 0",
+                                                   what, acc_snp - prior_snoops));
+
+    // Undefined update, then the update of the line
+    prior_updates = acc_upd;
+    send_update(line, 3'd5);
+    case (form)
+      0: send_update(line, OP_FILL_OWNED);
+      1: send_update(line, OP_WRITE, write_mask);
+      default: send_update(line, OP_EVICT);
+    endcase
+    waited = 0;
+    while (acc_upd < prior_updates + 2 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (acc_upd < prior_updates + 2) fail($sformatf("%s: %0d of 2 updates accepted behind the snoops",
+                                                   what, acc_upd - prior_updates));
+
+    // Flush, then the responses
+    wait_cycles(40);
+    apb_write(REG_CTRL, 32'h0);
+    wait_cycles(300);
+    rsp_hold_low = 1'b0;
+
+    // STATUS.FLUSH falls only after the recall of the line has completed
+    polls = 0;
+    do begin
+      wait_cycles(20);
+      apb_read(REG_STATUS, status);
+      read_end = cycle;
+      polls++;
+    end while (status[2] && polls < 200);
+    if (status[2]) fail($sformatf("%s: flush still running after %0d STATUS reads", what, polls));
+    if (recalled && watch_count == 0) begin
+      fail($sformatf("%s: STATUS.FLUSH read 0 at cycle %0d with no recall of %h", what, read_end, line));
+    end else if (recalled && (watch_done < 0 || watch_done >= read_end)) begin
+      fail($sformatf("%s: STATUS.FLUSH read 0 at cycle %0d before the recall of %h completed",
+                     what, read_end, line));
+    end
+    wait_flush_end();
+    wait_quiet();
+    watch_on = 1'b0;
+
+    // Writebacks of the line
+    if (!recalled && watch_count != 0) begin
+      fail($sformatf("%s: %0d writebacks of %h after its eviction, the last cause %0d mask %h",
+                     what, watch_count, line, watch_cause, watch_mask));
+    end else if (recalled && watch_count != 1) begin
+      fail($sformatf("%s: %0d writebacks of %h, expected one recall", what, watch_count, line));
+    end else if (recalled && (watch_cause !== CAUSE_RECALL || watch_mask !== FULL_MASK || watch_sector !== 4'hF)) begin
+      fail($sformatf("%s: flush writeback of %h has cause %0d sector %h mask %h, expected a recall of every byte",
+                     what, line, watch_cause, watch_sector, watch_mask));
+    end
+
+    // ERR_COUNT takes the undefined update and the undefined snoop
+    apb_read(REG_ERR, err_after);
+    apb_read(REG_LATE, late_after);
+    apb_read(REG_PROTO, proto_after);
+    if (err_after !== err_before + 32'd2) begin
+      fail($sformatf("%s: ERR_COUNT went from %0d to %0d, expected 2 more", what, err_before, err_after));
+    end
+    if (late_after !== late_before) begin
+      fail($sformatf("%s: LATE_COUNT went from %0d to %0d", what, late_before, late_after));
+    end
+    if (proto_after !== proto_before) begin
+      fail($sformatf("%s: PROTO_COUNT went from %0d to %0d", what, proto_before, proto_after));
+    end
+    check_registers($sformatf("after a flush behind a %s", what));
+
+    // Nothing left tracked
+    configure(base);
+    id = send_snoop(line, 2'd0);
+    answer_word.delete(id);
+    wait_quiet();
+    word = {2'b00, 4'h0, 2'b00, 12'(id)};
+    if (!answer_word.exists(id)) begin
+      fail($sformatf("%s: snoop %h of %h after the flush was not answered", what, id, line));
+    end else if (answer_word[id] !== word) begin
+      fail($sformatf("%s: snoop of %h after the flush answered %h, expected %h (not held)",
+                     what, line, answer_word[id], word));
+    end
+  endtask
+
+  // Each form in two banks and in slots 0 and 1, which the walk visits first
+  task automatic test_flush_order();
+    if (!m_enable) configure(14'h2B8);
+    cpl_min = 20;
+    cpl_max = 40;
+    for (int form = 0; form < 3; form++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        flush_behind_updates(m_base, form, (2 * form + variant) % 4, (form + variant) % 2);
+      end
+    end
+    check_registers("after flushes behind waiting updates");
+  endtask
+
+  // ==========================================================================
   // Port readies at the fall of rst_n
   // ==========================================================================
   // Every input is offered from the fall of rst_n, with a release of another
@@ -3777,6 +3967,7 @@ module ot_tb;
       "apb_reset":     test_apb_reset();
       "fairness":      test_fairness();
       "early_hold":    test_early_hold();
+      "flush_order":   test_flush_order();
       default:    fail({"unknown test ", test_name});
     endcase
     wait_cycles(10);
