@@ -12,8 +12,8 @@ change that run P4 placed. The placement stage ended with runs P7, P8 and T8 on 
 7ee7745, which gave the count of about 65,500 placed cells in the specification (section 9.2).
 The RTL was frozen at d5cef7a.
 
-Seven commits changed ``rtl/`` after P1 up to the freeze, and four repairs after it (0332052,
-b5f1909, 221221f, 88080a3). The ECO revision of ``ot_order`` is a patch on the RTL and is listed
+Seven commits changed ``rtl/`` after P1 up to the freeze, and five repairs after it (0332052,
+b5f1909, 221221f, 88080a3, e7e7c55). The ECO revision of ``ot_order`` is a patch on the RTL and is listed
 with them. Each change was compared with the RTL just before it on the sustained
 workload (``+test=workload +seed=1``) by ``scripts/compare_traces.sh``. The script builds the
 testbench once on the RTL of a reference commit and once on the RTL of the work tree, runs both
@@ -100,6 +100,10 @@ testbench of each comparison is listed below.
      - 221221f
      - 88080a3
      - none
+   * - e7e7c55
+     - 939d392
+     - e7e7c55
+     - none
 
 For the ECO revision, the worktree of 57f250a (RTL of d5cef7a) was patched with the commands of
 ``eco/eco.mk``. ``rtl/``, ``tb/`` and ``model/`` were copied to the worktree's ``build/eco``, and
@@ -178,10 +182,16 @@ line counts of the old and the new trace and the cycle of the first differing li
      - APB handshake kept out of ``rst_n``
      - Match, 24,861 lines
      -
+   * - e7e7c55
+     - A flush start waits for every update accepted before the write of CTRL that starts it
+     - Match, 24,861 lines
+     -
 
-The six matching commits are cycle-exact at the ports on this run. The workload has no flush, no
-reset after its start and no release during a flush, so the three matching repairs change no
-cycle of it. The comparison of 9179dbe
+The seven matching commits are cycle-exact at the ports on this run. The workload has no flush, no
+reset after its start and no release during a flush, so the four matching repairs change no
+cycle of it. For e7e7c55 the flush run (``+test=flush +seed=6 +trace``) of the same two binaries
+was compared as well, outside the script, and its 24,567 trace lines are identical. That run
+starts each flush with the update port empty. The comparison of 9179dbe
 repeats the figure of the Bank Queue Clock Gates record (section 3)::
 
     TRACES MATCH: 24724 lines of +test=workload +seed=1 against 60a3132
@@ -448,6 +458,12 @@ completion, in cycles.
      - 9, 9
      - 5, 5
      - pass, pass
+   * - e7e7c55
+     - 112, 112
+     - 17, 17
+     - 9, 9
+     - 5, 5
+     - pass, pass
 
 A failing run prints no figures. The ECO bench also gives ``passed_snoops`` (snoops answered
 while a writeback of their line was open) as 0 on the base RTL and 11 on the ECO RTL, as in the
@@ -472,4 +488,5 @@ ECO Revision document (section 6.1).
   responses were made on the saved traces outside the script.
 * The commit of run P1 is inferred from the commits (section 1), since no record names it.
 * Loop slack was not measured in these runs. For the four repairs it is given before and after
-  in Run Record S19 (section 5); only 0332052 changes ``ot_order``.
+  in Run Record S19 (section 5); only 0332052 changes ``ot_order``. e7e7c55 changes only the
+  top's dispatch and leaves ``ot_order`` and its loop as they were.
