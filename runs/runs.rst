@@ -654,3 +654,23 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 0
      - not read
      - closure_s20
+   * - S21
+     - ot_top
+     - flush-order repair added; synthesis to global route (figures at global route); detailed route with no marker after 13 passes (1 h 0 min), +10.7 ps setup and -3.1 ps hold before repair
+     - +9.2
+     - 0
+     - +6.1 (fast)
+     - 0
+     - 0
+     - not read
+     - closure_s21
+   * - S21
+     - ot_top
+     - repair rounds 1 and 2 rerouted clean (17 and 14 passes); round 2's result 18 slew pins; round 3 not ended in S21
+     - +21.0 (round 3 input)
+     - 0
+     - +11.1 (fast)
+     - 0
+     - 0
+     - not read
+     - closure_s21

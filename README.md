@@ -8,10 +8,10 @@ snoop arrived. It is built in ASAP7 for 800 MHz at the slow corner, as four trac
 
 ![Final top level, run S17, RTL before the repairs](runs/images/ot_top_final_s17.png)
 
-The design is **not signed off**, and release 1.0 has not been made. Four RTL repairs
-(0332052, b5f1909, 221221f, 88080a3) change `ot_order` and `ot_top`, so both revisions are being
-laid out again. Run S19 (runs/closure_s19.rst) started from an empty build folder, and run S20
-(runs/closure_s20.rst) continued it:
+The design is **not signed off**, and release 1.0 has not been made. Five RTL repairs
+(0332052, b5f1909, 221221f, 88080a3, e7e7c55) change `ot_order` and `ot_top`, so both revisions
+are being laid out again. Run S19 (runs/closure_s19.rst) started from an empty build folder, and
+runs S20 (runs/closure_s20.rst) and S21 (runs/closure_s21.rst) continued it:
 
 - `ot_bank`: its RTL is unchanged, and the rebuild repeats the S12 partition (10,005 cells, the
   same sign-off figures). SIGNOFF PASS in S19.
@@ -23,14 +23,13 @@ laid out again. Run S19 (runs/closure_s19.rst) started from an empty build folde
   +3.5 ps at FF. That run's ECO bench caught 25 of its 30 mutants by itself, one under the
   release bar. With the ECO bench's new sector passes it catches 26 of 30 (the bar) in a
   function check of the same draw.
-- `ot_top`, base and ECO: neither top has a layout or a sign-off on the repaired RTL. The first
-  repair round after the top's detailed route did not converge: its last markers sat where the
-  update port's input buffers and hold chains fill the strip along the west edge. The top's
-  global-route stage and its repair rounds now spread buffers out of full bins
-  (`flow/top/spread.tcl`), and the top was routed again from that stage. Its detailed route
-  ended clean in 1 h 1 min (S19: 2 h 11 min), and its first repair round had not ended when
-  S20's runs stopped. The figures of the top in the table below are those of the RTL before the repairs (S17 and
-  S18) and say nothing of the repaired design.
+- `ot_top`, base and ECO: neither top has a final layout or a sign-off on the repaired RTL.
+  The top was laid out again from synthesis in S21 with every repair, the flush-order repair
+  (e7e7c55) included. Its detailed route ended clean in 1 h 0 min, with +10.7 ps setup at SS
+  and -3.1 ps hold at FF before repair, and its first two repair rounds rerouted clean (18 pins
+  over the slew limit left after the second). The third round had not ended when S21's runs
+  stopped. The figures of the top in the table below are those of the RTL before the repairs
+  (S17 and S18) and say nothing of the repaired design.
 
 The repaired RTL passes every bench run, the ordering partition's bench, the four-state check,
 the formal proofs and the mutant checks at every level (26 of 30 at the top, with a new
@@ -39,11 +38,12 @@ throughput test). Each level will be judged again when its layout ends, and the 
 clock-tree stage does not repeat from equal inputs (runs/closure_s18.rst, section 4). The
 hand-off views and release runs of S17 and S18 are of the RTL before the repairs.
 
-The RTL was frozen at commit d5cef7a. Four repairs followed, each with a bench test that fails on
+The RTL was frozen at commit d5cef7a. Five repairs followed, each with a bench test that fails on
 the RTL before it: a lookup that waits in the ordering partition's event input is searched
 against the entries present at its arrival (0332052), a release of the window waits while a
 flush runs (b5f1909), every port ready is cleared one edge before its port register is reset
-(221221f), and the APB handshake is kept out of `rst_n` (88080a3). Later RTL changes need a
+(221221f), the APB handshake is kept out of `rst_n` (88080a3), and a flush start waits for every update
+accepted before the write of CTRL that starts it (e7e7c55). Later RTL changes need a
 reason from a report, a review or a failing test, and coverage runs in CI. The ECO revision is a
 patch of a copy of the RTL and leaves `rtl/` as it is.
 Every RTL change after the first placement, the ECO and the repairs included, is listed in
