@@ -42,12 +42,12 @@ The RTL was frozen at commit d5cef7a. Five repairs followed, each with a bench t
 the RTL before it: a lookup that waits in the ordering partition's event input is searched
 against the entries present at its arrival (0332052), a release of the window waits while a
 flush runs (b5f1909), every port ready is cleared one edge before its port register is reset
-(221221f), the APB handshake is kept out of `rst_n` (88080a3), and a flush start waits for every update
-accepted before the write of CTRL that starts it (e7e7c55). Later RTL changes need a
+(221221f), the APB handshake is kept out of `rst_n` (88080a3), and a flush start waits for
+every update accepted before the write of CTRL that starts it (e7e7c55). Later RTL changes need a
 reason from a report, a review or a failing test, and coverage runs in CI. The ECO revision is a
 patch of a copy of the RTL and leaves `rtl/` as it is.
 Every RTL change after the first placement, the ECO and the repairs included, is listed in
-runs/rtl_changes.rst with its workload port-trace comparison against the RTL before it: six are
+runs/rtl_changes.rst with its workload port-trace comparison against the RTL before it: seven are
 cycle-exact, and each of the others has its first differing cycle and its cause.
 
 ## Targets and results
