@@ -95,13 +95,22 @@ Repair rounds (``reports/eco_checks.rpt``):
    round 2  cells_changed        301
    round 2  nets_rerouted        8483
    round 2  router_markers       0
+   round 3 setup_wns 17.5 hold_wns 12.7 slew_pins 18 cap_pins 0 score -18.0
+   round 3  cells_changed        76
+   round 3  nets_rerouted        3952
+   round 3  router_markers       0
+   stop: round 2 gained nothing (-18.0 to -18.0)
+   kept: build/ot_top/eco_round1.odb (score -18.0)
 
+Each line gives the figures of a round's input, that is of the previous round's result.
 Round 1 (816 buffers on 785 nets, 129 hold buffers, 502 of 947 changed cells spread) rerouted
 clean after 17 passes: 13,252, 1,835, 1,186, 408, 218, 164, 126, 119, 50, 50, 26, 17, 17, 4,
-3, 3, 0. Round 2 took its 18 slew pins and rerouted clean after 14 passes: 13,536, 1,913,
-1,241, 425, 245, 159, 156, 117, 112, 82, 10, 2, 2, 0. The corner of the update port that held
-S20's first round no longer stopped the router. Round 3 was at 36 markers when the session's
-runs stopped, and it runs again from round 2's database.
+3, 3, 0. It left 18 pins over the slew limit. Round 2 (301 cells) rerouted clean after 14
+passes (13,536, 1,913, 1,241, 425, 245, 159, 156, 117, 112, 82, 10, 2, 2, 0) but still left 18,
+so the loop stopped and kept round 1's database. Round 3's repair had run before the loop read
+that, and its result is not used. The corner of the update port that held S20's first round no
+longer stopped the router. Which 18 pins stay over the limit was not read. The top's slew stage
+(``flow/top/slew.tcl``) had started on the kept database when the session's runs stopped.
 
 4. Verdicts
 ===========
@@ -127,7 +136,8 @@ runs stopped, and it runs again from round 2's database.
 ================================
 
 * Neither top has a final database, views, scan shift or sign-off on the repaired RTL. The
-  third repair round, the final stages, ``make signoff-ot_top``, ``make eco-layout-ot_top``,
+  repair rounds end with 18 pins over the slew limit, which two rounds did not mend. The slew
+  stage, the final stages, ``make signoff-ot_top``, ``make eco-layout-ot_top``,
   ``make signoff-eco-ot_top``, flat timing and the layout checks are left to a later session,
   which continues from the stamps in build/.
 * The ECO revision's sign-off run with the sector passes did not end.

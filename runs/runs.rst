@@ -666,8 +666,8 @@ Area is the standard-cell area without taps and macros. The record column names 
      - closure_s21
    * - S21
      - ot_top
-     - repair rounds 1 and 2 rerouted clean (17 and 14 passes); round 2's result 18 slew pins; round 3 not ended in S21
-     - +21.0 (round 3 input)
+     - repair rounds 1 to 3 rerouted clean (17, 14 passes); rounds 1 and 2 each leave 18 pins over the slew limit, round 1's database kept; slew stage not ended in S21
+     - +21.0 (round 1 result)
      - 0
      - +11.1 (fast)
      - 0

@@ -26,9 +26,9 @@ runs S20 (runs/closure_s20.rst) and S21 (runs/closure_s21.rst) continued it:
 - `ot_top`, base and ECO: neither top has a final layout or a sign-off on the repaired RTL.
   The top was laid out again from synthesis in S21 with every repair, the flush-order repair
   (e7e7c55) included. Its detailed route ended clean in 1 h 0 min, with +10.7 ps setup at SS
-  and -3.1 ps hold at FF before repair, and its first two repair rounds rerouted clean (18 pins
-  over the slew limit left after the second). The third round had not ended when S21's runs
-  stopped. The figures of the top in the table below are those of the RTL before the repairs
+  and -3.1 ps hold at FF before repair. Its repair rounds rerouted clean, with +21.0 ps setup
+  and +11.1 ps hold after the first, but 18 pins stay over the slew limit after the first and
+  the second. The slew stage and the final stages had not ended when S21's runs stopped. The figures of the top in the table below are those of the RTL before the repairs
   (S17 and S18) and say nothing of the repaired design.
 
 The repaired RTL passes every bench run, the ordering partition's bench, the four-state check,
