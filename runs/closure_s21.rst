@@ -110,7 +110,8 @@ passes (13,536, 1,913, 1,241, 425, 245, 159, 156, 117, 112, 82, 10, 2, 2, 0) but
 so the loop stopped and kept round 1's database. Round 3's repair had run before the loop read
 that, and its result is not used. The corner of the update port that held S20's first round no
 longer stopped the router. Which 18 pins stay over the limit was not read. The top's slew stage
-(``flow/top/slew.tcl``) had started on the kept database when the session's runs stopped.
+(``flow/top/slew.tcl``, ``logs/eco_slew.log``) took the kept database, added 10 buffers and
+was in its first routing pass over 1,364 nets when the session's runs stopped.
 
 4. Verdicts
 ===========
