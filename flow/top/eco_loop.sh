@@ -98,30 +98,76 @@ echo "kept: $best (score $best_score)" | tee -a $reports/eco_checks.rpt
 # Nets still over the slew limit get a buffer each, at a legal site, and the
 # result is kept only when it has fewer such pins and no new timing miss.
 # The step is taken again from its last run when its input and script are
-# unchanged. Should it fail, the kept round stands and the failure is
+# unchanged. Should its route leave markers, with every net routed, the nets
+# at them are routed again (slew_markers.tcl), a step with a stamp of its
+# own. Should either fail, the kept round stands and the failure is
 # reported.
 input=$best
 spef=$best_spef
 stamp=$( (round_stamp slew 0; printf '%s ' $FLOW_DIR/top/slew.tcl; sha256sum < $FLOW_DIR/top/slew.tcl) \
          | sha256sum | cut -d' ' -f1)
 slew_outputs="$reports/eco_slew.rpt $build/eco_slew_routed.odb $build/eco_slew.spef"
+marker_outputs="$reports/eco_slew.rpt $reports/eco_slew_drc.rpt $build/eco_slew_routed.odb"
+slew_ok=0
+with_markers=0
 reuse=1
 for file in $build/stamps/eco_slew $slew_outputs; do [ -s $file ] || reuse=0; done
+reuse_markers=1
+for file in $build/stamps/eco_slew_routed $marker_outputs; do [ -s $file ] || reuse_markers=0; done
 if [ $reuse -eq 1 ] && [ "$(cat $build/stamps/eco_slew)" = "$stamp" ]; then
     echo "eco_loop: slew step unchanged, taken from its last run"
     slew_ok=1
+elif [ $reuse_markers -eq 1 ] && [ "$(cat $build/stamps/eco_slew_routed)" = "$stamp" ]; then
+    echo "eco_loop: slew step unchanged, its route with markers taken from its last run"
+    with_markers=1
 else
-    rm -f $build/stamps/eco_slew
+    rm -f $build/stamps/eco_slew $build/stamps/eco_slew_routed
     if ECO_INPUT=$input ECO_INPUT_SPEF=$spef openroad -threads $THREADS -no_init -no_splash -exit \
             $FLOW_DIR/top/slew.tcl > $build/logs/eco_slew.log 2>&1; then
         echo $stamp > $build/stamps/eco_slew
         slew_ok=1
     else
         tail -n 30 $build/logs/eco_slew.log
-        slew_ok=0
+        if grep -q 'FLW-0097' $build/logs/eco_slew.log && grep -q '^unrouted_nets *0$' $reports/eco_slew.rpt \
+                && [ -s $build/eco_slew_routed.odb ]; then
+            echo $stamp > $build/stamps/eco_slew_routed
+            with_markers=1
+        fi
     fi
 fi
-if [ $slew_ok -eq 1 ]; then
+if [ $with_markers -eq 1 ]; then
+    sed 's/^/slew  /' $reports/eco_slew.rpt | tee -a $reports/eco_checks.rpt
+    markers_stamp=$( (echo $stamp; printf '%s ' $FLOW_DIR/top/slew_markers.tcl; \
+                      sha256sum < $FLOW_DIR/top/slew_markers.tcl) | sha256sum | cut -d' ' -f1)
+    reuse=1
+    for file in $build/stamps/eco_slew_markers $reports/eco_slew_markers.rpt \
+            $build/eco_slew_markers_routed.odb $build/eco_slew.spef; do
+        [ -s $file ] || reuse=0
+    done
+    if [ $reuse -eq 1 ] && [ "$(cat $build/stamps/eco_slew_markers)" = "$markers_stamp" ]; then
+        echo "eco_loop: slew marker step unchanged, taken from its last run"
+        markers_ok=1
+    else
+        rm -f $build/stamps/eco_slew_markers
+        if openroad -threads $THREADS -no_init -no_splash -exit $FLOW_DIR/top/slew_markers.tcl \
+                > $build/logs/eco_slew_markers.log 2>&1; then
+            echo $markers_stamp > $build/stamps/eco_slew_markers
+            markers_ok=1
+        else
+            tail -n 30 $build/logs/eco_slew_markers.log
+            markers_ok=0
+        fi
+    fi
+    if [ $markers_ok -eq 1 ]; then
+        sed 's/^/slew markers  /' $reports/eco_slew_markers.rpt | tee -a $reports/eco_checks.rpt
+        if grep -q '^kept: output' $reports/eco_slew_markers.rpt; then
+            input=$build/eco_slew_markers_routed.odb
+            spef=$build/eco_slew.spef
+        fi
+    else
+        echo "slew: marker step failed, kept $best" | tee -a $reports/eco_checks.rpt
+    fi
+elif [ $slew_ok -eq 1 ]; then
     sed 's/^/slew  /' $reports/eco_slew.rpt | tee -a $reports/eco_checks.rpt
     if grep -q '^kept: output' $reports/eco_slew.rpt; then
         input=$build/eco_slew_routed.odb

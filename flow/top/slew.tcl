@@ -182,10 +182,27 @@ foreach buffer $added {
 # Routing
 # ---------------------------------------------------------------------------
 
-# The changed nets and those on cells within 1 um, as in a repair round
+# Only the signal nets on the new buffers and on the reconnected loads are
+# routed again. With the nets of every cell within 1 um as well, as in a
+# repair round, S21's ten buffers took 1,364 nets, clock roots with their
+# wide rule among them, in the channel south of the banks; the router held
+# about 3,900 markers there from its fifth pass to its tenth and was
+# stopped. The router mends the wires beside a new cell where it finds a
+# marker. Clock nets keep their wires, since no register moves.
+proc signal_nets {nets} {
+    dict filter $nets script {name net} { expr {[$net getSigType] ne "CLOCK"} }
+}
 set anchors [changed_cells $block before]
 set anchors [lmap inst $anchors { if {[[$inst getMaster] isBlock]} continue; set inst }]
-set touched [neighbour_nets $block $anchors 1.0]
+set touched [dict create]
+foreach inst $anchors {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+flush $summary
 utl::info FLW 93 "slew: [llength $added] buffers, [dict size $touched] nets to reroute"
 
 utl::redirectStringBegin
@@ -198,11 +215,30 @@ if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $text -> overflow]} {
 }
 if {$overflow} { utl::error FLW 95 "global route overflow $overflow" }
 
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# The router can stop on DRT-1231 (a pin without access point) at a cell
+# that was not touched: in S21 it did so after ten minutes at the scan
+# enable pin of a flop beside a new buffer. The signal nets of that cell and
+# of the cells within 0.5 um then lose their wires too, up to three times.
+# Should it still fail, the step fails and the kept round stands.
+set failed 1
+for {set attempt 1} {$attempt <= 3 && $failed} {incr attempt} {
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 \
+        -verbose 1} message]
+    set text [utl::redirectStringEnd]
+    puts $text
+    if {!$failed} break
+    if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} "$text\n$message" -> name]
+        || [set inst [$block findInst $name]] eq "NULL"} break
+    set extra [signal_nets [neighbour_nets $block [list $inst] 0.5]]
+    utl::info FLW 98 "slew: route $attempt stopped at [$inst getName], [dict size $extra] nets beside it added"
+    set touched [dict merge $touched $extra]
 }
-detailed_route -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 5 -verbose 1
+if {$failed} { utl::error FLW 99 "slew: partial route failed ($message)" }
 write_db $build/${stage}_routed.odb
 
 if {![file exists $reports/${stage}_drc.rpt]} { utl::error FLW 96 "no router report" }
