@@ -449,3 +449,13 @@ every entry met every sector (doc/eco.rst, section 6). The ECO revision's functi
 it (run ``s20_eco_function``) catches 29 of 30 and 20 of 20, and 26 of 30 with its own bench
 alone (86.7%), with mutant 0 caught by ``test=eco,seed=9``. Mutants 8, 12 and 30 still pass every
 run of the ECO bench.
+
+9. Sign-Off Runs of S22
+=======================
+
+The sign-off runs of S22 drew the same mutants at every level as the function checks before
+them. ``ot_order-eco`` (with the ECO bench's sector passes) catches 29 of 30 and, with its own
+bench alone, 26 of 30 (86.7%), the release bar with no margin; its survivor 22 is the
+early-clear mutant above. ``ot_top`` and ``ot_top-eco`` catch 26 of 30 each, with survivors 4,
+5, 7 and 17 and control survivor 90 as in S21. ``ot_bank`` and ``ot_order`` pass as in S19.
+Survivor 7 of the top still has no proof.

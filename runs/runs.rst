@@ -674,3 +674,33 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 0
      - not read
      - closure_s21
+   * - S22
+     - ot_top
+     - slew step with the nets within 1 um of its 10 buffers rerouted: 3,899 markers at pass 10, stopped; round 1 kept; swaps leave 10 pins over the slew limit; final database, GDS, views, scan shift; sign-off FAIL (electrical: 10 slew pins; levels: partition reports older than e7e7c55); figures at sign-off
+     - +23.6
+     - 0
+     - +11.2 (fast)
+     - 0
+     - 0
+     - 2,526.7
+     - closure_s22
+   * - S22
+     - ot_top
+     - changed slew step (20 nets rerouted, then a marker step), run outside the build tree on round 1's database: 538 markers after 64 passes, marker step at 22 markers after 13 passes when the session stopped; not installed
+     - +20.5 (with markers)
+     - not read
+     - +12.1 (fast, with markers)
+     - 0
+     - 22
+     - not read
+     - closure_s22
+   * - S22
+     - ot_bank, ot_order, ot_order ECO
+     - sign-off runs again on unchanged layouts (the partitions' reports predated e7e7c55; the ECO run with the ECO bench's sector passes): SIGNOFF PASS each, figures as in S19 and S20
+     - +4.9, +6.5, +6.0
+     - 0
+     - +8.1, +5.1, +3.5
+     - 0
+     - 0
+     - as in S19, S20
+     - closure_s22

@@ -6,35 +6,38 @@ path, and answers each snoop only after every writeback of that line that was in
 snoop arrived. It is built in ASAP7 for 800 MHz at the slow corner, as four tracker banks
 (`ot_bank`, three SRAMs each), one ordering partition (`ot_order`) and the top (`ot_top`).
 
-![Final top level, run S17, RTL before the repairs](runs/images/ot_top_final_s17.png)
+![Final top level, run S22, with every repair; 10 pins over the slew limit](runs/images/ot_top_final_s22.png)
 
 The design is **not signed off**, and release 1.0 has not been made. Five RTL repairs
 (0332052, b5f1909, 221221f, 88080a3, e7e7c55) change `ot_order` and `ot_top`, so both revisions
 are being laid out again. Run S19 (runs/closure_s19.rst) started from an empty build folder, and
-runs S20 (runs/closure_s20.rst) and S21 (runs/closure_s21.rst) continued it:
+runs S20 to S22 (runs/closure_s20.rst, runs/closure_s21.rst, runs/closure_s22.rst) continued it:
 
 - `ot_bank`: its RTL is unchanged, and the rebuild repeats the S12 partition (10,005 cells, the
-  same sign-off figures). SIGNOFF PASS in S19.
+  same sign-off figures). SIGNOFF PASS in S19, and again in S22 on the same layout.
 - `ot_order` (base): laid out again on the repaired RTL, 22,100 cells. SIGNOFF PASS in S19, with
-  setup +6.5 ps at SS and hold +5.1 ps. A new bench test (S20) catches its mutant survivor 17, so
+  setup +6.5 ps at SS and hold +5.1 ps, and again in S22 on the same layout. A new bench test (S20) catches its mutant survivor 17, so
   its own bench alone now catches 26 of 30 mutants, the release bar.
 - `ot_order` (ECO): laid out on the repaired base in S20, with 218 cells added and one base cell
   moved, against the limit of 250. SIGNOFF PASS in S20, with setup +6.0 ps at SS and hold
-  +3.5 ps at FF. That run's ECO bench caught 25 of its 30 mutants by itself, one under the
-  release bar. With the ECO bench's new sector passes it catches 26 of 30 (the bar) in a
-  function check of the same draw.
-- `ot_top`, base and ECO: neither top has a final layout or a sign-off on the repaired RTL.
-  The top was laid out again from synthesis in S21 with every repair, the flush-order repair
-  (e7e7c55) included. Its detailed route ended clean in 1 h 0 min, with +10.7 ps setup at SS
-  and -3.1 ps hold at FF before repair. Its repair rounds rerouted clean, with +21.0 ps setup
-  and +11.1 ps hold after the first, but 18 pins stay over the slew limit after the first and
-  the second. The slew stage and the final stages had not ended when S21's runs stopped. The figures of the top in the table below are those of the RTL before the repairs
-  (S17 and S18) and say nothing of the repaired design.
+  +3.5 ps at FF, and in S22 with the ECO bench's sector passes, whose bench alone catches 26 of
+  its 30 mutants, the release bar.
+- `ot_top`, base and ECO: laid out again from synthesis in S21 with every repair, the
+  flush-order repair (e7e7c55) included, and taken to a final database, GDS, views and scan
+  shift in S22 (16,686 placed cells). The base top's sign-off run failed `electrical`: 10 pins
+  on six long nets are over the top's 150 ps slew limit, by 0.01 to 5.0 ps at SS. It also failed
+  `levels`, since the partitions' reports predated e7e7c55; those runs have since passed again.
+  Every other check passed, with setup +23.6 ps at SS and hold +11.2 ps at FF. The ECO top's run
+  failed `electrical` on the same pins and passed every other check. The
+  slew step that buffers those nets was changed in S22 and did not end inside the session
+  (runs/closure_s22.rst, section 4).
 
 The repaired RTL passes every bench run, the ordering partition's bench, the four-state check,
 the formal proofs and the mutant checks at every level (26 of 30 at the top, with a new
-throughput test). Each level will be judged again when its layout ends, and the clean
-`make signoff` from a clean checkout, which S18 started, is still to be run. The top's
+throughput test). The clean `make signoff` from a clean checkout, which S18 started, is still
+to be run, and in S22 `make signoff-eco-ot_top` started partition stages that its inputs did not
+call for (runs/closure_s22.rst, section 6), so that target is not yet to be trusted on a
+partly built folder. The top's
 clock-tree stage does not repeat from equal inputs (runs/closure_s18.rst, section 4). The
 hand-off views and release runs of S17 and S18 are of the RTL before the repairs.
 
@@ -57,22 +60,22 @@ typical view only, so every routed figure that includes them is an estimate.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, slow corner, sign-off | 800 MHz | ot_bank +4.9 ps setup, +8.1 ps hold (fast); ot_order +6.5 ps setup, +5.1 ps hold; ECO ot_order +6.0 ps setup, +3.5 ps hold; ot_top and the ECO top not yet judged on the repaired RTL (before the repairs: ot_top +16.7 ps, +8.3 ps) | sign-off runs S19 (partitions), S20 (ECO ot_order); S17 before the repairs |
-| Top clock, sign-off | port skew 62.5 ps, clock slew 60 ps | ECO ot_order: port skew 14.1 ps at SS, clock slew 51.9 ps at TT; the tops not yet judged on the repaired RTL (before the repairs: port skew 48.1 ps at SS, clock slew 27.3 ps at TT) | sign-off run S20 (ECO ot_order); S17 before the repairs |
-| Flat timing across the hierarchy | met in both modes | not yet run on the repaired RTL (before the repairs: met in both modes at every corner; func slow setup +5.1 ps, ECO +3.4 ps; func fast hold +5.4 ps, ECO +3.9 ps) | `make flat-timing`, S17; `make flat-timing-eco`, S18 |
+| Core clock, slow corner, sign-off | 800 MHz | ot_bank +4.9 ps setup, +8.1 ps hold (fast); ot_order +6.5 ps setup, +5.1 ps hold; ECO ot_order +6.0 ps setup, +3.5 ps hold; ot_top +23.6 ps setup, +11.2 ps hold, in a run that failed on slew (not signed off) | sign-off runs S19 and S22 (partitions), S20 and S22 (ECO ot_order), S22 (ot_top) |
+| Top clock, sign-off | port skew 62.5 ps, clock slew 60 ps | ECO ot_order: port skew 14.1 ps at SS, clock slew 51.9 ps at TT; ot_top: port skew 39.3 ps, clock slew 27.4 ps at TT | sign-off runs S20 (ECO ot_order), S22 (ot_top) |
+| Flat timing across the hierarchy | met in both modes | met in both modes at every corner; func slow setup +9.3 ps, ECO +8.7 ps; func fast hold +5.8 ps, ECO +4.1 ps (both tops with 10 pins over the slew limit) | commands of `make flat-timing` and `make flat-timing-eco`, S22 |
 | Issue-select loop slack | positive | ot_order after detailed route: setup at SS +208.1 ps (clear), +311.5 ps (pick), +751.8 ps (entry free); hold at FF +113.2, +116.5, +87.9 ps. Final database and sign-off parasitics: setup +207.7, +314.3, +754.3 ps; hold +113.4, +116.2, +87.4 ps. ECO revision on the repaired base, final database and sign-off parasitics alike: setup +204.0, +310.0, +504.7 ps; hold +114.1, +114.4, +98.7 ps | `make loop-slack`, ot_order S19; `make loop-slack-eco`, S20 |
 | Throughput, updates plus snoops | at least 100% of one a cycle | 112% | bench run `test=workload,seed=1` |
 | Unblocked snoop latency | 10 cycles | 9 | bench run `test=latency,seed=2` |
 | Blocked snoop latency after completion | 7 cycles | 5 | bench run `test=latency,seed=2` |
-| Mutants caught, all modules | 26 of 30 | ot_bank 30 (one proved equivalent, two set aside), ot_order 29 (one proved equivalent; survivor 21, proved equivalent by `make formal-early_clear`; 26 by its own bench alone), ot_top 26 (survivors 4, 5, 7 and 17, read as equivalent at the top's ports), ECO ot_order 29 (survivor 22, the same early-clear mutant; 26 by its own bench alone since the ECO bench's sector passes, 25 in its sign-off run before them); ECO top not yet run on the repaired RTL; all listed in runs/mutants.rst | sign-off mutant checks of S19, S20 (ot_order with the new test, ECO ot_order) |
+| Mutants caught, all modules | 26 of 30 | ot_bank 30 (one proved equivalent, two set aside), ot_order 29 (one proved equivalent; survivor 21, proved equivalent by `make formal-early_clear`; 26 by its own bench alone), ot_top 26 (survivors 4, 5, 7 and 17, read as equivalent at the top's ports), ECO ot_order 29 (survivor 22, the same early-clear mutant; 26 by its own bench alone, in its S22 sign-off run with the ECO bench's sector passes); ECO top 26 (the same four survivors); all listed in runs/mutants.rst | sign-off mutant checks of S19, S20 (ot_order with the new test), S22 (ot_top, ECO ot_order) |
 | Line and branch coverage | 90% | ot_bank 100%, 100%; passes at every level | sign-off runs |
-| SLVT share | at most 28% of cells | ot_bank 0.9%, ot_order 1.0%, ECO ot_order 2.1%; ot_top 1.8% before the repairs | `make layout-check` checks of S19 partitions; final report of the S20 ECO stage; S17 top |
+| SLVT share | at most 28% of cells | ot_bank 0.9%, ot_order 1.0%, ECO ot_order 2.1%, ot_top 1.9% | `make layout-check` and the ECO revision's layout check on the final databases, S22 |
 | Utilization | bank 54%, ordering 52%, one point | 53.8%, 51.8% | layout check on the S19 final databases |
-| Channels between partitions | at most 12 um | 11.02 um before the repairs; the top's floorplan is unchanged | `make layout-check`, S17 |
-| Cells, placed | about 81,000 (Sizes, corrected from 119,000) | partitions 4 x 10,005 + 22,100; top 17,111 before the repairs, about 79,100 in all | S19 final reports (partitions), S17 (top) |
-| Routing layers | partitions M6, top M7 | met at both partitions; top M7 before the repairs | layout check, S19 partitions; S17 top |
-| Static IR drop | 2.5% (0.5% per partition, 2.0% top) | ot_bank VDD 0.44%, VSS 0.46%; ot_order VDD 0.18%, VSS 0.18% (both with ideal supplies at the pins); ot_top VDD 1.21%, VSS 1.03% at the feed points of the present grid, before the repairs | sign-off runs S19 (partitions), S17 (top) |
-| Scan shift, 50 MHz | all chains | ot_bank 4 chains, 1,951 flops, and ot_order 4 chains, 4,249 flops, shift clean; top (24 chains, 14,782 flops) before the repairs | `make scan-shift-LEVEL`, S19 partitions; S17 top |
+| Channels between partitions | at most 12 um | 11.02 um | `make layout-check`, S22 |
+| Cells, placed | about 81,000 (Sizes, corrected from 119,000) | partitions 4 x 10,005 + 22,100; top 16,686; 78,806 in all | S19 final reports (partitions), S22 sign-off run (top) |
+| Routing layers | partitions M6, top M7 | met at every level | `make layout-check`, S22 |
+| Static IR drop | 2.5% (0.5% per partition, 2.0% top) | ot_bank VDD 0.44%, VSS 0.46%; ot_order VDD 0.18%, VSS 0.18% (both with ideal supplies at the pins); ot_top 1.20% of the worst rail at the bump feed points | sign-off runs S19 (partitions), S22 (top) |
+| Scan shift, 50 MHz | all chains | ot_bank 4 chains, 1,951 flops, and ot_order 4 chains, 4,249 flops, shift clean; the top's 24 chains (14,783 flops, the partitions' included) shift clean | `make scan-shift-LEVEL`, S19 partitions; S22 top |
 
 The planned size is corrected in the specification (Sizes) to the measured one. The banks map to
 about 10,000 placed cells against the first estimate of 22,000, and PWT_ENTRIES, already at its
