@@ -1,6 +1,6 @@
-===============================================================
+===================================================================
 Run Record: S22, The Repaired Top to Its Final Layout and Sign-Off
-===============================================================
+===================================================================
 
 1. Setting
 ==========
