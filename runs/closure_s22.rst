@@ -106,7 +106,8 @@ same flop after 17.5 minutes; the second, with 38 nets beside it added, went 1,3
 the marker step, run alone on that database (with its markers), read 1 pin over the limit,
 setup +20.5 ps at SS and hold +12.1 ps. The marker step routed 9,402 nets again; its markers by
 pass were 11,326, 1,803, 1,111, 404, 247, 171, 160, 99, 99, 30, 30, 22, 22, 12, 12, 12, 10, 10,
-9, 9 (twenty passes, 1 h 50 min), and it had not ended when the record was written. None of it is in the build
+9, 9 (twenty passes, 1 h 50 min), then down to 1 marker at its forty-first pass (2 h 32 min),
+and it had not ended when the record was written. None of it is in the build
 tree: the top's final database is the one above, with 10 pins over the limit.
 
 5. Top: Sign-Off
