@@ -5,11 +5,19 @@
 # The slew step (slew.tcl) routes again only the nets of its new buffers.
 # In S22 its route kept 538 markers from its fifth pass to its sixtieth,
 # where a new wire met the wires of nets that were not routed again. This
-# step takes the slew step's routed database, and the nets at each marker
-# and on every cell within 1 um of it lose their wires and are routed again,
-# up to twice, as after a repair round (flow/top/eco.tcl, reroute_markers).
-# The result is judged as the slew step judges its own: it is kept only
-# with no marker, fewer pins over the slew limit and no new timing miss.
+# step takes the slew step's routed database. In its first retry every
+# signal net loses its wire and is routed again on the global route's
+# guides, as in the route stage, clock nets only where a marker names them.
+# In S22 the nets at each marker and on every cell within 1 um of it
+# (9,402 nets) took 41 passes and 2 h 32 min to reach one marker, which
+# stayed from pass 37 on, between M3 wires and the supply straps in the
+# buffer cluster south of u_bank2 (x 174 um, y 33 um); the route stage
+# routed every net of the same placement, less ten buffers, to no marker
+# in an hour. A second retry routes again the nets at each marker left and
+# on every cell within 1 um of it, as after a repair round
+# (flow/top/eco.tcl, reroute_markers). The result is judged as the slew
+# step judges its own: it is kept only with no marker, fewer pins over the
+# slew limit and no new timing miss.
 
 source $::env(FLOW_DIR)/backend/setup.tcl
 
@@ -82,7 +90,12 @@ for {set retry 1} {$retry <= 2 && [llength $markers]} {incr retry} {
             lappend anchors $inst
         }
     }
-    if {[llength $anchors]} {
+    if {$retry == 1} {
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+            dict set nets [$net getName] $net
+        }
+    } elseif {[llength $anchors]} {
         dict for {name net} [neighbour_nets $block $anchors 0] { dict set nets $name $net }
     }
     set rerouted 0
