@@ -69,6 +69,27 @@ proc figures {tag} {
 set summary [open $reports/${stage}.rpt w]
 lassign [figures input] setup_in hold_in pins_in
 
+# Nets are chosen with a margin under the SDC's limit, since the route
+# that follows moves other nets' slews too: in S23 the whole signal route
+# after this step's buffers took u_bank3/scan_out[1] from 134.0 to 150.3 ps
+# and wire6899/A from 137.4 to 153.9 ps at SS, and left 5 pins over the
+# limit that had been under it. With a margin of 20 ps, round 1 of S22 had
+# 131 such nets, 39 of them from partition outputs, 32 from AO222x2 gates
+# and 31 from SDFHx1 flops.
+set slew_margin 20.0
+set sdc_text [exec cat $::env(SDC)]
+if {![regexp -line {^set_max_transition\s+([\d.]+)\s+\[current_design\]} $sdc_text -> slew_limit]} {
+    utl::error FLW 100 "no design slew limit in $::env(SDC)"
+}
+set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
+set pins_chosen [violating_pins]
+set_max_transition $slew_limit [current_design]
+if {[llength [violating_pins]] != [llength $pins_in]} {
+    utl::error FLW 101 "slew limit not restored after the choice of nets"
+}
+puts $summary [format "chosen   slew over %.1f ps: %d pins" [expr {$slew_limit - $slew_margin}] \
+    [llength $pins_chosen]]
+
 # ---------------------------------------------------------------------------
 # Buffers
 # ---------------------------------------------------------------------------
@@ -77,10 +98,10 @@ lassign [figures input] setup_in hold_in pins_in
 # Where that line crosses a partition the legalizer moves the buffer off it,
 # and the net is then routed round the partition on M2 to M4: in S14 two
 # nets from BUFx12f drivers in the channel west of u_bank3 ran 136 um round
-# its south edge (4.3 kohm, 167 ps at SS at their load). Each net with a
-# pin over the limit gets one buffer for its far loads, set at the middle
-# between its driver and them and moved off the partitions before
-# legalization, so that each half is buffered for the length it is routed.
+# its south edge (4.3 kohm, 167 ps at SS at their load). Each chosen net
+# gets buffers for its far loads, set on the line between its driver and
+# them and moved off the partitions before legalization, so that each
+# part is buffered for the length it is routed.
 proc term_point {term} {
     if {[[[$term getInst] getMaster] isBlock]} {
         set box [$term getBBox]
@@ -95,7 +116,7 @@ proc distance {a b} {
 }
 
 set nets [dict create]
-foreach pin $pins_in {
+foreach pin $pins_chosen {
     set term [find_pin $block $pin]
     if {$term eq "NULL"} { utl::error FLW 91 "no pin $pin" }
     set net [$term getNet]
@@ -111,8 +132,13 @@ set_global_routing_layer_adjustment M2-$max_layer 0.25
 global_route -start_incremental
 
 set master [[ord::get_db] findMaster $buffer_master]
+set dbu_um [expr {double($dbu)}]
 set added {}
 dict for {name net} $nets {
+    if {[$net getSigType] eq "CLOCK"} {
+        utl::warn FLW 102 "slew: net $name is a clock net, left as it is"
+        continue
+    }
     set driver ""
     set loads {}
     foreach term [$net getITerms] {
@@ -129,6 +155,10 @@ dict for {name net} $nets {
         if {[distance $origin [term_point $term]] <= $reach / 2} continue
         set term
     }]
+    if {![llength $far]} {
+        utl::warn FLW 103 "slew: net $name has no far load, left as it is"
+        continue
+    }
     set x 0
     set y 0
     foreach term $far {
@@ -136,23 +166,49 @@ dict for {name net} $nets {
         set x [expr {$x + $lx}]
         set y [expr {$y + $ly}]
     }
-    set x [expr {([lindex $origin 0] + $x / [llength $far]) / 2}]
-    set y [expr {([lindex $origin 1] + $y / [llength $far]) / 2}]
+    set target [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
+    set span [distance $origin $target]
 
-    set index  [expr {[llength $added] + 1}]
-    set buffer [odb::dbInst_create $block $master slew_buffer_$index]
-    set output [odb::dbNet_create $block slew_buffer_${index}_net]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
+    # A weak driver (a partition pin, a flop, a gate or a buffer below
+    # BUFx4f) gets its buffer within 12 um; in S22 a flop's QN (SDFHx1)
+    # reached 155 ps over 28 um, and a partition output 150 ps over 86 um.
+    # A strong one gets it half way. Further buffers follow every 45 um
+    # while more than 45 um is left to the far loads, three at most: in S23
+    # a BUFx12f driving 79 um of wire reached 156 ps.
+    set driver_master [[$driver getInst] getMaster]
+    set strong [expr {![$driver_master isBlock]
+                      && [regexp {^BUFx(4f|5|6f|8|10|12|12f|16f|24)_} [$driver_master getName]]}]
+    set first [expr {$span / 2.0}]
+    if {!$strong} { set first [expr {min($first, 12.0 * $dbu_um)}] }
+    set stops [list $first]
+    while {$span - [lindex $stops end] > 45.0 * $dbu_um && [llength $stops] < 3} {
+        lappend stops [expr {[lindex $stops end] + 45.0 * $dbu_um}]
+    }
+
+    set input $net
+    set places {}
+    foreach stop $stops {
+        set t [expr {$span > 0 ? $stop / double($span) : 0.5}]
+        set x [expr {int([lindex $origin 0] + $t * ([lindex $target 0] - [lindex $origin 0]))}]
+        set y [expr {int([lindex $origin 1] + $t * ([lindex $target 1] - [lindex $origin 1]))}]
+        set index  [expr {[llength $added] + 1}]
+        set buffer [odb::dbInst_create $block $master slew_buffer_$index]
+        set output [odb::dbNet_create $block slew_buffer_${index}_net]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        lappend added $buffer
+        lappend places [format "%.1f %.1f" [expr {$x / $dbu_um}] [expr {$y / $dbu_um}]]
+        set input $output
+    }
     foreach term $far {
         $term disconnect
-        $term connect $output
+        $term connect $input
     }
-    lappend added $buffer
-    puts $summary [format "net %-24s loads %d far %d reach %.1f um buffer at %.1f %.1f" $name \
-        [llength $loads] [llength $far] [expr {$reach / double($dbu)}] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    puts $summary [format "net %-24s %s loads %d far %d reach %.1f um buffers at %s" $name \
+        [expr {$strong ? "strong" : "weak"}] [llength $loads] [llength $far] [expr {$reach / $dbu_um}] \
+        [join $places ", "]]
 }
 
 # ---------------------------------------------------------------------------
@@ -182,25 +238,21 @@ foreach buffer $added {
 # Routing
 # ---------------------------------------------------------------------------
 
-# Only the signal nets on the new buffers and on the reconnected loads are
-# routed again. With the nets of every cell within 1 um as well, as in a
-# repair round, S21's ten buffers took 1,364 nets, clock roots with their
-# wide rule among them, in the channel south of the banks; the router held
-# about 3,900 markers there from its fifth pass to its tenth and was
-# stopped. The router mends the wires beside a new cell where it finds a
-# marker. Clock nets keep their wires, since no register moves.
+# Every signal net loses its wire and is routed again on the global
+# route's guides, as in the route stage; clock nets keep their wires, since
+# no register moves. With only the new buffers' nets routed again, S22's
+# route kept 538 markers from its fifth pass to its sixty-fourth, where new
+# wires met wires that were not routed again; with the nets of every cell
+# within 1 um as well (S21, 1,364 nets, clock roots among them), 3,899 at
+# its tenth. With every signal net, S23's marker step (slew_markers.tcl)
+# routed the same ten buffers to no marker in 1 h 4 min of detailed route.
 proc signal_nets {nets} {
     dict filter $nets script {name net} { expr {[$net getSigType] ne "CLOCK"} }
 }
-set anchors [changed_cells $block before]
-set anchors [lmap inst $anchors { if {[[$inst getMaster] isBlock]} continue; set inst }]
 set touched [dict create]
-foreach inst $anchors {
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
 }
 flush $summary
 utl::info FLW 93 "slew: [llength $added] buffers, [dict size $touched] nets to reroute"
