@@ -459,3 +459,10 @@ bench alone, 26 of 30 (86.7%), the release bar with no margin; its survivor 22 i
 early-clear mutant above. ``ot_top`` and ``ot_top-eco`` catch 26 of 30 each, with survivors 4,
 5, 7 and 17 and control survivor 90 as in S21. ``ot_bank`` and ``ot_order`` pass as in S19.
 Survivor 7 of the top still has no proof.
+
+10. Sign-Off Runs of S23
+========================
+
+The top's sign-off runs of S23 (both layouts of runs/closure_s23.rst) drew the same mutants as
+S22: ``ot_top`` catches 26 of 30 (survivors 4, 5, 7 and 17) and 19 of 20 controls (survivor 90).
+Survivor 7 still has no proof.

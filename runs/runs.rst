@@ -704,3 +704,23 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 0
      - as in S19, S20
      - closure_s22
+   * - S23
+     - ot_top
+     - marker step with every signal net routed again (17,088 nets) on S22's slew route: 0 markers; swaps; final database, GDS, views, scan shift; sign-off FAIL (electrical: 5 pins over the slew limit, moved by the full route); ECO top the same
+     - +21.0
+     - 0
+     - +10.8 (fast)
+     - 0
+     - 0
+     - 2,527.9
+     - closure_s23
+   * - S23
+     - ot_top
+     - slew step with nets chosen 20 ps under the limit (131 nets, 148 buffers) and a full route: 0 markers; swaps; final stages; sign-off FAIL (electrical: 2 pins on nets routed round u_bank3); ECO top the same; flat timing and layout checks pass
+     - +21.2
+     - 0
+     - +3.4 (fast)
+     - 0
+     - 0
+     - 2,544.0
+     - closure_s23

@@ -57,19 +57,19 @@ ot_top,bench_cycles,12000
 ot_top,bench_snoop_latency_cycles,9
 ot_top,bench_throughput_pct,112
 ot_top,bench_wb_per_100_cycles,17
-ot_top,cell_area_um2,2564.62
+ot_top,cell_area_um2,2543.98
 ot_top,core_area_um2,71850.2
 ot_top,die_area_um2,73084.3
 ot_top,excepted_endpoints,564
 ot_top,exceptions,9
-ot_top,hold_slack_ns,0.008331
+ot_top,hold_slack_ns,0.00336
 ot_top,max_delays_ns,21.25
 ot_top,period_ns,1.25
-ot_top,power_mw,73.0089
-ot_top,setup_slack_ns,0.016659
-ot_top,synth_cells,8401
-ot_top,timed_endpoints,13706
-ot_top,wire_length_um,322527
+ot_top,power_mw,72.9814
+ot_top,setup_slack_ns,0.021163
+ot_top,synth_cells,8494
+ot_top,timed_endpoints,13710
+ot_top,wire_length_um,327044
 ot_top-eco,bench_blocked_latency_cycles,5
 ot_top-eco,bench_cycles,12000
 ot_top-eco,bench_passed_snoops,11

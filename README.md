@@ -6,12 +6,12 @@ path, and answers each snoop only after every writeback of that line that was in
 snoop arrived. It is built in ASAP7 for 800 MHz at the slow corner, as four tracker banks
 (`ot_bank`, three SRAMs each), one ordering partition (`ot_order`) and the top (`ot_top`).
 
-![Final top level, run S22, with every repair; 10 pins over the slew limit](runs/images/ot_top_final_s22.png)
+![Final top level, run S23, with every repair and the slew step's 148 buffers; 2 pins over the slew limit](runs/images/ot_top_final_s23.png)
 
 The design is **not signed off**, and release 1.0 has not been made. Five RTL repairs
 (0332052, b5f1909, 221221f, 88080a3, e7e7c55) change `ot_order` and `ot_top`, so both revisions
 are being laid out again. Run S19 (runs/closure_s19.rst) started from an empty build folder, and
-runs S20 to S22 (runs/closure_s20.rst, runs/closure_s21.rst, runs/closure_s22.rst) continued it:
+runs S20 to S23 (runs/closure_s20.rst to runs/closure_s23.rst) continued it:
 
 - `ot_bank`: its RTL is unchanged, and the rebuild repeats the S12 partition (10,005 cells, the
   same sign-off figures). SIGNOFF PASS in S19, and again in S22 on the same layout.
@@ -24,13 +24,18 @@ runs S20 to S22 (runs/closure_s20.rst, runs/closure_s21.rst, runs/closure_s22.rs
   its 30 mutants, the release bar.
 - `ot_top`, base and ECO: laid out again from synthesis in S21 with every repair, the
   flush-order repair (e7e7c55) included, and taken to a final database, GDS, views and scan
-  shift in S22 (16,686 placed cells). The base top's sign-off run failed `electrical`: 10 pins
-  on six long nets are over the top's 150 ps slew limit, by 0.01 to 5.0 ps at SS. It also failed
-  `levels`, since the partitions' reports predated e7e7c55; those runs have since passed again.
-  Every other check passed, with setup +23.6 ps at SS and hold +11.2 ps at FF. The ECO top's run
-  failed `electrical` on the same pins and passed every other check. The
-  slew step that buffers those nets was changed in S22 and did not end inside the session
-  (runs/closure_s22.rst, section 4).
+  shift in S22. In S22 the sign-off runs failed `electrical` only, on 10 pins over the top's
+  150 ps slew limit. In S23 the slew step was changed twice (runs/closure_s23.rst):
+  - Its buffers with every signal net routed again: 5 pins over, both tops failing `electrical`
+    only.
+  - Then nets chosen 20 ps under the limit, 148 buffers and a full route: 2 pins over, on two
+    nets that run round `u_bank3`, where legalization moved the buffer to the partition's far
+    edge.
+  - The base top's sign-off run of that layout failed `electrical` on those 2 pins and passed
+    every other check: setup +21.2 ps at SS, hold +3.4 ps at FF, port skew 42.5 ps at FF, IR
+    drop 1.20%, 26 of 30 mutants.
+  - The ECO top's run on that layout had not ended when this was written.
+  - The next step is to set the slew buffers along the routed path of such nets.
 
 The repaired RTL passes every bench run, the ordering partition's bench, the four-state check,
 the formal proofs and the mutant checks at every level (26 of 30 at the top, with a new
@@ -60,22 +65,22 @@ typical view only, so every routed figure that includes them is an estimate.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, slow corner, sign-off | 800 MHz | ot_bank +4.9 ps setup, +8.1 ps hold (fast); ot_order +6.5 ps setup, +5.1 ps hold; ECO ot_order +6.0 ps setup, +3.5 ps hold; ot_top +23.6 ps setup, +11.2 ps hold, in a run that failed on slew (not signed off) | sign-off runs S19 and S22 (partitions), S20 and S22 (ECO ot_order), S22 (ot_top) |
-| Top clock, sign-off | port skew 62.5 ps, clock slew 60 ps | ECO ot_order: port skew 14.1 ps at SS, clock slew 51.9 ps at TT; ot_top: port skew 39.3 ps, clock slew 27.4 ps at TT | sign-off runs S20 (ECO ot_order), S22 (ot_top) |
-| Flat timing across the hierarchy | met in both modes | met in both modes at every corner; func slow setup +9.3 ps, ECO +8.7 ps; func fast hold +5.8 ps, ECO +4.1 ps (both tops with 10 pins over the slew limit) | commands of `make flat-timing` and `make flat-timing-eco`, S22 |
+| Core clock, slow corner, sign-off | 800 MHz | ot_bank +4.9 ps setup, +8.1 ps hold (fast); ot_order +6.5 ps setup, +5.1 ps hold; ECO ot_order +6.0 ps setup, +3.5 ps hold; ot_top +21.2 ps setup, +3.4 ps hold, in a run that failed on slew (not signed off) | sign-off runs S19 and S22 (partitions), S20 and S22 (ECO ot_order), S23 (ot_top) |
+| Top clock, sign-off | port skew 62.5 ps, clock slew 60 ps | ECO ot_order: port skew 14.1 ps at SS, clock slew 51.9 ps at TT; ot_top: port skew 42.5 ps at FF, clock slew 27.5 ps at TT | sign-off runs S20 (ECO ot_order), S23 (ot_top) |
+| Flat timing across the hierarchy | met in both modes | met in both modes at every corner; func slow setup +9.3 ps, ECO +8.7 ps; func fast hold +3.4 ps, ECO +3.4 ps (both tops with 2 pins over the slew limit) | commands of `make flat-timing` and `make flat-timing-eco`, S23 |
 | Issue-select loop slack | positive | ot_order after detailed route: setup at SS +208.1 ps (clear), +311.5 ps (pick), +751.8 ps (entry free); hold at FF +113.2, +116.5, +87.9 ps. Final database and sign-off parasitics: setup +207.7, +314.3, +754.3 ps; hold +113.4, +116.2, +87.4 ps. ECO revision on the repaired base, final database and sign-off parasitics alike: setup +204.0, +310.0, +504.7 ps; hold +114.1, +114.4, +98.7 ps | `make loop-slack`, ot_order S19; `make loop-slack-eco`, S20 |
 | Throughput, updates plus snoops | at least 100% of one a cycle | 112% | bench run `test=workload,seed=1` |
 | Unblocked snoop latency | 10 cycles | 9 | bench run `test=latency,seed=2` |
 | Blocked snoop latency after completion | 7 cycles | 5 | bench run `test=latency,seed=2` |
-| Mutants caught, all modules | 26 of 30 | ot_bank 30 (one proved equivalent, two set aside), ot_order 29 (one proved equivalent; survivor 21, proved equivalent by `make formal-early_clear`; 26 by its own bench alone), ot_top 26 (survivors 4, 5, 7 and 17, read as equivalent at the top's ports), ECO ot_order 29 (survivor 22, the same early-clear mutant; 26 by its own bench alone, in its S22 sign-off run with the ECO bench's sector passes); ECO top 26 (the same four survivors); all listed in runs/mutants.rst | sign-off mutant checks of S19, S20 (ot_order with the new test), S22 (ot_top, ECO ot_order) |
+| Mutants caught, all modules | 26 of 30 | ot_bank 30 (one proved equivalent, two set aside), ot_order 29 (one proved equivalent; survivor 21, proved equivalent by `make formal-early_clear`; 26 by its own bench alone), ot_top 26 (survivors 4, 5, 7 and 17, read as equivalent at the top's ports; S23 the same), ECO ot_order 29 (survivor 22, the same early-clear mutant; 26 by its own bench alone, in its S22 sign-off run with the ECO bench's sector passes); ECO top 26 (the same four survivors); all listed in runs/mutants.rst | sign-off mutant checks of S19, S20 (ot_order with the new test), S22 (ot_top, ECO ot_order) |
 | Line and branch coverage | 90% | ot_bank 100%, 100%; passes at every level | sign-off runs |
-| SLVT share | at most 28% of cells | ot_bank 0.9%, ot_order 1.0%, ECO ot_order 2.1%, ot_top 1.9% | `make layout-check` and the ECO revision's layout check on the final databases, S22 |
+| SLVT share | at most 28% of cells | ot_bank 0.9%, ot_order 1.0%, ECO ot_order 2.1%, ot_top 1.9% | `make layout-check` and the ECO revision's layout check on the final databases, S22 (ot_top S23) |
 | Utilization | bank 54%, ordering 52%, one point | 53.8%, 51.8% | layout check on the S19 final databases |
-| Channels between partitions | at most 12 um | 11.02 um | `make layout-check`, S22 |
-| Cells, placed | about 81,000 (Sizes, corrected from 119,000) | partitions 4 x 10,005 + 22,100; top 16,686; 78,806 in all | S19 final reports (partitions), S22 sign-off run (top) |
-| Routing layers | partitions M6, top M7 | met at every level | `make layout-check`, S22 |
-| Static IR drop | 2.5% (0.5% per partition, 2.0% top) | ot_bank VDD 0.44%, VSS 0.46%; ot_order VDD 0.18%, VSS 0.18% (both with ideal supplies at the pins); ot_top 1.20% of the worst rail at the bump feed points | sign-off runs S19 (partitions), S22 (top) |
-| Scan shift, 50 MHz | all chains | ot_bank 4 chains, 1,951 flops, and ot_order 4 chains, 4,249 flops, shift clean; the top's 24 chains (14,783 flops, the partitions' included) shift clean | `make scan-shift-LEVEL`, S19 partitions; S22 top |
+| Channels between partitions | at most 12 um | 11.02 um | `make layout-check`, S23 |
+| Cells, placed | about 81,000 (Sizes, corrected from 119,000) | partitions 4 x 10,005 + 22,100; top 16,834; 78,954 in all | S19 final reports (partitions), S23 layout check (top) |
+| Routing layers | partitions M6, top M7 | met at every level | `make layout-check`, S23 |
+| Static IR drop | 2.5% (0.5% per partition, 2.0% top) | ot_bank VDD 0.44%, VSS 0.46%; ot_order VDD 0.18%, VSS 0.18% (both with ideal supplies at the pins); ot_top 1.20% of the worst rail at the bump feed points | sign-off runs S19 (partitions), S23 (top) |
+| Scan shift, 50 MHz | all chains | ot_bank 4 chains, 1,951 flops, and ot_order 4 chains, 4,249 flops, shift clean; the top's 24 chains (14,783 flops, the partitions' included) shift clean | `make scan-shift-LEVEL`, S19 partitions; S23 top |
 
 The planned size is corrected in the specification (Sizes) to the measured one. The banks map to
 about 10,000 placed cells against the first estimate of 22,000, and PWT_ENTRIES, already at its
