@@ -78,7 +78,9 @@ driven by partition outputs, 32 by AO222x2 gates, 31 by SDFHx1 flops).
 ``levels`` included: setup +21.0 ps at SS, hold +10.8 ps, port skew 40.7 ps at FF (28.7 ps at
 SS), clock slew 27.6 ps at TT, static IR drop 1.20% (VDD) and 1.03% (VSS), no DRC violation on
 the 156 windows read, mutants as in S22. The ECO top on the same layout (``signoff run
-signoff/ot_top_eco.toml -j 3 --record``) failed ``electrical`` on the same five pins.
+signoff/ot_top_eco.toml -j 3 --record``) gave SIGNOFF FAIL, 29 passed, failing ``electrical``
+on the same five pins. Both runs' figures in ``runs/signoff.csv`` were replaced by those of
+section 5.
 
 4. Slew Step with a Margin and a Full Route
 ===========================================
@@ -153,8 +155,15 @@ same layout (``signoff run signoff/ot_top_eco.toml -j 3 --record``, after the EC
 database, GDS, scan shift and bench description were made by the commands of their make
 recipes, as in S22)
 
-had not ended when this record was written; its ``electrical`` check had failed on the
-same two pins.
+gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ot_top-eco (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, faults, record
+
+on the same two pins, with the same setup and hold figures, ``frozen`` and ``levels`` passing
+(``ot_order_eco``'s report says PASS), and mutants 26 of 30 (survivors 4, 5, 7, 17) and 19 of
+20 controls. Its figures were written to ``runs/signoff.csv``.
 
 Flat timing (commands of ``make flat-timing`` and ``flat-timing-eco``) passes in both modes at
 every corner, and ``make layout-check`` passes at every level (16,834 cells at the top, SLVT
@@ -204,3 +213,10 @@ every corner, and ``make layout-check`` passes at every level (16,834 cells at t
   while responses are held; the top's clock-tree stage does not repeat from equal inputs; the
   clean ``make signoff`` was not run; why ``make signoff-eco-ot_top`` started partition stages
   in S22 was not traced.
+
+7. Continuous Integration
+=========================
+
+``.ci/run`` passed on a clean clone of dd5cd7e with an empty home folder, in about 37 minutes.
+The later commits change run records, the README and ``runs/signoff.csv`` only, which
+``make ci`` does not read.

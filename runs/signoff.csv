@@ -76,16 +76,16 @@ ot_top-eco,bench_passed_snoops,11
 ot_top-eco,bench_snoop_latency_cycles,9
 ot_top-eco,bench_throughput_pct,112
 ot_top-eco,bench_wb_per_100_cycles,17
-ot_top-eco,cell_area_um2,2564.62
+ot_top-eco,cell_area_um2,2543.98
 ot_top-eco,core_area_um2,71850.2
 ot_top-eco,die_area_um2,73084.3
 ot_top-eco,excepted_endpoints,564
 ot_top-eco,exceptions,9
-ot_top-eco,hold_slack_ns,0.008331
+ot_top-eco,hold_slack_ns,0.00336
 ot_top-eco,max_delays_ns,21.25
 ot_top-eco,period_ns,1.25
-ot_top-eco,power_mw,73.0752
-ot_top-eco,setup_slack_ns,0.016659
-ot_top-eco,synth_cells,8401
-ot_top-eco,timed_endpoints,13706
-ot_top-eco,wire_length_um,322527
+ot_top-eco,power_mw,73.0411
+ot_top-eco,setup_slack_ns,0.021163
+ot_top-eco,synth_cells,8494
+ot_top-eco,timed_endpoints,13710
+ot_top-eco,wire_length_um,327044

@@ -34,7 +34,9 @@ runs S20 to S23 (runs/closure_s20.rst to runs/closure_s23.rst) continued it:
   - The base top's sign-off run of that layout failed `electrical` on those 2 pins and passed
     every other check: setup +21.2 ps at SS, hold +3.4 ps at FF, port skew 42.5 ps at FF, IR
     drop 1.20%, 26 of 30 mutants.
-  - The ECO top's run on that layout had not ended when this was written.
+  - The ECO top's run on that layout failed `electrical` on the same 2 pins and passed every
+    other check (`frozen` and `levels` included), with the same timing figures and 26 of 30
+    mutants.
   - The next step is to set the slew buffers along the routed path of such nets.
 
 The repaired RTL passes every bench run, the ordering partition's bench, the four-state check,
