@@ -1,6 +1,6 @@
-===========================================================
+=========================================================
 Run Record: S23, The Top's Slew Step Routed Again in Full
-===========================================================
+=========================================================
 
 1. Setting
 ==========
