@@ -18,14 +18,14 @@ include eco/eco.mk
 include eco/ot_order_eco.mk
 include eco/ot_top_eco.mk
 
-.PHONY: ci lock-check rtl-check bench-check early-check place-check model-test xcheck
+.PHONY: ci lock-check rtl-check bench-check early-check place-check model-test flow-test xcheck
 .PHONY: bench trace signoff views clean
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-ci: lock-check rtl-check model-test xcheck place-check early-check
+ci: lock-check rtl-check model-test flow-test xcheck place-check early-check
 
 lock-check:
 	$(SIGNOFF) lock
@@ -42,6 +42,10 @@ model-test:
 
 xcheck:
 	bash tb/xcheck.sh
+
+# The top slew step's path round the partitions, on the floorplan's boxes
+flow-test:
+	tclsh flow/top/test_detour.tcl
 
 # Flow through global placement of the ordering partition, then its
 # floorplan targets

@@ -104,8 +104,8 @@ echo "kept: $best (score $best_score)" | tee -a $reports/eco_checks.rpt
 # reported.
 input=$best
 spef=$best_spef
-stamp=$( (round_stamp slew 0; printf '%s ' $FLOW_DIR/top/slew.tcl; sha256sum < $FLOW_DIR/top/slew.tcl) \
-         | sha256sum | cut -d' ' -f1)
+stamp=$( (round_stamp slew 0; for file in $FLOW_DIR/top/slew.tcl $FLOW_DIR/top/detour.tcl; do \
+          printf '%s ' $file; sha256sum < $file; done) | sha256sum | cut -d' ' -f1)
 slew_outputs="$reports/eco_slew.rpt $build/eco_slew_routed.odb $build/eco_slew.spef"
 marker_outputs="$reports/eco_slew.rpt $reports/eco_slew_drc.rpt $build/eco_slew_routed.odb"
 slew_ok=0

@@ -98,10 +98,14 @@ puts $summary [format "chosen   slew over %.1f ps: %d pins" [expr {$slew_limit -
 # Where that line crosses a partition the legalizer moves the buffer off it,
 # and the net is then routed round the partition on M2 to M4: in S14 two
 # nets from BUFx12f drivers in the channel west of u_bank3 ran 136 um round
-# its south edge (4.3 kohm, 167 ps at SS at their load). Each chosen net
-# gets buffers for its far loads, set on the line between its driver and
-# them and moved off the partitions before legalization, so that each
-# part is buffered for the length it is routed.
+# its south edge (4.3 kohm, 167 ps at SS at their load), and in S23 this
+# step's buffers of two such nets, set on the straight line, were moved to
+# u_bank3's east edge and left 186.6 and 180.7 ps. Each chosen net gets
+# buffers for its far loads, set along the shortest path round the
+# partitions and the keep-out from its driver to them (detour.tcl), so that
+# each part is buffered for the length that it is routed.
+source $::env(FLOW_DIR)/top/detour.tcl
+source $::env(FLOW_DIR)/top/legalize.tcl
 proc term_point {term} {
     if {[[[$term getInst] getMaster] isBlock]} {
         set box [$term getBBox]
@@ -133,7 +137,12 @@ global_route -start_incremental
 
 set master [[ord::get_db] findMaster $buffer_master]
 set dbu_um [expr {double($dbu)}]
+set buffer_w [$master getWidth]
+set buffer_h [$master getHeight]
+set boxes [top_blocked_boxes]
+set detour_margin [expr {int(1.0 * $dbu)}]
 set added {}
+set planned [dict create]
 dict for {name net} $nets {
     if {[$net getSigType] eq "CLOCK"} {
         utl::warn FLW 102 "slew: net $name is a clock net, left as it is"
@@ -167,18 +176,23 @@ dict for {name net} $nets {
         set y [expr {$y + $ly}]
     }
     set target [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
-    set span [distance $origin $target]
+    set path [detour_path $boxes $origin $target $detour_margin]
+    if {$path eq ""} {
+        utl::warn FLW 104 "slew: net $name has no path round the partitions, buffered on the straight line"
+        set path [list $origin $target]
+    }
+    set span [detour_length $path]
 
     # A weak driver (a partition pin, a flop, a gate or a buffer below
     # BUFx4f) gets its buffer within 12 um; in S22 a flop's QN (SDFHx1)
     # reached 155 ps over 28 um, and a partition output 150 ps over 86 um.
-    # A strong one gets it half way. Further buffers follow every 45 um
-    # while more than 45 um is left to the far loads, three at most: in S23
-    # a BUFx12f driving 79 um of wire reached 156 ps.
+    # A strong one gets it half way, and within 45 um. Further buffers
+    # follow every 45 um while more than 45 um is left to the far loads,
+    # three at most: in S23 a BUFx12f driving 79 um of wire reached 156 ps.
     set driver_master [[$driver getInst] getMaster]
     set strong [expr {![$driver_master isBlock]
                       && [regexp {^BUFx(4f|5|6f|8|10|12|12f|16f|24)_} [$driver_master getName]]}]
-    set first [expr {$span / 2.0}]
+    set first [expr {min($span / 2.0, 45.0 * $dbu_um)}]
     if {!$strong} { set first [expr {min($first, 12.0 * $dbu_um)}] }
     set stops [list $first]
     while {$span - [lindex $stops end] > 45.0 * $dbu_um && [llength $stops] < 3} {
@@ -188,13 +202,12 @@ dict for {name net} $nets {
     set input $net
     set places {}
     foreach stop $stops {
-        set t [expr {$span > 0 ? $stop / double($span) : 0.5}]
-        set x [expr {int([lindex $origin 0] + $t * ([lindex $target 0] - [lindex $origin 0]))}]
-        set y [expr {int([lindex $origin 1] + $t * ([lindex $target 1] - [lindex $origin 1]))}]
+        lassign [detour_point $boxes $path [expr {int($stop)}]] x y
         set index  [expr {[llength $added] + 1}]
         set buffer [odb::dbInst_create $block $master slew_buffer_$index]
         set output [odb::dbNet_create $block slew_buffer_${index}_net]
-        $buffer setLocation $x $y
+        $buffer setLocation [expr {$x - $buffer_w / 2}] [expr {$y - $buffer_h / 2}]
+        dict set planned slew_buffer_$index [list $x $y]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $input
         [$buffer findITerm Y] connect $output
@@ -206,9 +219,9 @@ dict for {name net} $nets {
         $term disconnect
         $term connect $input
     }
-    puts $summary [format "net %-24s %s loads %d far %d reach %.1f um buffers at %s" $name \
+    puts $summary [format "net %-24s %s loads %d far %d reach %.1f um path %.1f um buffers at %s" $name \
         [expr {$strong ? "strong" : "weak"}] [llength $loads] [llength $far] [expr {$reach / $dbu_um}] \
-        [join $places ", "]]
+        [expr {$span / $dbu_um}] [join $places ", "]]
 }
 
 # ---------------------------------------------------------------------------
@@ -222,16 +235,23 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-source $::env(FLOW_DIR)/top/legalize.tcl
 move_off_partitions
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
+# Each buffer's move by legalization, from its planned centre; a long move
+# undoes the path's purpose and is warned of
 foreach buffer $added {
     lassign [$buffer getLocation] x y
-    puts $summary [format "%-16s placed at %.1f %.1f" [$buffer getName] [expr {$x / double($dbu)}] \
-        [expr {$y / double($dbu)}]]
+    set x [expr {$x + $buffer_w / 2}]
+    set y [expr {$y + $buffer_h / 2}]
+    set move [expr {[distance [list $x $y] [dict get $planned [$buffer getName]]] / $dbu_um}]
+    puts $summary [format "%-16s placed at %.1f %.1f moved %.1f um" [$buffer getName] [expr {$x / $dbu_um}] \
+        [expr {$y / $dbu_um}] $move]
+    if {$move > 10.0} {
+        utl::warn FLW 105 [format "slew: %s moved %.1f um by legalization" [$buffer getName] $move]
+    }
 }
 
 # ---------------------------------------------------------------------------
