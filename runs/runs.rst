@@ -724,3 +724,33 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 0
      - 2,544.0
      - closure_s23
+   * - S24
+     - ot_bank, ot_order
+     - rebuilt from an empty build folder (the same RTL and scripts): final databases, GDS, views and scan shift as in S19; SIGNOFF PASS each, figures as in S19
+     - +4.9, +6.5
+     - 0
+     - +8.1, +5.1
+     - 0
+     - 0
+     - 1,452.2, 3,296.6
+     - closure_s24
+   * - S24
+     - ot_order ECO
+     - on the rebuilt base: 218 cells added and one base cell moved, full reroute clean; SIGNOFF PASS, figures as in S20 and S22
+     - +6.0
+     - 0
+     - +3.5 (fast)
+     - 0
+     - 0
+     - 3,323.8
+     - closure_s24
+   * - S24
+     - ot_top
+     - from synthesis, with the slew step that sets its buffers round the partitions: detailed route clean after 12 passes (48 min); three repair rounds (292 pins over the slew limit after routing, 35, 11, then 6 after round 3, which was kept); slew step started (121 buffers), its route not ended in S24; final stages not run
+     - +17.9 (round 3 result)
+     - 0
+     - +11.4 (fast)
+     - 0
+     - 0
+     - not read
+     - closure_s24

@@ -6,38 +6,37 @@ path, and answers each snoop only after every writeback of that line that was in
 snoop arrived. It is built in ASAP7 for 800 MHz at the slow corner, as four tracker banks
 (`ot_bank`, three SRAMs each), one ordering partition (`ot_order`) and the top (`ot_top`).
 
-![Final top level, run S23, with every repair and the slew step's 148 buffers; 2 pins over the slew limit](runs/images/ot_top_final_s23.png)
+![Final top level, run S23, with every repair and the slew step's 148 buffers; 2 pins over the slew limit (the last final layout of the top; S24's is not yet final)](runs/images/ot_top_final_s23.png)
 
 The design is **not signed off**, and release 1.0 has not been made. Five RTL repairs
 (0332052, b5f1909, 221221f, 88080a3, e7e7c55) change `ot_order` and `ot_top`, so both revisions
-are being laid out again. Run S19 (runs/closure_s19.rst) started from an empty build folder, and
-runs S20 to S23 (runs/closure_s20.rst to runs/closure_s23.rst) continued it:
+are being laid out again. Run S24 (runs/closure_s24.rst) started from an empty build folder on a
+new machine and rebuilt every level from the committed files:
 
-- `ot_bank`: its RTL is unchanged, and the rebuild repeats the S12 partition (10,005 cells, the
-  same sign-off figures). SIGNOFF PASS in S19, and again in S22 on the same layout.
-- `ot_order` (base): laid out again on the repaired RTL, 22,100 cells. SIGNOFF PASS in S19, with
-  setup +6.5 ps at SS and hold +5.1 ps, and again in S22 on the same layout. A new bench test (S20) catches its mutant survivor 17, so
-  its own bench alone now catches 26 of 30 mutants, the release bar.
-- `ot_order` (ECO): laid out on the repaired base in S20, with 218 cells added and one base cell
-  moved, against the limit of 250. SIGNOFF PASS in S20, with setup +6.0 ps at SS and hold
-  +3.5 ps at FF, and in S22 with the ECO bench's sector passes, whose bench alone catches 26 of
-  its 30 mutants, the release bar.
-- `ot_top`, base and ECO: laid out again from synthesis in S21 with every repair, the
-  flush-order repair (e7e7c55) included, and taken to a final database, GDS, views and scan
-  shift in S22. In S22 the sign-off runs failed `electrical` only, on 10 pins over the top's
-  150 ps slew limit. In S23 the slew step was changed twice (runs/closure_s23.rst):
-  - Its buffers with every signal net routed again: 5 pins over, both tops failing `electrical`
-    only.
-  - Then nets chosen 20 ps under the limit, 148 buffers and a full route: 2 pins over, on two
-    nets that run round `u_bank3`, where legalization moved the buffer to the partition's far
-    edge.
-  - The base top's sign-off run of that layout failed `electrical` on those 2 pins and passed
-    every other check: setup +21.2 ps at SS, hold +3.4 ps at FF, port skew 42.5 ps at FF, IR
-    drop 1.20%, 26 of 30 mutants.
-  - The ECO top's run on that layout failed `electrical` on the same 2 pins and passed every
-    other check (`frozen` and `levels` included), with the same timing figures and 26 of 30
-    mutants.
-  - The next step is to set the slew buffers along the routed path of such nets.
+- `ot_bank`: its RTL is unchanged, and the rebuild repeats the S12 and S19 partition (10,005
+  cells, the same sign-off figures). SIGNOFF PASS in S24.
+- `ot_order` (base): the repaired RTL, 22,100 cells, the same layout figures as in S19.
+  SIGNOFF PASS in S24, with setup +6.5 ps at SS and hold +5.1 ps. Its own bench alone catches
+  26 of 30 mutants, the release bar (S20).
+- `ot_order` (ECO): laid out on the repaired base as in S20, with 218 cells added and one base
+  cell moved, against the limit of 250. SIGNOFF PASS in S24, with setup +6.0 ps at SS and
+  hold +3.5 ps at FF; its own bench alone catches 26 of its 30 mutants, the release bar.
+- `ot_top`, base and ECO: laid out from synthesis with every repair, the flush-order repair
+  (e7e7c55) included. In S22 and S23 (runs/closure_s22.rst, runs/closure_s23.rst) the final
+  layouts failed sign-off on `electrical` only, on pins over the top's 150 ps slew limit, last
+  on 2 pins of two nets routed round `u_bank3`. The S23 run of the base top passed every other
+  check: setup +21.2 ps at SS, hold +3.4 ps at FF, port skew 42.5 ps at FF, IR drop 1.20%, 26
+  of 30 mutants; the ECO top's run failed on the same 2 pins only. Those layouts were lost
+  with the old machine.
+  - The slew step now sets its buffers along the shortest path round the partitions
+    (flow/top/detour.tcl, with its cases in `make ci`). On the S24 top it put the buffers of
+    the same two nets south of `u_bank3`, and legalization moved none of its buffers by more
+    than 6.2 um.
+  - In S24 the top was routed clean again and went through its three repair rounds (292 pins
+    over the slew limit after routing, then 35, 11 and 6; setup +17.9 ps at SS and hold
+    +11.4 ps at FF after round 3). Its slew step had set 121 buffers and not finished its
+    route when the run stopped. The slew step, the final stages and the sign-off of both tops
+    are to follow from the stage stamps.
 
 The repaired RTL passes every bench run, the ordering partition's bench, the four-state check,
 the formal proofs and the mutant checks at every level (26 of 30 at the top, with a new
@@ -67,7 +66,7 @@ typical view only, so every routed figure that includes them is an estimate.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, slow corner, sign-off | 800 MHz | ot_bank +4.9 ps setup, +8.1 ps hold (fast); ot_order +6.5 ps setup, +5.1 ps hold; ECO ot_order +6.0 ps setup, +3.5 ps hold; ot_top +21.2 ps setup, +3.4 ps hold, in a run that failed on slew (not signed off) | sign-off runs S19 and S22 (partitions), S20 and S22 (ECO ot_order), S23 (ot_top) |
+| Core clock, slow corner, sign-off | 800 MHz | ot_bank +4.9 ps setup, +8.1 ps hold (fast); ot_order +6.5 ps setup, +5.1 ps hold; ECO ot_order +6.0 ps setup, +3.5 ps hold; ot_top +21.2 ps setup, +3.4 ps hold, in a run that failed on slew (not signed off) | sign-off runs S19, S22 and S24 (partitions), S20, S22 and S24 (ECO ot_order), S23 (ot_top) |
 | Top clock, sign-off | port skew 62.5 ps, clock slew 60 ps | ECO ot_order: port skew 14.1 ps at SS, clock slew 51.9 ps at TT; ot_top: port skew 42.5 ps at FF, clock slew 27.5 ps at TT | sign-off runs S20 (ECO ot_order), S23 (ot_top) |
 | Flat timing across the hierarchy | met in both modes | met in both modes at every corner; func slow setup +9.3 ps, ECO +8.7 ps; func fast hold +3.4 ps, ECO +3.4 ps (both tops with 2 pins over the slew limit) | commands of `make flat-timing` and `make flat-timing-eco`, S23 |
 | Issue-select loop slack | positive | ot_order after detailed route: setup at SS +208.1 ps (clear), +311.5 ps (pick), +751.8 ps (entry free); hold at FF +113.2, +116.5, +87.9 ps. Final database and sign-off parasitics: setup +207.7, +314.3, +754.3 ps; hold +113.4, +116.2, +87.4 ps. ECO revision on the repaired base, final database and sign-off parasitics alike: setup +204.0, +310.0, +504.7 ps; hold +114.1, +114.4, +98.7 ps | `make loop-slack`, ot_order S19; `make loop-slack-eco`, S20 |
@@ -79,7 +78,7 @@ typical view only, so every routed figure that includes them is an estimate.
 | SLVT share | at most 28% of cells | ot_bank 0.9%, ot_order 1.0%, ECO ot_order 2.1%, ot_top 1.9% | `make layout-check` and the ECO revision's layout check on the final databases, S22 (ot_top S23) |
 | Utilization | bank 54%, ordering 52%, one point | 53.8%, 51.8% | layout check on the S19 final databases |
 | Channels between partitions | at most 12 um | 11.02 um | `make layout-check`, S23 |
-| Cells, placed | about 81,000 (Sizes, corrected from 119,000) | partitions 4 x 10,005 + 22,100; top 16,834; 78,954 in all | S19 final reports (partitions), S23 layout check (top) |
+| Cells, placed | about 81,000 (Sizes, corrected from 119,000) | partitions 4 x 10,005 + 22,100; top 16,834; 78,954 in all | S19 and S24 final reports (partitions), S23 layout check (top) |
 | Routing layers | partitions M6, top M7 | met at every level | `make layout-check`, S23 |
 | Static IR drop | 2.5% (0.5% per partition, 2.0% top) | ot_bank VDD 0.44%, VSS 0.46%; ot_order VDD 0.18%, VSS 0.18% (both with ideal supplies at the pins); ot_top 1.20% of the worst rail at the bump feed points | sign-off runs S19 (partitions), S23 (top) |
 | Scan shift, 50 MHz | all chains | ot_bank 4 chains, 1,951 flops, and ot_order 4 chains, 4,249 flops, shift clean; the top's 24 chains (14,783 flops, the partitions' included) shift clean | `make scan-shift-LEVEL`, S19 partitions; S23 top |
@@ -105,7 +104,7 @@ with pytest, KLayout's Python module (`$PYTHON_EXE`), and the ASAP7 platform und
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: `make ci` after installing pytest |
-| `make ci` | Lock, design, testbench and mutants at every level, the reference-model tests, the four-state run, `ot_order` through global placement with its checks, the early constraint check at every level, and the floorplan check |
+| `make ci` | Lock, design, testbench and mutants at every level, the reference-model tests, the top slew step's path cases (`make flow-test`), the four-state run, `ot_order` through global placement with its checks, the early constraint check at every level, and the floorplan check |
 | `make bench` | Builds the testbench and runs every run |
 | `make trace` | Checks the workload's port trace against the Python reference model |
 | `make model` | Runs the Murphi protocol models |
