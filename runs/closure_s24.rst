@@ -200,20 +200,47 @@ route:
 The nets of S23's two pins (``net3424``, ``net3384``) and a third beside them are again the
 ones that run round ``u_bank3``, and their buffers lie on that path. No cell was moved off a
 partition before legalization, and one clock net was left as it was (``FLW-0102``,
-``u_bank0_clock_repeat_1_net``). The step's route of 17,897 nets had not ended when the run
-stopped, so its outcome is not known.
+``u_bank0_clock_repeat_1_net``). Its route of 17,897 nets took 37 min 53 s of detailed routing
+(``DRT-0267``; markers 314 at pass 5, 71 at pass 10, then 0), and its result, from
+``build/ot_top/reports/eco_slew.rpt``:
+
+.. code-block:: text
+
+   buffers_added        121
+   nets_rerouted        17897
+   router_markers       0
+   antenna_violations   0
+   unrouted_nets        0
+   output   setup_wns 18.1 hold_wns 2.7 slew_pins 0
+   kept: output
+
+No pin is left over the 150 ps limit at any corner that the step reads. The threshold swaps
+then changed 13 cells (setup +26.9 ps, hold +2.7 ps, no slew pin), and
+``make gds-ot_top final-views-ot_top scan-shift-ot_top`` wrote the final database, GDS, views
+and scan shift (about 09:15 UTC)::
+
+    PASS scan_shift ot_top: 24 chains, 14783 flops, each shifted 200 bits through with its inversions
+
+The final database (``final_timing.rpt``) has 17,574 cells (SLVT 1.8%), setup +4.2 ps at SS
+and hold +2.7 ps at FF; why its setup figure is 22.7 ps under the swap step's was not read.
+The fast-corner hold, +2.7 ps, is the lowest of the top's runs and is not traced either.
+
+.. figure:: images/ot_top_final_s24.png
+
+   The top's final database, S24, with the slew step's 121 buffers.
+
+The sign-off runs of this layout (base and ECO top), flat timing and the layout checks were not
+run in S24. A run of the sign-off command's ``electrical`` check alone was started at the end
+of the session and had not ended at its stop.
 
 6. What Failed or Went Unchecked
 ================================
 
-* Neither top is signed off, and neither has a final layout in S24. The top's slew step, its
-  threshold swaps, the final stage, GDS, views and scan shift, the ECO top's database, both
-  tops' sign-off runs, flat timing and the layout check are to follow from the stage stamps
-  (``make gds-ot_top final-views-ot_top scan-shift-ot_top``, then the sign-off runs); the
-  repair rounds that ended are taken from their stamps.
-* The new slew step has run on a real top only up to its route (section 2), on the routed
-  database before repair. Whether its buffers bring the two nets of S23 under the limit is
-  known only after its full route; the S24 layout's long nets are not S23's in every case.
+* Neither top is signed off. The base top has a final database, GDS, views and scan shift
+  with no pin over the slew limit by the flow's own reading; the ECO top's database, both
+  tops' sign-off runs, flat timing and the layout check are still to be run on it.
+* The final database's setup (+4.2 ps at SS) is 22.7 ps under the swap step's figure, and its
+  fast hold (+2.7 ps) is small; neither was traced.
 * The top's global-route setup was -6.1 ps (S21: +9.2 ps) with the same inputs; the clock-tree
   stage does not repeat from equal inputs, and the cause was not traced further.
 * Weaknesses carried from S23: the full route of S23's slew step lowered the top's fast-corner

@@ -746,10 +746,10 @@ Area is the standard-cell area without taps and macros. The record column names 
      - closure_s24
    * - S24
      - ot_top
-     - from synthesis, with the slew step that sets its buffers round the partitions: detailed route clean after 12 passes (48 min); three repair rounds (292 pins over the slew limit after routing, 35, 11, then 6 after round 3, which was kept); slew step started (121 buffers), its route not ended in S24; final stages not run
-     - +17.9 (round 3 result)
+     - from synthesis, with the slew step that sets its buffers round the partitions: detailed route clean after 12 passes (48 min); three repair rounds (292 pins over the slew limit after routing, 35, 11, then 6 after round 3, which was kept); slew step, 121 buffers, full route clean (38 min), no slew pin; 13 swaps; final database, GDS, views, scan shift; sign-off not run in S24
+     - +4.2 (final stage)
      - 0
-     - +11.4 (fast)
+     - +2.7 (fast)
      - 0
      - 0
      - not read

@@ -6,7 +6,7 @@ path, and answers each snoop only after every writeback of that line that was in
 snoop arrived. It is built in ASAP7 for 800 MHz at the slow corner, as four tracker banks
 (`ot_bank`, three SRAMs each), one ordering partition (`ot_order`) and the top (`ot_top`).
 
-![Final top level, run S23, with every repair and the slew step's 148 buffers; 2 pins over the slew limit (the last final layout of the top; S24's is not yet final)](runs/images/ot_top_final_s23.png)
+![Final top level, run S24, with every repair and the slew step's 121 buffers set round the partitions; not yet signed off](runs/images/ot_top_final_s24.png)
 
 The design is **not signed off**, and release 1.0 has not been made. Five RTL repairs
 (0332052, b5f1909, 221221f, 88080a3, e7e7c55) change `ot_order` and `ot_top`, so both revisions
@@ -33,10 +33,11 @@ new machine and rebuilt every level from the committed files:
     the same two nets south of `u_bank3`, and legalization moved none of its buffers by more
     than 6.2 um.
   - In S24 the top was routed clean again and went through its three repair rounds (292 pins
-    over the slew limit after routing, then 35, 11 and 6; setup +17.9 ps at SS and hold
-    +11.4 ps at FF after round 3). Its slew step had set 121 buffers and not finished its
-    route when the run stopped. The slew step, the final stages and the sign-off of both tops
-    are to follow from the stage stamps.
+    over the slew limit after routing, then 35, 11 and 6). The new slew step's 121 buffers
+    and full route left no pin over the limit, and the final database, GDS, views and scan
+    shift were written: 17,574 cells, setup +4.2 ps at SS and hold +2.7 ps at FF in the final
+    stage's report. The sign-off runs of both tops on it, flat timing and the layout checks
+    are still to be run.
 
 The repaired RTL passes every bench run, the ordering partition's bench, the four-state check,
 the formal proofs and the mutant checks at every level (26 of 30 at the top, with a new
