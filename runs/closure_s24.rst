@@ -229,9 +229,12 @@ The fast-corner hold, +2.7 ps, is the lowest of the top's runs and is not traced
 
    The top's final database, S24, with the slew step's 121 buffers.
 
-The sign-off runs of this layout (base and ECO top), flat timing and the layout checks were not
-run in S24. A run of the sign-off command's ``electrical`` check alone was started at the end
-of the session and had not ended at its stop.
+The full sign-off runs of this layout (base and ECO top), flat timing and the layout checks
+were not run in S24. A run of the sign-off command's ``electrical`` check alone (``signoff run
+signoff/ot_top.toml --only electrical -j 8``, signoff 1.6d) ended after this record was first
+written: ``electrical`` passed, 13 of 13 items, so no pin of the final layout is over the
+top's slew limit by the sign-off command's reading either. Its output folder was lost with the
+machine before run S25, which lays the top out again (runs/closure_s25.rst).
 
 6. What Failed or Went Unchecked
 ================================

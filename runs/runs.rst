@@ -746,7 +746,7 @@ Area is the standard-cell area without taps and macros. The record column names 
      - closure_s24
    * - S24
      - ot_top
-     - from synthesis, with the slew step that sets its buffers round the partitions: detailed route clean after 12 passes (48 min); three repair rounds (292 pins over the slew limit after routing, 35, 11, then 6 after round 3, which was kept); slew step, 121 buffers, full route clean (38 min), no slew pin; 13 swaps; final database, GDS, views, scan shift; sign-off not run in S24
+     - from synthesis, with the slew step that sets its buffers round the partitions: detailed route clean after 12 passes (48 min); three repair rounds (292 pins over the slew limit after routing, 35, 11, then 6 after round 3, which was kept); slew step, 121 buffers, full route clean (38 min), no slew pin; 13 swaps; final database, GDS, views, scan shift; a run of the sign-off command's electrical check alone passed (13 of 13); full sign-off runs not made, layout lost with the machine
      - +4.2 (final stage)
      - 0
      - +2.7 (fast)
@@ -754,3 +754,23 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 0
      - not read
      - closure_s24
+   * - S25
+     - ot_bank, ot_order, ot_order ECO
+     - rebuilt from an empty build folder (the same RTL and scripts as S24): the same layouts and figures; SIGNOFF PASS each
+     - +4.9, +6.5, +6.0
+     - 0
+     - +8.1, +5.1, +3.5
+     - 0
+     - 0
+     - 1,452.2, 3,296.6, 3,323.8
+     - closure_s25
+   * - S25
+     - ot_top
+     - from synthesis: detailed route clean (37 min); three repair rounds (286 pins over the slew limit after routing, 32, 14, then 7 after round 3, which was kept); slew step, 125 buffers, full route clean, 1 pin left; 12 swaps; final database, GDS, views, scan shift. The pin left is on a clock net that the tree's wire repair set across u_bank1, which no later step buffers; sign-off not run
+     - +15.0 (final stage)
+     - 0
+     - +11.8 (fast)
+     - 0
+     - 0
+     - not read
+     - closure_s25
