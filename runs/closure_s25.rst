@@ -1,6 +1,6 @@
-======================================================================
-Run Record: S25, Both Tops Laid Out Again and Signed Off
-======================================================================
+=================================================================================
+Run Record: S25, Every Level Rebuilt; One Clock-Net Pin Over the Top's Slew Limit
+=================================================================================
 
 1. Setting
 ==========
