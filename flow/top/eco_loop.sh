@@ -6,7 +6,15 @@ set -e
 
 build=$BUILD
 reports=$build/reports
-rounds=${ECO_ROUNDS:-3}
+# One round by default. In S24 and S25 the first round took the routed
+# top's timing to within its margins (setup +4.3 and +15.6 ps at SS, hold
+# +9.9 and +12.3 ps at FF) and its pins over the slew limit from 292 and 286
+# to 35 and 32; rounds 2 and 3 took about 80 minutes of detailed route to
+# bring those to 6 and 7, while the slew step that follows chose 253 and 277
+# pins (over 130 ps) and left none and one (a clock net) over the limit. The
+# slew step routes every signal net again whatever its input, so the later
+# rounds' routes are spent.
+rounds=${ECO_ROUNDS:-1}
 input=$build/route.odb
 spef=$build/route.spef
 

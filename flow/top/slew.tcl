@@ -90,6 +90,30 @@ if {[llength [violating_pins]] != [llength $pins_in]} {
 puts $summary [format "chosen   slew over %.1f ps: %d pins" [expr {$slew_limit - $slew_margin}] \
     [llength $pins_chosen]]
 
+# Clock nets are chosen with a margin of their own. The route that follows
+# keeps their wires, so their slews move only with their neighbours'; and a
+# buffer on a clock net moves the clock of every register below it, so a
+# clock net is buffered only where a pin is near or over the limit. In S25
+# the tree's wire repair set wire3568 (a BUFx6f) 132 um from its driver
+# load_slew3570 (a BUFx12f) with u_bank1 between them, and the net, routed
+# round u_bank1, reached wire3568/A at 184.3 ps at SS; the repair rounds and
+# this step, which then left clock nets as they were, kept it there.
+set clock_margin 5.0
+set_max_transition [expr {$slew_limit - $clock_margin}] [current_design]
+set clock_nets [dict create]
+foreach pin [violating_pins] {
+    set term [find_pin $block $pin]
+    if {$term eq "NULL"} { utl::error FLW 91 "no pin $pin" }
+    set net [$term getNet]
+    if {[$net getSigType] eq "CLOCK"} { dict set clock_nets [$net getName] $net }
+}
+set_max_transition $slew_limit [current_design]
+if {[llength [violating_pins]] != [llength $pins_in]} {
+    utl::error FLW 101 "slew limit not restored after the choice of clock nets"
+}
+puts $summary [format "chosen   clock nets with slew over %.1f ps: %d" [expr {$slew_limit - $clock_margin}] \
+    [dict size $clock_nets]]
+
 # ---------------------------------------------------------------------------
 # Buffers
 # ---------------------------------------------------------------------------
@@ -145,7 +169,9 @@ set added {}
 set planned [dict create]
 dict for {name net} $nets {
     if {[$net getSigType] eq "CLOCK"} {
-        utl::warn FLW 102 "slew: net $name is a clock net, left as it is"
+        if {![dict exists $clock_nets $name]} {
+            utl::warn FLW 102 "slew: clock net $name is under the clock nets' choice, left as it is"
+        }
         continue
     }
     set driver ""
@@ -225,6 +251,139 @@ dict for {name net} $nets {
 }
 
 # ---------------------------------------------------------------------------
+# Buffers on clock nets
+# ---------------------------------------------------------------------------
+
+# The pins below a clock net where its clock ends: registers, clock gates'
+# outputs followed, partition clock pins and macro clock pins
+proc clock_sink_terms {net} {
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst   [$term getInst]
+        set master [[$inst getMaster] getName]
+        set output ""
+        if {[string match ICG* $master] && [[$term getMTerm] getName] eq "CLK"} {
+            set output [[$inst findITerm GCLK] getNet]
+        } elseif {[string match BUF* $master]} {
+            set output [[$inst findITerm Y] getNet]
+        }
+        if {$output eq ""} {
+            lappend sinks [$inst getName]/[[$term getMTerm] getName]
+        } elseif {$output ne "NULL"} {
+            lappend sinks {*}[clock_sink_terms $output]
+        }
+    }
+    return $sinks
+}
+
+# Rising clock arrival at each pin by clock and corner, in ps
+proc sink_arrivals {names} {
+    sta::worst_slack_cmd max
+    set result [dict create]
+    foreach name $names {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} { set pin [sta::find_pin [string map {\\[ [ \\] ]} $name]] }
+        if {$pin eq "NULL" || $pin eq ""} { utl::error FLW 106 "slew: no timing pin $name" }
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict size $times]} { utl::error FLW 107 "slew: no clock arrival at $name" }
+        dict for {clock corners} $times {
+            dict for {corner time} $corners {
+                dict set result $name "$clock $corner" [expr {$time * 1e12}]
+            }
+        }
+    }
+    return $result
+}
+
+# A chosen clock net gets buffers of the tree's own kind along the path
+# round the partitions to its far loads, evenly spaced, one for each 100 um
+# of path beyond the first (one at least). A BUFx12f took 184.3 ps over the
+# S25 net's route and a clock wire's slew grows with the square of its
+# length, so halves of up to 100 um stay well inside the limit. The new net
+# is a clock net with the old net's routing rule, and both are routed again.
+set clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set clock_w [$clock_master getWidth]
+set clock_h [$clock_master getHeight]
+set clock_touched [dict create]
+set clock_sinks [dict create]
+set clock_before [dict create]
+set clock_index 0
+dict for {name net} $clock_nets {
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set driver $term } elseif {[$term isInputSignal]} { lappend loads $term }
+    }
+    if {$driver eq "" || [$net getBTerms] ne ""} {
+        utl::warn FLW 92 "slew: clock net $name has no cell driver or has a port, left as it is"
+        continue
+    }
+    set origin [term_point $driver]
+    set reach 0
+    foreach term $loads { set reach [expr {max($reach, [distance $origin [term_point $term]])}] }
+    set far [lmap term $loads {
+        if {[distance $origin [term_point $term]] <= $reach / 2} continue
+        set term
+    }]
+    if {![llength $far]} {
+        utl::warn FLW 103 "slew: clock net $name has no far load, left as it is"
+        continue
+    }
+    set x 0
+    set y 0
+    foreach term $far {
+        lassign [term_point $term] lx ly
+        set x [expr {$x + $lx}]
+        set y [expr {$y + $ly}]
+    }
+    set target [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
+    set path [detour_path $boxes $origin $target $detour_margin]
+    if {$path eq ""} {
+        utl::warn FLW 104 "slew: clock net $name has no path round the partitions, buffered on the straight line"
+        set path [list $origin $target]
+    }
+    set span [detour_length $path]
+    set count [expr {max(1, int(ceil($span / (100.0 * $dbu_um))) - 1)}]
+
+    set sinks [clock_sink_terms $net]
+    if {![llength $sinks]} { utl::error FLW 109 "slew: clock net $name reaches no clock pin" }
+    dict set clock_sinks $name $sinks
+    dict set clock_before $name [sink_arrivals $sinks]
+
+    set rule  [$net getNonDefaultRule]
+    set input $net
+    set places {}
+    dict set clock_touched $name $net
+    for {set i 1} {$i <= $count} {incr i} {
+        lassign [detour_point $boxes $path [expr {int($span * $i / ($count + 1))}]] x y
+        incr clock_index
+        while {[$block findInst clock_slew_buffer_$clock_index] ne "NULL"} { incr clock_index }
+        set buffer_name clock_slew_buffer_$clock_index
+        set buffer [odb::dbInst_create $block $clock_master $buffer_name]
+        set output [odb::dbNet_create $block ${buffer_name}_net]
+        $output setSigType CLOCK
+        if {$rule ne "NULL"} { $output setNonDefaultRule $rule }
+        $buffer setLocation [expr {$x - $clock_w / 2}] [expr {$y - $clock_h / 2}]
+        dict set planned $buffer_name [list $x $y]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        lappend added $buffer
+        lappend places [format "%.1f %.1f" [expr {$x / $dbu_um}] [expr {$y / $dbu_um}]]
+        dict set clock_touched [$output getName] $output
+        set input $output
+    }
+    foreach term $far {
+        $term disconnect
+        $term connect $input
+    }
+    puts $summary [format "clock net %-24s loads %d far %d reach %.1f um path %.1f um sinks %d buffers at %s" \
+        $name [llength $loads] [llength $far] [expr {$reach / $dbu_um}] [expr {$span / $dbu_um}] \
+        [llength $sinks] [join $places ", "]]
+}
+
+# ---------------------------------------------------------------------------
 # Legalization of the new buffers
 # ---------------------------------------------------------------------------
 
@@ -274,6 +433,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
     dict set touched [$net getName] $net
 }
+set touched [dict merge $touched $clock_touched]
 flush $summary
 utl::info FLW 93 "slew: [llength $added] buffers, [dict size $touched] nets to reroute"
 
@@ -341,6 +501,28 @@ if {$markers || $unrouted} {
 read_extracted $build/${stage}.spef
 report_stage $stage
 lassign [figures output] setup_out hold_out pins_out
+
+# The clock arrival that the buffers moved at the registers and pins below
+# each buffered clock net, by clock and corner
+dict for {name sinks} $clock_sinks {
+    set after  [sink_arrivals $sinks]
+    set before [dict get $clock_before $name]
+    set keys [dict keys [dict get $before [lindex $sinks 0]]]
+    foreach key $keys {
+        set shifts {}
+        foreach sink $sinks {
+            if {![dict exists $after $sink $key]} { utl::error FLW 108 "slew: no arrival at $sink ($key) after the route" }
+            lappend shifts [expr {[dict get $after $sink $key] - [dict get $before $sink $key]}]
+        }
+        set shifts [lsort -real $shifts]
+        set sum 0.0
+        foreach shift $shifts { set sum [expr {$sum + $shift}] }
+        set line [format "clock net %-24s %-12s sinks %d arrival moved min %+.1f mean %+.1f max %+.1f ps" \
+            $name $key [llength $shifts] [lindex $shifts 0] [expr {$sum / [llength $shifts]}] [lindex $shifts end]]
+        puts $summary $line
+        puts $line
+    }
+}
 set kept input
 if {[llength $pins_out] < [llength $pins_in] && $setup_out >= min(0.0, $setup_in)
     && $hold_out >= min(0.0, $hold_in)} {
