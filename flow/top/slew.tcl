@@ -90,21 +90,61 @@ if {[llength [violating_pins]] != [llength $pins_in]} {
 puts $summary [format "chosen   slew over %.1f ps: %d pins" [expr {$slew_limit - $slew_margin}] \
     [llength $pins_chosen]]
 
+# After this step's route only the threshold swaps (swap.tcl) act on a pin
+# over the limit, and they change only a logic driver below SLVT: a
+# partition pin, a register (registers are RVT) or an SLVT cell has no
+# stronger variant of the same footprint. Nets with such a driver are
+# therefore chosen with twice the margin above, 40 ps: the route that
+# follows this step can raise a pin's slew by nearly the 20 ps margin
+# itself (16.5 ps in run S23), and a pin with no later remedy needs more.
+set fixed_margin 40.0
+proc fixed_driver {net} {
+    if {[$net getBTerms] ne ""} { return 0 }
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} continue
+        set master [[$term getInst] getMaster]
+        return [expr {[$master isBlock] || [$master isSequential]
+                      || [string match *_ASAP7_75t_SL [$master getName]]}]
+    }
+    return 0
+}
+set_max_transition [expr {$slew_limit - $fixed_margin}] [current_design]
+set pins_wide [violating_pins]
+set_max_transition $slew_limit [current_design]
+if {[llength [violating_pins]] != [llength $pins_in]} {
+    utl::error FLW 101 "slew limit not restored after the choice of nets with fixed drivers"
+}
+set pins_fixed {}
+foreach pin $pins_wide {
+    if {[lsearch -exact $pins_chosen $pin] >= 0} continue
+    # A port's net is left to the port's own buffer
+    if {[$block findBTerm $pin] ne "NULL"} continue
+    set term [find_pin $block $pin]
+    if {$term eq "NULL"} { utl::error FLW 91 "no pin $pin" }
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    if {[fixed_driver $net]} { lappend pins_fixed $pin }
+}
+set pins_chosen [lsort -unique [concat $pins_chosen $pins_fixed]]
+puts $summary [format "chosen   slew over %.1f ps with a partition, register or SLVT driver: %d pins more" \
+    [expr {$slew_limit - $fixed_margin}] [llength $pins_fixed]]
+
 # Clock nets are chosen with a margin of their own. The route that follows
 # keeps their wires, so their slews move only with their neighbours'; and a
 # buffer on a clock net moves the clock of every register below it, so a
-# clock net is buffered only where a pin is near or over the limit. In S25
-# the tree's wire repair set wire3568 (a BUFx6f) 132 um from its driver
-# load_slew3570 (a BUFx12f) with u_bank1 between them, and the net, routed
-# round u_bank1, reached wire3568/A at 184.3 ps at SS; the repair rounds and
-# this step, which then left clock nets as they were, kept it there.
+# clock net is buffered only where a pin is near or over the limit. No
+# earlier step mends a clock net: the tree's wire repair sets its buffers
+# by distance, and a wire between two of them can be routed round a
+# partition.
 set clock_margin 5.0
 set_max_transition [expr {$slew_limit - $clock_margin}] [current_design]
 set clock_nets [dict create]
 foreach pin [violating_pins] {
+    if {[$block findBTerm $pin] ne "NULL"} continue
     set term [find_pin $block $pin]
     if {$term eq "NULL"} { utl::error FLW 91 "no pin $pin" }
     set net [$term getNet]
+    if {$net eq "NULL"} continue
     if {[$net getSigType] eq "CLOCK"} { dict set clock_nets [$net getName] $net }
 }
 set_max_transition $slew_limit [current_design]
@@ -145,9 +185,11 @@ proc distance {a b} {
 
 set nets [dict create]
 foreach pin $pins_chosen {
+    if {[$block findBTerm $pin] ne "NULL"} continue
     set term [find_pin $block $pin]
     if {$term eq "NULL"} { utl::error FLW 91 "no pin $pin" }
     set net [$term getNet]
+    if {$net eq "NULL"} continue
     dict set nets [$net getName] $net
 }
 

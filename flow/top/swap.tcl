@@ -65,8 +65,28 @@ proc lower_threshold {master} {
     return ""
 }
 
+# Pins within 5 ps of the limit are taken too: the sign-off command
+# extracts the final database again, and the ECO revision's top reads the
+# same wires with the ECO ordering partition's pin loads.
+set slew_guard 5.0
+set sdc_text [exec cat $::env(SDC)]
+if {![regexp -line {^set_max_transition\s+([\d.]+)\s+\[current_design\]} $sdc_text -> slew_limit]} {
+    utl::error FLW 116 "no design slew limit in $::env(SDC)"
+}
+proc guard_pins {} {
+    set_max_transition [expr {$::slew_limit - $::slew_guard}] [current_design]
+    set pins [violating_pins]
+    set_max_transition $::slew_limit [current_design]
+    return $pins
+}
+
 set summary [open $reports/${stage}.rpt w]
 lassign [figures input] setup_in hold_in pins_in
+set guard_in [guard_pins]
+if {[llength [violating_pins]] != [llength $pins_in]} {
+    utl::error FLW 117 "slew limit not restored after the guard's choice"
+}
+puts $summary [format "input    slew over %.1f ps: %d pins" [expr {$slew_limit - $slew_guard}] [llength $guard_in]]
 
 # ---------------------------------------------------------------------------
 # Swaps
@@ -77,13 +97,21 @@ lassign [figures input] setup_in hold_in pins_in
 # takes the next lower threshold, which drives harder with the same
 # footprint and pins, so no wire changes. Logic may be LVT or SLVT.
 set swapped {}
-set pins $pins_in
+set pins $guard_in
 for {set pass 1} {$pass <= 2 && [llength $pins]} {incr pass} {
     set drivers [dict create]
     foreach pin $pins {
-        set term [find_pin $block $pin]
-        if {$term eq "NULL"} { utl::error FLW 101 "no pin $pin" }
-        foreach driver [[$term getNet] getITerms] {
+        set port [$block findBTerm $pin]
+        if {$port ne "NULL"} {
+            set net [$port getNet]
+        } else {
+            set term [find_pin $block $pin]
+            if {$term eq "NULL"} { utl::error FLW 101 "no pin $pin" }
+            set net [$term getNet]
+        }
+        # Clock buffers stay RVT; the slew step buffers a clock net instead
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        foreach driver [$net getITerms] {
             if {![$driver isOutputSignal]} continue
             set inst   [$driver getInst]
             set master [$inst getMaster]
@@ -98,7 +126,8 @@ for {set pass 1} {$pass <= 2 && [llength $pins]} {incr pass} {
         lappend swapped $name
         puts $summary "pass $pass: $name to $next"
     }
-    lassign [figures "pass $pass"] setup hold pins
+    lassign [figures "pass $pass"] setup hold
+    set pins [guard_pins]
 }
 
 # ---------------------------------------------------------------------------
@@ -169,8 +198,11 @@ puts $summary [format "%-20s %d" input_swaps [llength $input_swaps]]
 # ---------------------------------------------------------------------------
 
 lassign [figures output] setup_out hold_out pins_out
+set guard_out [guard_pins]
+puts $summary [format "output   slew over %.1f ps: %d pins" [expr {$slew_limit - $slew_guard}] [llength $guard_out]]
 set kept input
-set fewer_pins  [expr {[llength $pins_out] < [llength $pins_in]}]
+set fewer_pins  [expr {[llength $pins_out] < [llength $pins_in]
+                       || ([llength $pins_out] == [llength $pins_in] && [llength $guard_out] < [llength $guard_in])}]
 set input_gain  [expr {[llength $input_swaps] && [llength $pins_out] <= [llength $pins_in]}]
 if {($fewer_pins || $input_gain)
     && $setup_out >= min(0.0, $setup_in) && $hold_out >= min(0.0, $hold_in)} {
