@@ -774,3 +774,23 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 0
      - not read
      - closure_s25
+   * - S26
+     - ot_bank, ot_order
+     - rebuilt from an empty build folder (the same RTL and partition scripts as S25): the same layouts and figures; ot_bank SIGNOFF PASS; ot_order sign-off and the ECO ot_order stage not finished
+     - +0.5, +6.5 (final stage)
+     - 0
+     - +8.1, +5.1
+     - 0
+     - 0
+     - not read
+     - closure_s26
+   * - S26
+     - ot_top
+     - from synthesis with the slew step's wider choice for partition, register and SLVT drivers: detailed route clean (1 h 04 min, 8 passes), 298 pins over the slew limit; stopped in repair round 1; a probe of the new slew step on the routed database set 662 buffers with no overflow; no final database, no sign-off
+     - -9.8 (routed)
+     - -25.7
+     - -2.9 (fast)
+     - 0
+     - 0
+     - not read
+     - closure_s26

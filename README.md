@@ -6,49 +6,49 @@ path, and answers each snoop only after every writeback of that line that was in
 snoop arrived. It is built in ASAP7 for 800 MHz at the slow corner, as four tracker banks
 (`ot_bank`, three SRAMs each), one ordering partition (`ot_order`) and the top (`ot_top`).
 
-![Final top level, run S25, with every repair and the slew step's 125 buffers; one clock-net pin over the slew limit, not signed off](runs/images/ot_top_final_s25.png)
+![Top level, final database of run S25, before the slew-step change of commit 5027f21; not signed off](runs/images/ot_top_final_s25.png)
 
 The design is **not signed off**, and release 1.0 has not been made. Five RTL repairs
 (0332052, b5f1909, 221221f, 88080a3, e7e7c55) change `ot_order` and `ot_top`, and no top
-layout with them has passed sign-off yet. The last layouts of both tops that passed sign-off
-(and their release runs) are those of run S17, at commit 98d4ab8 (runs/closure_s17.rst), on
-the RTL before the repairs: the four faults that the repairs to `ot_top` mend (a release
-during a flush completing before its recall, a flush start overtaking an update queued behind
-an undefined one, port transfers taken at the edge of the port reset, and an APB read torn by
-a core reset) are in them. Run S25 (runs/closure_s25.rst)
-started from an empty build folder on a new machine and rebuilt every level from the committed
-files:
+layout with them has passed sign-off. The last layouts of both tops that passed sign-off (and
+their release runs) are those of run S17, at commit 98d4ab8 (runs/closure_s17.rst), on the RTL
+before the repairs: the four faults that the repairs to `ot_top` mend (a release during a flush
+completing before its recall, a flush start overtaking an update queued behind an undefined
+one, port transfers taken at the edge of the port reset, and an APB read torn by a core reset)
+are in them.
 
-- `ot_bank`: its RTL is unchanged, and the rebuild repeats the S12, S19 and S24 partition
-  (10,005 cells, the same sign-off figures). SIGNOFF PASS in S25.
-- `ot_order` (base): the repaired RTL, 22,100 cells, the same figures as in S19 and S24.
-  SIGNOFF PASS in S25, with setup +6.5 ps at SS and hold +5.1 ps. Its own bench alone catches
-  26 of 30 mutants, the release bar (S20).
-- `ot_order` (ECO): laid out on the repaired base as in S20 and S24, with 218 cells added and
-  one base cell moved, against the limit of 250. SIGNOFF PASS in S25, with setup +6.0 ps at SS
-  and hold +3.5 ps; its own bench alone catches 26 of its 30 mutants, the release bar.
-- `ot_top`: laid out from synthesis with every repair, through its three repair rounds and the
-  slew step (125 buffers set along the paths round the partitions). Its final database, GDS,
-  views and scan shift are written: 17,641 cells, setup +15.0 ps at SS, hold +11.8 ps at FF
-  in the final stage's report. One pin is over the top's 150 ps slew limit: the input of a
-  clock-tree buffer, `wire3568`, at 184.3 ps, set 132 um from its driver across `u_bank1`.
-  The flow's repair steps leave clock nets as they are, so the layout fails the sign-off
-  command's `electrical` check by the flow's own reading, and the sign-off runs of both tops
-  were not started. A step that buffers such a clock net is still to be written.
-  - S24's top, which the flow read with no pin over the limit and whose `electrical` check
-    alone passed, was lost with the old machine before its full sign-off runs; the clock-tree
-    stage does not repeat from equal inputs (runs/closure_s18.rst, section 4).
+State of each level on the repaired RTL:
+
+- `ot_bank`: SIGNOFF PASS (run S26; the same layout and figures as S19, S24 and S25),
+  10,005 cells, setup +4.9 ps at SS, hold +8.1 ps at FF.
+- `ot_order` (base): SIGNOFF PASS (run S25), 22,100 cells, setup +6.5 ps at SS, hold +5.1 ps.
+  Its own bench alone catches 26 of 30 mutants, the release bar (S20).
+- `ot_order` (ECO): SIGNOFF PASS (run S25), 218 cells added and one base cell moved against the
+  limit of 250, setup +6.0 ps at SS, hold +3.5 ps; its own bench alone catches 26 of its 30
+  mutants, the release bar.
+- `ot_top` and the ECO top: **not signed off; one listed miss.** The clean `make signoff` from
+  a clean checkout of commit 3c4a3b5 failed on the `electrical` check of both tops, at SS in
+  both modes: `u_order/evt_line[61]` at 154.6 ps (base) and 154.7 ps (ECO) against the 150 ps
+  slew limit. The pin's net runs from a `u_bank3` output with no top cell between, and the
+  threshold swaps, the only step after the slew step's route, cannot change a partition
+  driver. Since commit 5027f21 the slew step chooses nets with such drivers (partition pins,
+  registers, SLVT cells) at 110 ps rather than 130 ps, and the swaps take pins over 145 ps.
+  That flow has not yet been run to a final top: run S26 (runs/closure_s26.rst) stopped in the
+  top's first repair round, and a probe of the new slew step on its routed database (before
+  repair) set 662 buffers with no overflow and no pin over the limit at the global-route
+  estimate, which is not the sign-off's reading. Until a final top with this change passes,
+  the miss stands with the figures above.
   - S23 (runs/closure_s23.rst): the base top's sign-off run passed every check but
-    `electrical` (2 pins over the slew limit), with setup +21.2 ps at SS, hold +3.4 ps at FF,
-    port skew 42.5 ps at FF, IR drop 1.20% and 26 of 30 mutants.
+    `electrical`, with setup +21.2 ps at SS, hold +3.4 ps at FF, port skew 42.5 ps at FF,
+    IR drop 1.20% and 26 of 30 mutants.
+  - The top's clock-tree stage does not repeat from equal inputs (runs/closure_s18.rst,
+    section 4), so the pins near the slew limit differ from run to run.
 
 The repaired RTL passes every bench run, the ordering partition's bench, the four-state check,
 the formal proofs and the mutant checks at every level (26 of 30 at the top, with a new
-throughput test). The clean `make signoff` from a clean checkout, which S18 started, is still
-to be run, and in S22 `make signoff-eco-ot_top` started partition stages that its inputs did not
-call for (runs/closure_s22.rst, section 6), so that target is not yet to be trusted on a
-partly built folder. The hand-off views and release runs of S17 and S18 are of the RTL before
-the repairs.
+throughput test). In S22 `make signoff-eco-ot_top` started partition stages that its inputs did
+not call for (runs/closure_s22.rst, section 6), and the cause was not traced. The hand-off views
+and release runs of S17 and S18 are of the RTL before the repairs.
 
 The RTL was frozen at commit d5cef7a. Five repairs followed, each with a bench test that fails on
 the RTL before it: a lookup that waits in the ordering partition's event input is searched
@@ -69,7 +69,7 @@ typical view only, so every routed figure that includes them is an estimate.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, slow corner, sign-off | 800 MHz | ot_bank +4.9 ps setup, +8.1 ps hold (fast); ot_order +6.5 ps setup, +5.1 ps hold; ECO ot_order +6.0 ps setup, +3.5 ps hold; ot_top +21.2 ps setup, +3.4 ps hold, in a run that failed on slew (not signed off) | sign-off runs S19, S22, S24 and S25 (partitions), S20, S22, S24 and S25 (ECO ot_order), S23 (ot_top; the S25 top was not signed off) |
+| Core clock, slow corner, sign-off | 800 MHz | ot_bank +4.9 ps setup, +8.1 ps hold (fast); ot_order +6.5 ps setup, +5.1 ps hold; ECO ot_order +6.0 ps setup, +3.5 ps hold; ot_top +21.2 ps setup, +3.4 ps hold, in a run that failed on slew (not signed off) | sign-off runs S19, S22, S24, S25 and S26 (ot_bank), S19, S22, S24 and S25 (ot_order), S20, S22, S24 and S25 (ECO ot_order), S23 (ot_top; no later top was signed off) |
 | Top clock, sign-off | port skew 62.5 ps, clock slew 60 ps | ECO ot_order: port skew 14.1 ps at SS, clock slew 51.9 ps at TT; ot_top: port skew 42.5 ps at FF, clock slew 27.5 ps at TT | sign-off runs S20 (ECO ot_order), S23 (ot_top) |
 | Flat timing across the hierarchy | met in both modes | met in both modes at every corner; func slow setup +9.3 ps, ECO +8.7 ps; func fast hold +3.4 ps, ECO +3.4 ps (both tops with 2 pins over the slew limit) | commands of `make flat-timing` and `make flat-timing-eco`, S23 |
 | Issue-select loop slack | positive | ot_order after detailed route: setup at SS +208.1 ps (clear), +311.5 ps (pick), +751.8 ps (entry free); hold at FF +113.2, +116.5, +87.9 ps. Final database and sign-off parasitics: setup +207.7, +314.3, +754.3 ps; hold +113.4, +116.2, +87.4 ps. ECO revision on the repaired base, final database and sign-off parasitics alike: setup +204.0, +310.0, +504.7 ps; hold +114.1, +114.4, +98.7 ps | `make loop-slack`, ot_order S19; `make loop-slack-eco`, S20 |
@@ -84,7 +84,7 @@ typical view only, so every routed figure that includes them is an estimate.
 | Cells, placed | about 81,000 (Sizes, corrected from 119,000) | partitions 4 x 10,005 + 22,100; top 16,834; 78,954 in all. The S25 top's final report counts 17,641 cells | S19, S24 and S25 final reports (partitions), S23 layout check (top), S25 final report |
 | Routing layers | partitions M6, top M7 | met at every level | `make layout-check`, S23 |
 | Static IR drop | 2.5% (0.5% per partition, 2.0% top) | ot_bank VDD 0.44%, VSS 0.46%; ot_order VDD 0.18%, VSS 0.18% (both with ideal supplies at the pins); ot_top 1.20% of the worst rail at the bump feed points | sign-off runs S19 (partitions), S23 (top) |
-| Scan shift, 50 MHz | all chains | ot_bank 4 chains, 1,951 flops, and ot_order 4 chains, 4,249 flops, shift clean; the top's 24 chains (14,783 flops, the partitions' included) shift clean | `make scan-shift-LEVEL`, S19 and S25 partitions; S23 and S25 top |
+| Scan shift, 50 MHz | all chains | ot_bank 4 chains, 1,951 flops, and ot_order 4 chains, 4,249 flops, shift clean; the top's 24 chains (14,783 flops, the partitions' included) shift clean | `make scan-shift-LEVEL`, S19, S25 and S26 partitions; S23 and S25 top |
 
 The planned size is corrected in the specification (Sizes) to the measured one. The banks map to
 about 10,000 placed cells against the first estimate of 22,000, and PWT_ENTRIES, already at its
