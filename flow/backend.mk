@@ -67,7 +67,7 @@ ECO_TCL_ot_bank  := $(BACKEND_DIR)/eco.tcl
 ECO_TCL_ot_order := $(BACKEND_DIR)/eco.tcl
 ECO_TCL_ot_top   := $(FLOW_DIR)/top/eco.tcl $(FLOW_DIR)/top/eco_loop.sh $(FLOW_DIR)/top/spread.tcl \
                     $(FLOW_DIR)/top/slew.tcl $(FLOW_DIR)/top/detour.tcl $(FLOW_DIR)/top/slew_markers.tcl \
-                    $(FLOW_DIR)/top/swap.tcl
+                    $(FLOW_DIR)/top/slew_hold.tcl $(FLOW_DIR)/top/swap.tcl
 
 # The top's repair runs in rounds, each in a session of its own
 ECO_COMMAND_ot_top := sh $(FLOW_DIR)/top/eco_loop.sh

@@ -185,6 +185,63 @@ else
     echo "slew: step failed, kept $best" | tee -a $reports/eco_checks.rpt
 fi
 
+# A slew step output that has fewer pins over the limit but was not kept,
+# for a new setup or hold miss, gets a hold repair and a partial route of
+# its own (slew_hold.tcl), a step with a stamp of its own, judged against
+# the slew step's input. Should it fail or its result not be kept, the
+# choice above stands.
+slew_report=""
+if [ $with_markers -eq 1 ] && [ "${markers_ok:-0}" -eq 1 ]; then
+    slew_report=$reports/eco_slew_markers.rpt
+    slew_routed=$build/eco_slew_markers_routed.odb
+elif [ $with_markers -eq 0 ] && [ $slew_ok -eq 1 ]; then
+    slew_report=$reports/eco_slew.rpt
+    slew_routed=$build/eco_slew_routed.odb
+fi
+if [ -n "$slew_report" ] && grep -q '^kept: input' $slew_report; then
+    pins_before=$(awk '$1 == "input" && $6 == "slew_pins" { print $7 }' $reports/eco_slew.rpt)
+    pins_after=$(awk '$1 == "output" && $6 == "slew_pins" { print $7 }' $slew_report)
+    if [ -z "$pins_before" ] || [ -z "$pins_after" ]; then
+        echo "eco_loop: no slew pin counts in $reports/eco_slew.rpt and $slew_report"
+        exit 1
+    fi
+    if [ $pins_after -lt $pins_before ]; then
+        hold_stamp=$( (echo $stamp $with_markers margin=$ECO_HOLD_MARGIN; \
+                       for file in $slew_routed $build/eco_slew.spef $FLOW_DIR/top/slew_hold.tcl \
+                               $FLOW_DIR/top/legalize.tcl $FLOW_DIR/top/spread.tcl; do \
+                           printf '%s ' $file; sha256sum < $file; done) | sha256sum | cut -d' ' -f1)
+        reuse=1
+        for file in $build/stamps/eco_slew_hold $reports/eco_slew_hold.rpt \
+                $build/eco_slew_hold_routed.odb $build/eco_slew_hold.spef; do
+            [ -s $file ] || reuse=0
+        done
+        if [ $reuse -eq 1 ] && [ "$(cat $build/stamps/eco_slew_hold)" = "$hold_stamp" ]; then
+            echo "eco_loop: slew hold step unchanged, taken from its last run"
+            hold_ok=1
+        else
+            rm -f $build/stamps/eco_slew_hold
+            if ECO_INPUT=$slew_routed ECO_INPUT_SPEF=$build/eco_slew.spef ECO_SLEW_REPORT=$reports/eco_slew.rpt \
+                    openroad -threads $THREADS -no_init -no_splash -exit $FLOW_DIR/top/slew_hold.tcl \
+                    > $build/logs/eco_slew_hold.log 2>&1; then
+                echo $hold_stamp > $build/stamps/eco_slew_hold
+                hold_ok=1
+            else
+                tail -n 30 $build/logs/eco_slew_hold.log
+                hold_ok=0
+            fi
+        fi
+        if [ $hold_ok -eq 1 ]; then
+            sed 's/^/slew hold  /' $reports/eco_slew_hold.rpt | tee -a $reports/eco_checks.rpt
+            if grep -q '^kept: output' $reports/eco_slew_hold.rpt; then
+                input=$build/eco_slew_hold_routed.odb
+                spef=$build/eco_slew_hold.spef
+            fi
+        else
+            echo "slew hold: step failed, kept $input" | tee -a $reports/eco_checks.rpt
+        fi
+    fi
+fi
+
 # Drivers of nets still over the limit take a lower threshold
 if ! ECO_INPUT=$input ECO_INPUT_SPEF=$spef openroad -threads $THREADS -no_init -no_splash -exit \
         $FLOW_DIR/top/swap.tcl > $build/logs/eco_swap.log 2>&1; then
