@@ -794,3 +794,23 @@ Area is the standard-cell area without taps and macros. The record column names 
      - 0
      - not read
      - closure_s26
+   * - S27
+     - ot_order, ot_order ECO
+     - ot_order from its S26 stamps; the ECO stage repeated its S25 result (218 cells added, 1 moved); SIGNOFF PASS each (ot_bank's S26 run stands for the same layout)
+     - +6.5, +6.0
+     - 0
+     - +5.1, +3.5
+     - 0
+     - 0
+     - 3,296.6, 3,323.8
+     - closure_s27
+   * - S27
+     - ot_top
+     - from S26's routed database: repair round 1 (26 pins over the slew limit left); slew step, 293 buffers, full route clean, no pin over the limit but a hold miss of 1.4 ps, so not kept; hold step (new), 6 hold buffers, 193 nets rerouted clean, kept; 9 swaps; final database with no pin over the limit, GDS, views, scan shift; SIGNOFF PASS (29 passed), ECO top SIGNOFF PASS (30 passed); flat timing and layout checks pass in both revisions
+     - +13.3 (sign-off)
+     - 0
+     - +9.9 (fast)
+     - 0
+     - 0
+     - 2,576.6
+     - closure_s27

@@ -57,35 +57,35 @@ ot_top,bench_cycles,12000
 ot_top,bench_snoop_latency_cycles,9
 ot_top,bench_throughput_pct,112
 ot_top,bench_wb_per_100_cycles,17
-ot_top,cell_area_um2,2543.98
+ot_top,cell_area_um2,2576.59
 ot_top,core_area_um2,71850.2
 ot_top,die_area_um2,73084.3
 ot_top,excepted_endpoints,564
 ot_top,exceptions,9
-ot_top,hold_slack_ns,0.00336
+ot_top,hold_slack_ns,0.009905
 ot_top,max_delays_ns,21.25
 ot_top,period_ns,1.25
-ot_top,power_mw,72.9814
-ot_top,setup_slack_ns,0.021163
+ot_top,power_mw,72.9878
+ot_top,setup_slack_ns,0.013287
 ot_top,synth_cells,8494
 ot_top,timed_endpoints,13710
-ot_top,wire_length_um,327044
+ot_top,wire_length_um,327427
 ot_top-eco,bench_blocked_latency_cycles,5
 ot_top-eco,bench_cycles,12000
 ot_top-eco,bench_passed_snoops,11
 ot_top-eco,bench_snoop_latency_cycles,9
 ot_top-eco,bench_throughput_pct,112
 ot_top-eco,bench_wb_per_100_cycles,17
-ot_top-eco,cell_area_um2,2543.98
+ot_top-eco,cell_area_um2,2576.59
 ot_top-eco,core_area_um2,71850.2
 ot_top-eco,die_area_um2,73084.3
 ot_top-eco,excepted_endpoints,564
 ot_top-eco,exceptions,9
-ot_top-eco,hold_slack_ns,0.00336
+ot_top-eco,hold_slack_ns,0.009796
 ot_top-eco,max_delays_ns,21.25
 ot_top-eco,period_ns,1.25
-ot_top-eco,power_mw,73.0411
-ot_top-eco,setup_slack_ns,0.021163
+ot_top-eco,power_mw,73.0475
+ot_top-eco,setup_slack_ns,0.013287
 ot_top-eco,synth_cells,8494
 ot_top-eco,timed_endpoints,13710
-ot_top-eco,wire_length_um,327044
+ot_top-eco,wire_length_um,327427

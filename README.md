@@ -6,49 +6,51 @@ path, and answers each snoop only after every writeback of that line that was in
 snoop arrived. It is built in ASAP7 for 800 MHz at the slow corner, as four tracker banks
 (`ot_bank`, three SRAMs each), one ordering partition (`ot_order`) and the top (`ot_top`).
 
-![Top level, final database of run S25, before the slew-step change of commit 5027f21; not signed off](runs/images/ot_top_final_s25.png)
+![Top level, final database of run S27](runs/images/ot_top_final_s27.png)
 
-The design is **not signed off**, and release 1.0 has not been made. Five RTL repairs
-(0332052, b5f1909, 221221f, 88080a3, e7e7c55) change `ot_order` and `ot_top`, and no top
-layout with them has passed sign-off. The last layouts of both tops that passed sign-off (and
-their release runs) are those of run S17, at commit 98d4ab8 (runs/closure_s17.rst), on the RTL
-before the repairs: the four faults that the repairs to `ot_top` mend (a release during a flush
-completing before its recall, a flush start overtaking an update queued behind an undefined
-one, port transfers taken at the edge of the port reset, and an APB read torn by a core reset)
-are in them.
+Every level of both revisions passes the sign-off command (SIGNOFF PASS) on the repaired RTL,
+in run S27 (runs/closure_s27.rst): each level's own sign-off run, on layouts built from the
+committed flow of commit 6b1509b. Release 1.0 has not been made: no run with `--release`, and
+no clean `make signoff` from a clean checkout, has been made of these layouts. The top's
+clock-tree stage does not repeat from equal inputs (runs/closure_s18.rst, section 4), so a
+clean `make signoff` lays out another top, which that run judges again.
 
-State of each level on the repaired RTL:
+Five RTL repairs (0332052, b5f1909, 221221f, 88080a3, e7e7c55) change `ot_order` and `ot_top`.
+The layouts of S27 contain all five. The layouts of run S17, at commit 98d4ab8
+(runs/closure_s17.rst), and their release runs are of the RTL before the repairs.
 
-- `ot_bank`: SIGNOFF PASS (run S26; the same layout and figures as S19, S24 and S25),
-  10,005 cells, setup +4.9 ps at SS, hold +8.1 ps at FF.
-- `ot_order` (base): SIGNOFF PASS (run S25), 22,100 cells, setup +6.5 ps at SS, hold +5.1 ps.
+State of each level:
+
+- `ot_bank`: SIGNOFF PASS (the sign-off run of S26, on the layout that S27 uses; the same
+  figures as S19, S24 and S25), 10,005 cells, setup +4.9 ps at SS, hold +8.1 ps at FF.
+- `ot_order` (base): SIGNOFF PASS (S27), 22,100 cells, setup +6.5 ps at SS, hold +5.1 ps.
   Its own bench alone catches 26 of 30 mutants, the release bar (S20).
-- `ot_order` (ECO): SIGNOFF PASS (run S25), 218 cells added and one base cell moved against the
+- `ot_order` (ECO): SIGNOFF PASS (S27), 218 cells added and one base cell moved against the
   limit of 250, setup +6.0 ps at SS, hold +3.5 ps; its own bench alone catches 26 of its 30
   mutants, the release bar.
-- `ot_top` and the ECO top: **not signed off; one listed miss.** The clean `make signoff` from
-  a clean checkout of commit 3c4a3b5 failed on the `electrical` check of both tops, at SS in
-  both modes: `u_order/evt_line[61]` at 154.6 ps (base) and 154.7 ps (ECO) against the 150 ps
-  slew limit. The pin's net runs from a `u_bank3` output with no top cell between, and the
-  threshold swaps, the only step after the slew step's route, cannot change a partition
-  driver. Since commit 5027f21 the slew step chooses nets with such drivers (partition pins,
-  registers, SLVT cells) at 110 ps rather than 130 ps, and the swaps take pins over 145 ps.
-  That flow has not yet been run to a final top: run S26 (runs/closure_s26.rst) stopped in the
-  top's first repair round, and a probe of the new slew step on its routed database (before
-  repair) set 662 buffers with no overflow and no pin over the limit at the global-route
-  estimate, which is not the sign-off's reading. Until a final top with this change passes,
-  the miss stands with the figures above.
-  - S23 (runs/closure_s23.rst): the base top's sign-off run passed every check but
-    `electrical`, with setup +21.2 ps at SS, hold +3.4 ps at FF, port skew 42.5 ps at FF,
-    IR drop 1.20% and 26 of 30 mutants.
-  - The top's clock-tree stage does not repeat from equal inputs (runs/closure_s18.rst,
-    section 4), so the pins near the slew limit differ from run to run.
+- `ot_top`: SIGNOFF PASS (S27), 17,181 cells, setup +13.3 ps at SS, hold +9.9 ps at FF, no pin
+  over the slew limit, port skew 30.1 ps at SS, IR drop 1.20%, 26 of 30 mutants.
+- ECO `ot_top`: SIGNOFF PASS (S27), the base top's layout with the ECO `ot_order`, setup
+  +13.3 ps at SS, hold +9.8 ps at FF, no pin over the slew limit, 26 of 30 mutants.
+
+The slew step chooses nets whose driver has no lower threshold (partition pins, registers, SLVT
+cells) at 110 ps, and other nets at 130 ps, under the 150 ps limit; a hold step repairs the slew
+step's routed output where that output has fewer pins over the limit but a new timing miss
+(`flow/top/slew_hold.tcl`). In S27 the slew step's route left no pin over the limit and the
+hold step set six hold buffers, so the final top has no pin over any slew, capacitance or
+fanout limit; the worst slew that the sign-off runs read is 144.3 ps at SS (`_11067_/B`). The clean `make signoff` at commit 3c4a3b5, before these steps, had failed on
+`u_order/evt_line[61]` at 154.6 ps (base) and 154.7 ps (ECO) at SS.
+
+The final stage's own timing report reads setup -1.7 ps at SS on the S27 top, where the
+sign-off run meets setup: that stage reads the constraints before its parasitics, so the port
+budgets take other reference registers (runs/closure_s27.rst, section 3).
 
 The repaired RTL passes every bench run, the ordering partition's bench, the four-state check,
 the formal proofs and the mutant checks at every level (26 of 30 at the top, with a new
-throughput test). In S22 `make signoff-eco-ot_top` started partition stages that its inputs did
-not call for (runs/closure_s22.rst, section 6), and the cause was not traced. The hand-off views
-and release runs of S17 and S18 are of the RTL before the repairs.
+throughput test). `make eco-layout-ot_top` and `make views` started partition stages that no
+changed input called for, in S22 (runs/closure_s22.rst, section 6) and in S27
+(runs/closure_s27.rst, sections 4 and 6); the cause was not traced, and in S27 the ECO top and the
+hand-off views were made with `make -o` on their finished inputs.
 
 The RTL was frozen at commit d5cef7a. Five repairs followed, each with a bench test that fails on
 the RTL before it: a lookup that waits in the ordering partition's event input is searched
@@ -69,22 +71,22 @@ typical view only, so every routed figure that includes them is an estimate.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Core clock, slow corner, sign-off | 800 MHz | ot_bank +4.9 ps setup, +8.1 ps hold (fast); ot_order +6.5 ps setup, +5.1 ps hold; ECO ot_order +6.0 ps setup, +3.5 ps hold; ot_top +21.2 ps setup, +3.4 ps hold, in a run that failed on slew (not signed off) | sign-off runs S19, S22, S24, S25 and S26 (ot_bank), S19, S22, S24 and S25 (ot_order), S20, S22, S24 and S25 (ECO ot_order), S23 (ot_top; no later top was signed off) |
-| Top clock, sign-off | port skew 62.5 ps, clock slew 60 ps | ECO ot_order: port skew 14.1 ps at SS, clock slew 51.9 ps at TT; ot_top: port skew 42.5 ps at FF, clock slew 27.5 ps at TT | sign-off runs S20 (ECO ot_order), S23 (ot_top) |
-| Flat timing across the hierarchy | met in both modes | met in both modes at every corner; func slow setup +9.3 ps, ECO +8.7 ps; func fast hold +3.4 ps, ECO +3.4 ps (both tops with 2 pins over the slew limit) | commands of `make flat-timing` and `make flat-timing-eco`, S23 |
+| Core clock, slow corner, sign-off | 800 MHz | ot_bank +4.9 ps setup, +8.1 ps hold (fast); ot_order +6.5 ps setup, +5.1 ps hold; ECO ot_order +6.0 ps setup, +3.5 ps hold; ot_top +13.3 ps setup, +9.9 ps hold; ECO ot_top +13.3 ps setup, +9.8 ps hold | sign-off runs S26 (ot_bank), S27 (ot_order, ECO ot_order, ot_top, ECO ot_top) |
+| Top clock, sign-off | port skew 62.5 ps, clock slew 60 ps | ECO ot_order: port skew 14.1 ps at SS, clock slew 51.9 ps at TT; ot_top: port skew 30.1 ps at SS (27.4 at TT, 25.9 at FF), clock slew 30.0 ps at TT; ECO ot_top the same | sign-off runs S27 |
+| Flat timing across the hierarchy | met in both modes | met in both modes at every corner; func slow setup +8.9 ps, ECO +8.4 ps; func fast hold +3.1 ps, ECO +3.1 ps | commands of `make flat-timing` and `make flat-timing-eco`, S27 |
 | Issue-select loop slack | positive | ot_order after detailed route: setup at SS +208.1 ps (clear), +311.5 ps (pick), +751.8 ps (entry free); hold at FF +113.2, +116.5, +87.9 ps. Final database and sign-off parasitics: setup +207.7, +314.3, +754.3 ps; hold +113.4, +116.2, +87.4 ps. ECO revision on the repaired base, final database and sign-off parasitics alike: setup +204.0, +310.0, +504.7 ps; hold +114.1, +114.4, +98.7 ps | `make loop-slack`, ot_order S19; `make loop-slack-eco`, S20 |
 | Throughput, updates plus snoops | at least 100% of one a cycle | 112% | bench run `test=workload,seed=1` |
 | Unblocked snoop latency | 10 cycles | 9 | bench run `test=latency,seed=2` |
 | Blocked snoop latency after completion | 7 cycles | 5 | bench run `test=latency,seed=2` |
-| Mutants caught, all modules | 26 of 30 | ot_bank 30 (one proved equivalent, two set aside), ot_order 29 (one proved equivalent; survivor 21, proved equivalent by `make formal-early_clear`; 26 by its own bench alone), ot_top 26 (survivors 4, 5, 7 and 17, read as equivalent at the top's ports; S23 the same), ECO ot_order 29 (survivor 22, the same early-clear mutant; 26 by its own bench alone, in its S22 sign-off run with the ECO bench's sector passes); ECO top 26 (the same four survivors); all listed in runs/mutants.rst | sign-off mutant checks of S19, S20 (ot_order with the new test), S22 (ot_top, ECO ot_order) |
+| Mutants caught, all modules | 26 of 30 | ot_bank 30 (one proved equivalent, two set aside), ot_order 29 (one proved equivalent; survivor 21, proved equivalent by `make formal-early_clear`; 26 by its own bench alone), ot_top 26 (survivors 4, 5, 7 and 17, read as equivalent at the top's ports; S23 the same), ECO ot_order 29 (survivor 22, the same early-clear mutant; 26 by its own bench alone, in its S22 sign-off run with the ECO bench's sector passes); ECO top 26 (the same four survivors); all listed in runs/mutants.rst | sign-off mutant checks of S19 and S20 (ot_bank, ot_order own bench), S22 (ECO ot_order own bench), S27 (ot_order, ECO ot_order, ot_top, ECO ot_top) |
 | Line and branch coverage | 90% | ot_bank 100%, 100%; passes at every level | sign-off runs |
-| SLVT share | at most 28% of cells | ot_bank 0.9%, ot_order 1.0%, ECO ot_order 2.1%, ot_top 1.9% | `make layout-check` and the ECO revision's layout check on the final databases, S22 (ot_top S23) |
+| SLVT share | at most 28% of cells | ot_bank 0.9%, ot_order 1.0%, ECO ot_order 2.1%, ot_top 1.8% | `make layout-check` and `make layout-check-eco` on the final databases, S27 |
 | Utilization | bank 54%, ordering 52%, one point | 53.8%, 51.8% | layout check on the S19 final databases |
-| Channels between partitions | at most 12 um | 11.02 um | `make layout-check`, S23 |
-| Cells, placed | about 81,000 (Sizes, corrected from 119,000) | partitions 4 x 10,005 + 22,100; top 16,834; 78,954 in all. The S25 top's final report counts 17,641 cells | S19, S24 and S25 final reports (partitions), S23 layout check (top), S25 final report |
-| Routing layers | partitions M6, top M7 | met at every level | `make layout-check`, S23 |
-| Static IR drop | 2.5% (0.5% per partition, 2.0% top) | ot_bank VDD 0.44%, VSS 0.46%; ot_order VDD 0.18%, VSS 0.18% (both with ideal supplies at the pins); ot_top 1.20% of the worst rail at the bump feed points | sign-off runs S19 (partitions), S23 (top) |
-| Scan shift, 50 MHz | all chains | ot_bank 4 chains, 1,951 flops, and ot_order 4 chains, 4,249 flops, shift clean; the top's 24 chains (14,783 flops, the partitions' included) shift clean | `make scan-shift-LEVEL`, S19, S25 and S26 partitions; S23 and S25 top |
+| Channels between partitions | at most 12 um | 11.02 um | `make layout-check`, S27 |
+| Cells, placed | about 81,000 (Sizes, corrected from 119,000) | partitions 4 x 10,005 + 22,100; top 17,181; 79,301 in all | final reports of S27 (the partitions' the same as S19, S24 and S25) |
+| Routing layers | partitions M6, top M7 | met at every level | `make layout-check`, S27 |
+| Static IR drop | 2.5% (0.5% per partition, 2.0% top) | ot_bank VDD 0.44%, VSS 0.46%; ot_order VDD 0.18%, VSS 0.18%; ECO ot_order VDD 0.19%, VSS 0.19% (partitions with ideal supplies at the pins); ot_top VDD 1.20%, VSS 1.03% at the bump feed points | sign-off runs S19 (ot_bank), S27 (ot_order, ECO ot_order, ot_top) |
+| Scan shift, 50 MHz | all chains | ot_bank 4 chains, 1,951 flops, and ot_order 4 chains, 4,249 flops, shift clean; the top's 24 chains (14,783 flops, the partitions' included) shift clean in both revisions | `make scan-shift-LEVEL` and the ECO top's scan shift, S26 (partitions) and S27 (both tops) |
 
 The planned size is corrected in the specification (Sizes) to the measured one. The banks map to
 about 10,000 placed cells against the first estimate of 22,000, and PWT_ENTRIES, already at its
